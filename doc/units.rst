@@ -74,8 +74,9 @@ taken.
 
 ``mcb_desc_queue`` holds 64 descriptors (first line pointer, bytes written, complete flag). ``desc_full`` is registered
 and high while fewer than four descriptors are free. The head outputs are registered and show a beat's bytes at the edge
-after the beat's update, also when the queue was empty. ``head_pop`` is a one-cycle pulse from the allocator; the next
-head shows at the next edge.
+after the beat's update, also when the queue was empty. ``head_pop`` is a one-cycle pulse from the allocator, combinational
+in the cycle where the allocator cuts the packet's last byte, so that a packet change costs no cycle. The next head shows
+at the next edge.
 
 Fragment allocator
 ------------------
