@@ -1,0 +1,694 @@
+Nardoo-MCB plan
+===============
+
+Nardoo-MCB is the multi-carrier bonding distributor of the split-mount backhaul baseband. It takes the 400GbE packet
+stream from the traffic manager, keeps it in a 16 KiB byte buffer and cuts it into fragments that up to eight E-band and
+D-band modems carry in fixed-size frames. The far end rebuilds the packets from the fragment headers. The block is one
+flat level, ``nardoo_mcb``, on ASAP7 with a seven-layer stack (M1 to M7). It runs at 1.40625 GHz (711.1 ps) and holds
+about 85,000 instances and 17 SRAM macros.
+
+This page is the specification of the block. What is seen at the ports and in the registers is given in the interface
+specification (*Nardoo-MCB interface*), and the contract at each unit boundary in *Nardoo-MCB units*. Figures marked as
+estimates rest on the cell estimate below or on the macros' typical-only timing views. The first synthesis or the first
+layout replaces them, and the run that does so is named in the run records.
+
+Function
+--------
+
+The ingress unit registers each 512-bit AXI4-Stream beat at the pins, splits it into up to four 16-byte lines and writes
+them into four consecutive line banks of the byte buffer. Because every packet starts on a line, the four lines of a
+beat always fall into four different banks. For each beat the ingress also updates the descriptor of the open packet in
+a queue of 64.
+
+The buffer has eight line banks. Each bank is two ``fakeregfile_128x64`` macros side by side (bytes 0 to 7 and 8 to 15
+of the line), which gives 1,024 lines. Line ``n`` lies in bank ``n mod 8`` at row ``n / 8``.
+
+A modem asks for a frame with a one-cycle request that carries its current ACM profile. The capacity scheduler looks up
+the frame size for that carrier and profile in the ACM table, one ``fakeram7_256x32`` written over APB, and hands the
+frame to a free packing engine once the credit of the carrier covers it. Requests are served oldest first.
+
+A packing engine fills one frame at 16 bytes a cycle. It asks the fragment allocator for fragments, reads their lines
+through the read crossbar, puts a 4-byte header ahead of each fragment and packs the bytes into 16-byte beats. When
+nothing is waiting in the buffer, it sends idle fill. The output crossbar takes the beats of each engine to the port of
+the carrier whose frame it holds, and keeps a credit count for each carrier.
+
+Configuration, counters and the ACM table are reached over APB on ``pclk``, which is asynchronous to the core clock.
+
+Fragments and frames
+--------------------
+
+A fragment is a 4-byte header followed by its payload. The header holds a 14-bit sequence number, a first flag, a last
+flag and a 16-bit payload length. The allocator cuts fragments in stream order. Each one takes the oldest bytes that
+have arrived and are not yet in a fragment, up to 512 bytes and up to the room left in the frame less four. A packet
+that is still arriving, or that does not fit the room left, therefore leaves in several fragments, possibly in frames of
+different carriers. Sequence numbers count data fragments modulo 16,384, and the far end puts the fragments back in
+order by them, whichever carrier brought them.
+
+Two headers carry no payload. Four zero bytes are an idle fragment, which makes idle fill and the zero padding at the
+end of a frame read alike at the far end. The restart mark ``0x0002_0000`` (first flag set, length 0, sequence 0) starts
+the first frame on each carrier after a core reset. It tells the far end to drop what it holds of earlier fragments from
+that carrier, because numbering starts again from 0 after the reset.
+
+The 512-byte cap keeps the in-order line release moving. Lines are freed in order, and a line is freed only when all
+fragments that cover part of it are done. The oldest unfinished fragment therefore pins everything behind it. Without a
+cap a 9,216-byte packet would go out as one fragment on one engine, and the buffer behind it would stay full for about
+577 cycles while two engines ran idle, 28 bytes a cycle where four engines give 64. With the cap the twelve fragments
+that four engines may hold cover at most 12 x 33 = 396 lines (a 512-byte fragment that starts in mid-line touches 33
+lines), and the other 628 lines keep the ingress and the other engines busy. The cost is a header every 512 bytes. A
+1,518-byte packet goes out in three fragments, 0.8% of extra bytes.
+
+A frame is a whole number of 16-byte beats, from 64 to 2,048, as the ACM entry for its carrier and profile says.
+Software rounds the payload size of the modem down to whole beats, and the modem fills any remainder with zeros, which
+the far end reads as idle. A data fragment does not cross the end of the frame. When fewer than four bytes of a frame
+are left, they are zero.
+
+Each carrier holds one pending request and has at most one frame in flight. Its frames leave in request order and do not
+interleave. A request made while a frame of the carrier is in flight stays pending until the last beat of that frame has
+left. A request whose ACM entry is invalid or out of range also stays pending, without holding up the other carriers,
+and is served once software writes a good entry. This matters after each core reset, which clears the valid flags of all
+entries while the modems start asking straight away. A second request while one is pending is dropped and counted.
+
+The scheduler assigns a frame only when the credit count of the carrier covers the whole frame, and takes the credit at
+once. An engine therefore does not wait on its port while it holds buffer lines, and a slow or faded carrier cannot stop
+the others. The exact header, frame, request and credit rules are given in *Nardoo-MCB interface*, sections Fragments,
+Frames and Requests and credits.
+
+Level and units
+---------------
+
+The block is hardened as one flat level with one sign-off configuration. At about 85,000 instances it fits the sign-off
+machine's capacity for one ASAP7 level (about 110,000 synthesized cells), and hardening the engines separately would put
+two more pin-limited boundaries across the crossbars. The RTL keeps one module per unit for readability. Because there
+is one level, the IR-drop limit of the block is not split between levels, and flat timing is the sign-off timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Cells (estimate)
+   * - Ingress
+     - ``mcb_ingress``
+     - Pin registers, line split and rotation into bank write data, write pointer, ``s_axis_tready``
+     - 6,000
+   * - Byte buffer
+     - ``mcb_buffer``
+     - Eight banks of two macros, write multiplexers, read arbiters, bank read registers
+     - 5,000
+   * - Read crossbar
+     - ``mcb_read_xbar``
+     - Bank read data to two read ports on each engine
+     - 1,000 per engine
+   * - Descriptor queue
+     - ``mcb_desc_queue``
+     - 64 packet descriptors in flip-flops
+     - 2,500
+   * - Fragment allocator
+     - ``mcb_frag_alloc``
+     - Cuts fragments in stream order, numbers them, moves the release pointer
+     - 3,500
+   * - Capacity scheduler
+     - ``mcb_scheduler``
+     - Pending requests, ACM lookups, frame assignment, credit reservation
+     - 2,000
+   * - ACM table
+     - ``mcb_acm_table``
+     - One ``fakeram7_256x32`` at address {carrier, profile} and 256 valid flags
+     - 500
+   * - Packing engine
+     - ``mcb_pack_engine`` (``ENGINES`` copies)
+     - Fragment requests, eight-line prefetch, header insertion, idle fill, packing
+     - 12,000 each
+   * - Output crossbar
+     - ``mcb_out_xbar``
+     - Engine beats to carrier ports, credit counts, port registers
+     - 6,000 plus 1,500 per engine
+   * - Configuration
+     - ``mcb_apb``, ``mcb_regs``
+     - APB completer on ``pclk``, handshake into the core, registers and counters
+     - 4,000
+   * - Wrappers
+     - ``mcb_buffer_ram``, ``mcb_acm_ram``, ``mcb_clock_gate``, ``mcb_sync``, ``mcb_reset_sync``
+     - Macros, clock gates and synchronizers, one module each
+     -
+
+Sizing
+~~~~~~
+
+``ENGINES``, a parameter of the top module, sets the size. It is accepted from 2 to 5. From the table the fixed part is
+about 29,500 cells and each engine with its crossbar ports about 14,500:
+
+===========  ================  =============
+``ENGINES``  Cells (estimate)  Bytes a cycle
+===========  ================  =============
+2            58,500            32
+3            73,000            48
+4            87,500            64
+5            102,000           80
+===========  ================  =============
+
+The RTL is counted at its first synthesis, and ``ENGINES`` is then set to the value whose count comes nearest 85,000. At
+the estimate that is 4. If no value comes near, the estimate here is corrected, and nothing is padded or cut. Note that
+two engines cannot carry a full 400GbE link. At 1.40625 GHz a link of 1,518-byte packets needs about 35.4 bytes a cycle
+with three fragment headers a packet, against the 32 that two engines give.
+
+Ports
+-----
+
+Each port is registered next to its pin, and all outputs come from flip-flops. Inputs are driven by a ``BUFx4`` LVT cell
+and outputs see 4 fF. Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and layers
+     - Clock
+     - Budget outside the block
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - South, M5
+     - 
+     - Resets asynchronous
+   * - Ingress (AXI4-Stream)
+     - ``s_axis_tdata[511:0]``, ``s_axis_tkeep[63:0]``, ``s_axis_tlast``, ``s_axis_tvalid`` in, ``s_axis_tready`` out
+     - West, M4 and M6
+     - ``clk``
+     - 320 ps, inputs and ``s_axis_tready``
+   * - Carrier ``i`` (0 to 7)
+     - ``car<i>_data[127:0]``, ``car<i>_valid``, ``car<i>_sof``, ``car<i>_eof``, ``car<i>_ready`` out,
+       ``car<i>_req``, ``car<i>_profile[4:0]``, ``car<i>_credit`` in
+     - East, M4 and M6, carrier 0 at the north end
+     - ``clk``
+     - Inputs 390 ps, outputs 356 ps
+   * - APB
+     - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]`` in, ``prdata[31:0]``, ``pready``,
+       ``pslverr`` out
+     - South, M5
+     - ``pclk``
+     - 4 ns both ways
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - South, M5
+     - ``clk`` (chains 0 to 14), ``pclk`` (chain 15)
+     - 2 ns both ways in shift mode
+
+The ingress inputs, requests, credits, carrier outputs and APB budgets are the specification's. The traffic manager
+samples ``s_axis_tready`` like data, so it gets the ingress budget as an output. The scan ports get 2 ns each way of the
+10 ns shift period, which leaves the top room for a flip-flop and buffered wire to the test pads. The reasons for each
+figure are in *Nardoo-MCB constraints*.
+
+Registers
+---------
+
+The register map, with offsets, reset values and access rules, is in *Nardoo-MCB interface*, section APB. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offsets
+     - Registers
+   * - ``0x000`` to ``0x014``
+     - Identifier, configuration (engines and carriers), packets taken, fragments cut
+   * - ``0x100`` to ``0x17C``
+     - Per carrier: frames, dropped requests, invalid requests, credit count
+   * - ``0x400`` to ``0x7FC``
+     - ACM table, 32 profiles for each of the 8 carriers, size in beats and valid flag
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 711.1 ps (1.40625 GHz, the modems' 2.8125 GS/s sample clock halved)
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+``scan_en`` is 0 in ``func`` and 1 in ``shift``. Both modes are timed at SS (0.63 V, 100 C) for setup and hold and at FF
+for hold, with 5% OCV, 21 ps of setup uncertainty and 8 ps of hold uncertainty. All paths between the two clocks go
+through the APB handshake. Each is bounded to one period of the faster clock, and hold between the clocks is cut,
+because the data are sampled only after the request or acknowledge has passed two synchronizer stages. No path has a
+blanket false path or a clock group. ``rst_n`` and ``presetn`` are asynchronous and reach only the clear pins of their
+reset synchronizers. They are bounded to one core period, and their removal check is cut, since the synchronizer absorbs
+a release near the edge. The reset tree behind each synchronizer is timed as an ordinary single-cycle path.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each enters ``mcb_reset_sync``, whose two flip-flops
+clear asynchronously and are followed by one plain flip-flop. The reset of the domain therefore asserts at the first
+clock edge after the input falls and releases at the third edge after it rises. All other flip-flops have a synchronous
+reset or none, because no ASAP7 scan flip-flop has a reset pin. Clock gates are enabled while their domain is in reset,
+so that gated registers see the reset too.
+
+A core reset alone clears all traffic state: buffer pointers, descriptors, the allocator and its sequence number, the
+engines, credit counts, pending requests, counters, the core half of the APB handshake and the ACM valid flags. The ACM
+table keeps its contents, but software must rewrite each entry before it is used again. Packets in the block are lost.
+The stream output of the traffic manager is reset together with ``rst_n``, so that it starts again with the first beat
+of a packet. Each modem drops any partial frame when ``car<i>_ready`` rises. The first frame on each carrier then starts
+with the restart mark.
+
+An APB reset alone clears the APB completer and its half of the handshake. An access in progress ends without a
+response. Traffic goes on, and the core registers and the ACM table are untouched.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - During an APB reset
+   * - Ingress
+     - ``s_axis_tready`` low
+     - Unaffected
+   * - Carriers
+     - ``car<i>_ready`` and ``car<i>_valid`` low, requests and credits ignored
+     - Unaffected
+   * - APB
+     - Every access ends with ``pslverr``
+     - No access is taken
+
+Both clocks must run while either reset is low. The minimum lengths come from what each reset has to clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must cover
+     - Needs
+     - Minimum
+   * - ``rst_n``
+     - Reset synchronizer assertion (1 edge), clock gate latch (1 cycle), the gated registers' reset edge (1), and the
+       flush of the two unreset ``cfg_req`` synchronizer stages in the core (2, in parallel)
+     - 3 ``clk`` cycles
+     - 16 ``clk`` cycles
+   * - ``rst_n``
+     - The APB side must see the core in reset, so that an access in flight ends with ``pslverr``. That takes one
+       ``pclk`` cycle of phase, two synchronizer stages and one edge to act
+     - 4 ``pclk`` cycles
+     - 4 ``pclk`` cycles (40 ns)
+   * - ``presetn``
+     - Assertion (1 edge), flush of the two unreset synchronizer stages of ``cfg_ack`` and ``core_rst`` so that they
+       show the present state of the core when the reset ends (2), one cycle of phase (1)
+     - 4 ``pclk`` cycles
+     - 4 ``pclk`` cycles
+
+``rst_n`` must meet both of its rows. In function mode the 40 ns govern (56 ``clk`` cycles). The 16 ``clk`` cycles leave
+room for register stages that timing may add to the reset tree. Each such stage adds a cycle to assertion and to
+release, and ``s_axis_tready`` and ``car<i>_ready`` must still rise within 8 ``clk`` cycles of ``rst_n`` rising, which
+leaves room for three.
+
+The resets run of the testbench drives each reset alone and both together, at the minimum lengths, in mid-traffic, from
+a random start state and in each cycle of an APB transfer between the clocks, and makes an access on each port in the
+first cycle after each reset ends.
+
+APB handshake
+~~~~~~~~~~~~~
+
+APB reaches the core through one four-phase request and acknowledge handshake with two-flop synchronizers
+(``mcb_sync``). Address, write data and read data are held stable while the request is up and are sampled only after the
+synchronized edge, which is the qualified crossing scheme. The data-holding registers of the crossing have no reset, and
+the acknowledge from the core falls only when the request falls or the core is reset. A reset in mid-transfer therefore
+gives either the right data or ``pslverr``, never wrong data with an OKAY response. An access that reaches the core
+takes about six ``pclk`` cycles (the setup cycle of the request, two synchronizer stages each way, less than a cycle in
+the core and the response), and back-to-back accesses start about ten apart while the acknowledge falls (estimate).
+Rewriting all 256 ACM entries after a core reset therefore takes about 26 us.
+
+Pipeline and budgets
+--------------------
+
+Cycle budget
+~~~~~~~~~~~~
+
+One core cycle leaves about 500 ps for logic and wire at SS:
+
+===============================================  =========
+Item                                             ps
+===============================================  =========
+Clock period                                     711
+Setup uncertainty                                -21
+SDFH clock to output at SS, with the 5% derate   -89
+Setup                                            -30
+Clock OCV (5% of the uncommon part of the tree)  -25
+Skew                                             -20
+Remaining                                        526
+Derated by 5%                                    about 500
+===============================================  =========
+
+That is about 18 loaded LVT gates (estimate). The macros have typical-only timing views, which sign-off derates by 10%:
+218 ps clock to output becomes 240 ps, and 50 ps of setup or hold becomes 55 ps. A path that starts at the read output
+of a macro therefore has (711 - 21 - 240 - 30 - 25 - 20) x 0.95 = about 356 ps, and the read data go straight into a
+register beside their bank. Timing that rests on these views is an estimate.
+
+The single-cycle loops are the fill count in the engine, from which the byte shift of the next cycle follows, the
+remaining-bytes update in the allocator, the bank arbiters and the credit counters. The fill count is kept both as a
+binary count and as a one-hot byte position, so that the byte-lane selects come from registers and their fanout over 256
+bits is buffered within the cycle.
+
+Latency
+~~~~~~~
+
+From the edge that takes the first beat of a packet to the edge at which the carrier port shows the beat with its first
+byte, at most 14 cycles may pass when the buffer is empty and an engine sends idle fill on a carrier with credit. The
+units share it as follows (the cycle-by-cycle contract is in *Nardoo-MCB units*, section Latency budget):
+
+===================================================================================  ======
+Step                                                                                 Cycles
+===================================================================================  ======
+Ingress input register to line write signals                                         1
+Macro write, descriptor head shows the bytes                                         1
+Allocator drops its "nothing allocatable" flag                                       1
+Engine asks for a fragment at its next header position                               1
+Allocator grants                                                                     1
+Read request and bank grant                                                          1
+Macro address, macro read, bank read register, crossbar register (``READ_LATENCY``)  3
+Align, insert header, pack                                                           2
+Carrier port register                                                                1
+Total                                                                                12
+===================================================================================  ======
+
+This leaves 2 cycles of margin. A unit that needs another stage for timing takes it from that margin.
+
+Buffer rate and prefetch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine sends 16 bytes a cycle, but it reads more than one line a cycle, because the last line of a packet is partial.
+A 65-byte packet takes five lines and fills 69 frame bytes with its header, so it needs 5 / (69 / 16) = 1.16 lines for
+each beat sent. Each engine therefore has two read ports, and the ``2 x ENGINES`` ports share the eight banks through a
+round-robin arbiter for each bank. At four engines the banks are read 4 x 1.16 / 8 = 58% of the cycles. Writes use the
+macros' own write ports and never meet the reads.
+
+A prefetch slot is held from the read request until the aligner has used the line: one cycle for the grant, three for
+``READ_LATENCY`` and one in the aligner, five in all. At 1.16 lines a cycle an engine keeps 5.8 lines in flight. Its
+prefetch buffer holds eight, and the two spare lines cover about two cycles of lost arbitration.
+
+The fragment loop is similar. From the request of an engine to the first byte of the fragment in the packer takes about
+seven cycles, and a 65-byte fragment lasts 4.3 beats. Each engine therefore holds up to two granted fragments ahead of
+the one it sends (8.6 beats), and accepts its next frame once the last fragment of its current frame is granted. It
+loses no cycle between fragments or between frames of 64 beats and more.
+
+Allocator rate
+~~~~~~~~~~~~~~
+
+The allocator cuts one fragment a cycle. With 64-byte packets each engine needs 16 / 68 = 0.235 fragments a cycle, 0.94
+for four engines. The end of each frame also splits a packet unless it falls on a packet boundary, which adds 4 x (64 /
+68) / F = 3.76 / F fragments a cycle for frames of F beats. At the smallest frame, 64 beats, four engines ask for 0.94 +
+0.06 = 1.00, which is what the allocator gives. This is why frames shorter than 64 beats are not allowed (32 beats would
+ask for 1.06). Five engines would ask for 1.25 at these sizes, and with ``ENGINES`` = 5 the smallest packets in the
+smallest frames run at about 80% of the engine rate. The 512-byte cap costs no allocator rate, since a full-size
+fragment asks for only 4 x 16 / 516 = 0.12 fragments a cycle.
+
+Credit, buffer and queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is assigned only when the credit of the carrier covers it, and the next request of a carrier waits for its
+current frame to end. At that moment the modem still holds the frame that has just left, up to 2,048 beats, and the next
+frame can be assigned at once only if the modem has room for another. The credit pool of the modem must therefore hold
+at least two frames of its largest profile, 4,096 beats (64 KiB) at the largest legal size. The credit count is 16 bits
+wide and saturates at 65,535 beats.
+
+The buffer holds 1,024 lines (16 KiB), about 330 ns of traffic at 400 Gb/s. The descriptor queue holds 64 packets, so
+with 64-byte packets it fills at 256 lines, a quarter of the buffer. The queue, not the buffer, limits how many small
+packets can wait.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 16
+     - 8.36 x 33.6
+     - Byte buffer, two macros a bank, row ``line[9:3]``, bank ``line[2:0]``
+   * - ``fakeram7_256x32`` (1RW)
+     - 1
+     - 8.36 x 42.0
+     - ACM table at {carrier, profile}, size in beats in bits 15:0
+
+Lines are written whole, so the write mask is tied high. A line is not read in the cycle in which it is written, because
+its bytes are allocated only after the descriptor shows them. APB accesses to the ACM table wait for a cycle in which
+the scheduler does not read it. The model of ``fakeregfile_128x64`` in the kit has the wrong ports, and the project has
+its own simulation model of both macros. Each macro obstructs M1 to M4 and has its supply on M4 stripes. Its pins are on
+its left edge on M4 and need 50 ps of hold at every corner, which takes about five hold buffers on each input
+(estimate).
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The outline is sized at 56% starting utilization, counting standard cells with their scan flip-flops and the macros over
+the core. The starting figure is set low because the crossbars and shifters route on a short stack.
+
+===============================================================  ============
+Item                                                             um2
+===============================================================  ============
+Standard cells, about 87,500 at 0.117 um2 on average (estimate)  10,200
+16 buffer macros, 8.36 x 33.6 each                               4,494
+ACM macro, 8.36 x 42.0                                           351
+Total                                                            15,045
+Core at 56%                                                      about 27,000
+===============================================================  ============
+
+At 4:3 the core is about 189 x 142 um (estimate). Its height is a whole number of row pairs (0.54 um), so that both
+rails end alike, and its width a whole number of sites. A margin of 2.16 um on each side gives a die of about 193.5 x
+146.3 um. Until the outline is frozen with the RTL, the floorplan takes the cell area from the netlist that it is given,
+so the first synthesis replaces the estimate.
+
+Placement
+~~~~~~~~~
+
+Data flows west to east::
+
+                                      north
+          0       20                                              123                   189 um
+          +-------+-----------------------------------------------+---------------------+ 142
+          |       |  bank 0      bank 1      bank 2      bank 3   |                     |
+          |       |  [m]|[m]     [m]|[m]     [m]|[m]     [m]|[m]  | engine pack stages  | car0
+          |       +-----------------------------------------------+ and output FIFOs,   |
+          |ingress|                                               | output crossbar,    |
+     west | pin   |  read crossbar, descriptor queue, allocator,  | credit counters,    | east
+          | regs, |  engine fetch and align                       | port registers      |
+          | line  |                                               |                     |
+          | split +-----------------------------------------------+ scheduler, APB and  |
+          |       |  [m]|[m]     [m]|[m]     [m]|[m]     [m]|[m]  | registers    [ACM]  | car7
+          |       |  bank 4      bank 5      bank 6      bank 7   |                     |
+          +-------+-----------------------------------------------+---------------------+ 0
+                            south: clocks, resets, APB, scan
+
+          [m] buffer macro    | channel with the bank's registers and hold buffers
+
+The bank rows sit flush with the north and south core edges, east of a 20 um ingress strip. In each bank the two macros
+face each other across a channel of about 9 um, the first one mirrored (MY) and the second unrotated (R0), so that both
+pin edges face the channel. Macros are not rotated. The channel holds the address and read registers of the bank and the
+hold buffers. Its width comes from the 272 wires (128 write, 128 read, 16 address and enable) that leave the mouth of
+the channel on M3, M5 and M7 (M7 only where no band lies over it). A partial placement blockage of 50% keeps room in the
+channel for them. A bank with its channel is 25.7 um wide, and a row of four ends about 123 um from the west core edge.
+The ACM macro sits in the south-east corner, 20 um in from the east edge, beside the scheduler.
+
+The ingress rotates the lines of each beat into per-bank write data in the west strip, so that each bank receives only
+the 128 bits it stores. The engines' fetch and align stages lie in the middle band between the bank rows, next to the
+read crossbar, and their pack stages and output FIFOs lie east of the banks beside the output crossbar. Splitting the
+engines keeps both regions within about ten points of the average density:
+
+=====================================  ===============  ================  ===============  =======
+Region                                 Free area (um2)  Cells (estimate)  Cell area (um2)  Density
+=====================================  ===============  ================  ===============  =======
+West strip, 20 x 142                   2,840            6,000             700              25%
+Bank channels, 8 of 9 x 33.6           2,420            5,000             590              24%
+Middle band, 103 x 73                  7,480            34,000            3,980            53%
+East, 66 x 142 less the ACM macro      9,020            42,500            4,970            55%
+Block                                  22,020           87,500            10,240           46%
+=====================================  ===============  ================  ===============  =======
+
+If the first placement finds the middle band or the east region well above these figures, the APB completer and
+registers can move to the south end of the west strip, which is sparse. Density is checked region by region at the first
+placement, and the overflow of the global route at the channel mouths and in the east region.
+
+Pins
+~~~~
+
+Pins keep 3 um clear of the die corners. At one pin every 0.192 um on each layer, which is four M4 or M5 tracks (0.048
+um) and three M6 tracks (0.064 um), each edge holds its pins with room to spare:
+
+=====  ======  ========================================  ===================  ===========
+Edge   Layers  Pins                                      Length at 0.192 um   Edge length
+=====  ======  ========================================  ===================  ===========
+East   M4, M6  1,112 (139 a carrier)                     556 a layer, 107 um  146 um
+West   M4, M6  579                                       290 a layer, 56 um   146 um
+South  M5      118 (4 clock and reset, 81 APB, 33 scan)  23 um                193 um
+North  none    0
+=====  ======  ========================================  ===================  ===========
+
+On the east edge each carrier gets an equal slot of about 17.5 um in modem order, carrier 0 at the north end, and needs
+13.3 um of it. On the south edge ``clk``, ``rst_n`` and ``scan_en`` sit in the middle, the APB domain (``pclk``,
+``presetn``, the APB ports and scan chain 15) east of the banks, and each core scan chain below the strip of the core
+that it runs through. Macro placement, pin placement, the grid and the bands are scripts that find their objects by
+query.
+
+Power grid and reserved M7 bands
+--------------------------------
+
+The top reserves one third of the M7 tracks over the block for the modem-to-SerDes buses that cross it. M7 runs
+vertically, and the bands are vertical too. The top feeds the block at M7 feed points on a 30 um pitch, so the die is
+divided into whole 30 um columns, centred on it. At the estimate that is six columns, with 6.75 um left over at each
+side. Each column has one band in its middle, and the bands together take one third of the die width, 193.5 / 18 = 10.75
+um each. Their edges lie on M7 tracks. The block puts no shape in a band, signal or power, and no V6 via there either,
+because its M7 landing would be a block shape. The layout abstract marks the bands.
+
+Each column carries one VDD strap 4.5 um east of its start and one VSS strap 4.5 um west of its end, both 0.544 um wide
+(the widest in the width table of the kit), with feed points every 30 um along them::
+
+    |<------------------------------ 30 um column ----------------------------->|
+    |      VDD                  |/////// band, 10.75 um ///////|          VSS     |
+    |<-4.5->|                                                          |<-4.5->|
+
+The grid below them is:
+
+======  ====================================================================================
+Layer   Use
+======  ====================================================================================
+M7      VDD and VSS straps, 0.544 um, one pair in each 30 um column outside the band
+M6      Horizontal straps, 0.288 um, 5.4 um pitch for each rail
+M5      Vertical straps, 0.12 um, 5.4 um pitch for each rail, also across the macros' M4 stripes
+M1, M2  Followpins on each row
+======  ====================================================================================
+
+M6 and M7 also carry signals. The straps take about 14% of the M6 tracks and 4% of M7, and the bands another third of
+M7, so signals keep about 86% of M6 and 62% of M7. The M6 to M7 vias are given an explicit cut pitch, because the
+default via arrays break a spacing rule of the kit.
+
+The static IR drop must stay within 3% of 0.7 V, 21 mV, on each rail, at the power of the sustained workload with 1.2 mW
+for each buffer macro and 0.8 mW for the ACM table. Until the workload run gives the activity we take 100 mW (estimate:
+20 mW of macros and 80 mW of cells), which is 143 mA on each rail over 27,000 um2, 5.3 uA/um2. The drop from a feed
+point, with the layer resistances of the RC set-up in the kit and the current taken as uniform:
+
+===================================  ===================================================================  ====
+Path                                 Model                                                                mV
+===================================  ===================================================================  ====
+M7 strap, 0.74 ohm/um at 0.544 um    4.8 mA for each feed point, half each way, taken evenly over 15 um   13.2
+M6 strap, 1.32 ohm/um at 0.288 um    29 uA/um taken evenly over 15 um to the nearest M7 strap             4.2
+M5 straps and followpins             2.7 um of M5 to the nearest M6 strap, 2.7 um of followpin to M5      0.7
+Vias V2 to V6                        One via stack to the followpins, V5 and V6 at each strap crossing    1.8
+Total                                                                                                     19.9
+===================================  ===================================================================  ====
+
+That meets 21 mV with 1.1 mV to spare. The M5 straps also carry part of the vertical current beside M7, which the
+estimate leaves out. With 0.288 um M7 straps, M7 alone would take 24.9 mV, so the widest straps are needed. The margin
+is thin against two uncertainties, the power of the workload and the densest regions, which draw about a fifth more per
+area than the average. If the IR figure of the first routed design misses, the M6 pitch closes up first (2.7 um halves
+the M6 share for another 14% of its tracks).
+
+Technology change
+-----------------
+
+The product drops M8 and M9 to save two masks. A project script generates the seven-layer set-up at build time, under
+build/, from the installed ASAP7 kit. It links every kit file except the four that name the upper layers (the technology
+LEF, the RC settings, the routing tracks and the KLayout technology), and writes those without M8, M9, V7 and V8. It
+changes no other rule, which lets the rule decks of the kit apply unchanged. No kit file is copied into the repository.
+The top routing layer and the top supply layer of the grid are M7.
+
+A project script checks the stack on the merged GDS. It finds no shape on M8, M9, V7 or V8, and no block shape, signal
+or power, inside a reserved M7 band.
+
+Scan and clock gating
+---------------------
+
+All flip-flops except the four asynchronously cleared stages of the two reset synchronizers are scan flip-flops
+(``SDFH``). Their output is QN only. Each stage inverts, and the scan shift simulation expects that polarity. There are
+16 chains, 15 on ``core_clk`` and one on ``apb_clk``. No chain mixes clocks, and no lockup latch is needed. The chains
+are stitched by location after the first global placement, balanced in length, and do not end on the first stage of a
+synchronizer. ``scan_en`` gets a buffer tree of its own. Chain lengths come from the first scan netlist.
+
+Clock gates are ``mcb_clock_gate`` instances (``ICGx2`` with ``SE`` on ``scan_en``, so that shift mode opens them). They
+switch each engine off while it has no frame and nothing in its pipeline, and each ingress and buffer register stage
+while it has no valid data. Synthesis may infer finer gates. The enable of each gate is forced high during the reset of
+its domain.
+
+Protocol model
+--------------
+
+The ordering rules of the bonding link, sequence numbers with first and last flags over fragments split across frames
+and carriers, are the main job of the block, and they are model-checked before the allocator and engine RTL. One model
+covers the messages between ingress, allocator, engines, carriers and a far-end reassembler. The other covers the
+allocator and line-release pipeline cycle by cycle. Both run at the smallest size at which requests collide: two
+engines, two carriers, three packets, a few lines, packets cut in mid-line and a carrier that withholds credit. They
+check ownership of buffer lines, data, order and deadlock. ``make model`` runs them outside CI, and each counterexample
+becomes a testbench case.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock
+     - 1.40625 GHz (711.1 ps), setup at SS 0.63 V 100 C, hold at SS and FF
+     - Sign-off timing
+   * - APB and scan shift clocks
+     - 100 MHz
+     - Sign-off timing
+   * - Uncertainty
+     - Setup 21 ps, hold 8 ps, 5% OCV
+     - Sign-off timing
+   * - Input budgets
+     - Ingress 320 ps, requests and credits 390 ps, APB 4 ns
+     - Sign-off port budgets
+   * - Output budgets
+     - Carrier ports 356 ps, APB 4 ns
+     - Sign-off port budgets
+   * - Instances
+     - About 85,000, sign-off ceiling 170,000
+     - First synthesis
+   * - Macros
+     - 16 ``fakeregfile_128x64``, 1 ``fakeram7_256x32``
+     - Placement check
+   * - Outline
+     - About 4:3, wider than tall, 56% starting utilization
+     - Placement check
+   * - Pin edges and layers
+     - Ingress west, carriers east in modem order, APB and scan south, on M4 and M6 with M5 on the south edge
+     - Placement check
+   * - Routing layers
+     - M1 to M7
+     - Placement check, stack check
+   * - Vt mix
+     - SLVT at most 25% of cells, LVT unrestricted
+     - Project script on the final netlist
+   * - Static IR drop
+     - At most 3% of 0.7 V (21 mV) per rail
+     - Sign-off IR drop
+   * - Stack
+     - No shape on M8, M9, V7, V8, no block shape in a reserved band
+     - Stack check script
+   * - Throughput
+     - At least 15.8 bytes a cycle per engine
+     - Testbench, workload run
+   * - Latency
+     - At most 14 cycles from ingress beat to first byte at a carrier port
+     - Testbench, latency run
+   * - Scan
+     - 16 chains, full scan, clock gating
+     - Scan shift simulation, placement check
