@@ -1,6 +1,6 @@
 // Register file on the core side of the APB handshake, with the block's counters.
-// A rising edge of the synchronized cfg_req starts an access. Counter and constant registers answer at once; ACM
-// entries go through the table and answer when it is done. cfg_rdata and cfg_err are loaded before cfg_ack rises and
+// A rising edge of the synchronized cfg_req copies the request and decodes it one cycle later. Counter and constant
+// registers answer then; ACM entries go through the table and answer when it is done. cfg_rdata and cfg_err are loaded before cfg_ack rises and
 // have no reset, so a core reset after the acknowledge leaves the answer intact for the APB side.
 module mcb_regs
   import mcb_pkg::*;
@@ -41,6 +41,7 @@ module mcb_regs
 
   typedef enum logic [1:0] {
     IDLE,
+    DECODE,
     TABLE,
     ACK
   } state_t;
@@ -54,34 +55,41 @@ module mcb_regs
   logic [31:0] dropped [CARRIERS];
   logic [31:0] invalid [CARRIERS];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      packets <= '0;
-      fragments <= '0;
-      for (int c = 0; c < CARRIERS; c++) begin
-        frames[c] <= '0;
-        dropped[c] <= '0;
-        invalid[c] <= '0;
-      end
-    end else begin
-      if (event_packet) begin
-        packets <= packets + 32'd1;
-      end
-      if (event_fragment) begin
-        fragments <= fragments + 32'd1;
-      end
-      for (int c = 0; c < CARRIERS; c++) begin
-        if (event_frame[c]) begin
-          frames[c] <= frames[c] + 32'd1;
-        end
-        if (event_req_dropped[c]) begin
-          dropped[c] <= dropped[c] + 32'd1;
-        end
-        if (event_req_invalid[c]) begin
-          invalid[c] <= invalid[c] + 32'd1;
-        end
-      end
-    end
+  mcb_counter u_packets (
+    .clk(clk),
+    .rst(rst),
+    .event_in(event_packet),
+    .count(packets)
+  );
+
+  mcb_counter u_fragments (
+    .clk(clk),
+    .rst(rst),
+    .event_in(event_fragment),
+    .count(fragments)
+  );
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+    mcb_counter u_frames (
+      .clk(clk),
+      .rst(rst),
+      .event_in(event_frame[c]),
+      .count(frames[c])
+    );
+
+    mcb_counter u_dropped (
+      .clk(clk),
+      .rst(rst),
+      .event_in(event_req_dropped[c]),
+      .count(dropped[c])
+    );
+
+    mcb_counter u_invalid (
+      .clk(clk),
+      .rst(rst),
+      .event_in(event_req_invalid[c]),
+      .count(invalid[c])
+    );
   end
 
   // request edge
@@ -98,33 +106,47 @@ module mcb_regs
 
   assign take = (state == IDLE) & req_sync & !req_previous;
 
+  // request copy
+  // cfg_write, cfg_addr and cfg_wdata come from the APB domain and are stable from before the request edge
+  // until cfg_ack, so they are copied once at the edge and decoded from the copy in the next cycle.
+  logic access_write;
+  logic [11:0] access_addr;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_write <= cfg_write;
+      access_addr <= cfg_addr;
+      access_wdata <= cfg_wdata;
+    end
+  end
+
   // address decode
-  // cfg_addr and cfg_wdata come from the APB domain and are stable from before the request edge until cfg_ack.
   logic aligned;
   logic table_access;
   logic [2:0] carrier;
   logic mapped;
   logic [31:0] read_value;
 
-  assign aligned = cfg_addr[1:0] == 2'b00;
-  assign table_access = aligned & (cfg_addr[11:10] == 2'b01);
-  assign carrier = cfg_addr[6:4];
+  assign aligned = access_addr[1:0] == 2'b00;
+  assign table_access = aligned & (access_addr[11:10] == 2'b01);
+  assign carrier = access_addr[6:4];
 
   always_comb begin
     mapped = 1'b0;
     read_value = '0;
-    if (aligned && cfg_addr[11:5] == 7'h00) begin
+    if (aligned && access_addr[11:5] == 7'h00) begin
       mapped = 1'b1;
-      unique case (cfg_addr[4:2])
+      unique case (access_addr[4:2])
         3'd0: read_value = ID_VALUE;
         3'd1: read_value = CONFIG_VALUE;
         3'd4: read_value = packets;
         3'd5: read_value = fragments;
         default: mapped = 1'b0;
       endcase
-    end else if (aligned && cfg_addr[11:7] == 5'b00010) begin
+    end else if (aligned && access_addr[11:7] == 5'b00010) begin
       mapped = 1'b1;
-      unique case (cfg_addr[3:2])
+      unique case (access_addr[3:2])
         2'd0: read_value = frames[carrier];
         2'd1: read_value = dropped[carrier];
         2'd2: read_value = invalid[carrier];
@@ -133,10 +155,9 @@ module mcb_regs
     end
   end
 
-  // ACM access fields pass straight through; the table loads them with acm_acc_req.
-  assign acm_acc_write = cfg_write;
-  assign acm_acc_addr = cfg_addr[9:2];
-  assign acm_acc_wdata = cfg_wdata;
+  assign acm_acc_write = access_write;
+  assign acm_acc_addr = access_addr[9:2];
+  assign acm_acc_wdata = access_wdata;
 
   // handshake
   always_ff @(posedge clk) begin
@@ -147,16 +168,19 @@ module mcb_regs
       acm_acc_req <= 1'b0;
     end else begin
       req_previous <= req_sync;
-      acm_acc_req <= take & table_access;
+      acm_acc_req <= (state == DECODE) & table_access;
       unique case (state)
         IDLE: begin
           if (take) begin
-            if (table_access) begin
-              state <= TABLE;
-            end else begin
-              cfg_ack <= 1'b1;
-              state <= ACK;
-            end
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (table_access) begin
+            state <= TABLE;
+          end else begin
+            cfg_ack <= 1'b1;
+            state <= ACK;
           end
         end
         TABLE: begin
@@ -180,7 +204,7 @@ module mcb_regs
 
   // answer, loaded at the edge where cfg_ack rises
   always_ff @(posedge clk) begin
-    if (take && !table_access) begin
+    if (state == DECODE && !table_access) begin
       cfg_rdata <= read_value;
       cfg_err <= !mapped;
     end else if (state == TABLE && acm_acc_done) begin
