@@ -1,0 +1,101 @@
+# Nardoo-MCB build. Run from the repository's root; outputs go under build/.
+
+TOP := nardoo_mcb
+ENGINES ?= 5
+COUNT_ENGINES := 2 3 4 5
+
+KIT := $(FLOW_HOME)/platforms/asap7
+STACK_DIR := build/tech/asap7
+STACK_LEF := $(STACK_DIR)/lef/asap7_tech_1x_201209.lef
+PLATFORM_DIR ?= $(STACK_DIR)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+SYNTH_DIR := build/$(TOP)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES ?= 1
+COUNTS_DIR := build/counts
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help tech synth counts early FORCE
+
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
+# sha256 of every input and its settings, and is rewritten only when that text changes.
+# $(call stamp,STAMP,INPUTS,SETTINGS)
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+FORCE:
+
+# seven-layer technology set-up
+TECH_INPUTS := tech/make_stack.tcl tests/check_stack_views.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt
+
+build/tech/inputs.sha256: FORCE
+	$(call stamp,$@,$(TECH_INPUTS),)
+
+$(STACK_LEF): build/tech/inputs.sha256
+	tclsh tech/make_stack.tcl build/tech
+	tclsh tests/check_stack_views.tcl $(STACK_DIR)
+
+tech: $(STACK_LEF)
+
+# synthesis
+SYNTH_INPUTS := design.json $(RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk \
+	$(STACK_LEF) $(STACK_DIR)/setRC.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(STACK_LEF)
+	$(call stamp,$@,$(SYNTH_INPUTS),ENGINES=$(ENGINES) STAGES=$(SYNTH_STAGES) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(ENGINES),$(SYNTH_STAGES))
+	cp $(SDC_FUNC) $(SYNTH_DIR)/$(TOP).sdc
+	@cat $(SYNTH_DIR)/cells.tsv
+
+synth: $(SYNTH_NETLIST)
+
+# cell counts at each number of engines
+$(COUNTS_DIR)/inputs.sha256: FORCE | $(STACK_LEF)
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(COUNTS_DIR)/engines%/cells.tsv: $(COUNTS_DIR)/inputs.sha256
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(dir $@),$*,0)
+
+$(COUNTS_DIR)/counts.tsv: $(foreach engines,$(COUNT_ENGINES),$(COUNTS_DIR)/engines$(engines)/cells.tsv)
+	awk -F '\t' ' \
+		FNR == 1 { engines = FILENAME; sub(/.*engines/, "", engines); sub(/\/.*/, "", engines); column[++columns] = engines; next } \
+		!($$1 in seen) { seen[$$1] = 1; if ($$1 !~ /^(total|macros|slvt)$$/) unit[++units] = $$1 } \
+		{ count[$$1, engines] = $$2 } \
+		function row(name, label,  i) { printf "%s", label; for (i = 1; i <= columns; i++) printf "\t%s", ((name, column[i]) in count) ? count[name, column[i]] : "-"; print "" } \
+		END { printf "unit"; for (i = 1; i <= columns; i++) printf "\tENGINES=%s", column[i]; print ""; \
+			for (j = 1; j <= units; j++) row(unit[j], unit[j]); row("total", "total"); row("macros", "macros"); row("slvt", "slvt"); \
+			printf "slvt_pct"; for (i = 1; i <= columns; i++) printf "\t%.1f", 100 * count["slvt", column[i]] / count["total", column[i]]; print "" }' \
+		$^ > $@
+	@cat $@
+
+counts: $(COUNTS_DIR)/counts.tsv
+
+# early sign-off on the placed DEF, or on the synthesized netlist before there is one
+PLACED_DEF ?= build/$(TOP)/layout/3_place.def
+EARLY_INPUT ?= $(firstword $(wildcard $(PLACED_DEF)) $(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+
+help:
+	@echo "make tech     seven-layer platform from the kit in $(STACK_DIR), checked against the kit"
+	@echo "make synth    $(SYNTH_NETLIST) and its SDC, at ENGINES=$(ENGINES)"
+	@echo "make counts   cells per unit at ENGINES = $(COUNT_ENGINES), in $(COUNTS_DIR)/counts.tsv"
+	@echo "make early    signoff --early on $(EARLY_INPUT)"
+	@echo "Threads: THREADS=$(THREADS). Tools and their versions: tools/README.rst"

@@ -1,0 +1,73 @@
+# Nardoo-MCB, one flat level
+include = "signoff/nardoo_mcb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/nardoo_mcb/synth/nardoo_mcb.v"
+def = "build/nardoo_mcb/layout/6_final.def"
+gds = "build/nardoo_mcb/layout/6_final.gds"
+
+# own simulation models; the kit's fakeregfile model has the wrong ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nardoo_mcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nardoo_mcb_shift.sdc"]
+
+# drivers and loads of the specification, every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# the traffic manager samples tready like data
+[[timing.port]]
+name = ["s_axis_tready"]
+output_ns = [0.0, 0.320]
+
+# scan ports, a fifth of the period of their chain's clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# shift mode keeps the functional budgets on the data ports
+[[timing.port]]
+name = ["s_axis_tdata", "s_axis_tkeep", "s_axis_tlast", "s_axis_tvalid"]
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["car*_req", "car*_profile", "car*_credit"]
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["car*_data", "car*_valid", "car*_sof", "car*_eof", "car*_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by placement after the floorplan"
