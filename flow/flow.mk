@@ -1,0 +1,212 @@
+# Layout flow from the synthesized netlist to a placed design
+#
+# Each stage writes a checkpoint (.odb and .def) and a stamp. A stage's hash
+# covers its scripts, inputs and settings; the stamp is redone when that hash
+# changes or when the stage before it was redone, so a change restarts the
+# flow at the first stage that it touches.
+
+LAYOUT_DESIGN ?= nardoo_mcb
+LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_NETLIST ?= build/$(LAYOUT_DESIGN)/synth/$(LAYOUT_DESIGN).v
+LAYOUT_SDC ?= constraints/$(LAYOUT_DESIGN)_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/$(LAYOUT_DESIGN)_shift.sdc
+LAYOUT_PYTHON ?= python3
+PICTURE_TOOL ?= openroad
+
+# Seven-layer platform from build/tech (the kit's files linked, the
+# technology LEF, RC and tracks without M8 and M9)
+LAYOUT_PLATFORM ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR),build/tech/asap7)
+LAYOUT_TECH_LEF ?= $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef
+LAYOUT_CELL_LEFS ?= $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+LAYOUT_MACRO_LEFS ?= $(LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef $(LAYOUT_PLATFORM)/lef/fakeram7_256x32.lef
+LAYOUT_LIB_DIR ?= $(LAYOUT_PLATFORM)/lib/NLDM
+layout_libs = $(foreach vt,LVT SLVT,\
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LAYOUT_LIB_DIR)/fakeregfile_128x64.lib $(LAYOUT_LIB_DIR)/fakeram7_256x32.lib
+LAYOUT_LIBS_SLOW ?= $(call layout_libs,SS)
+LAYOUT_LIBS_FAST ?= $(call layout_libs,FF)
+LAYOUT_TRACKS_TCL ?= $(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
+LAYOUT_RC_TCL ?= $(LAYOUT_PLATFORM)/setRC.tcl
+LAYOUT_TAP_CELL ?= TAPCELL_ASAP7_75t_L
+LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
+
+# Every stage sets its thread count to LAYOUT_THREADS; LAYOUT_CPUS (such as
+# 0-7) also binds the run to those cores.
+layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
+  LAYOUT_THREADS='$(LAYOUT_THREADS)' NETLIST='$(LAYOUT_NETLIST)' \
+  SDC_FUNC='$(LAYOUT_SDC)' SDC_SHIFT='$(LAYOUT_SHIFT_SDC)' TECH_LEF='$(LAYOUT_TECH_LEF)' \
+  CELL_LEFS='$(strip $(LAYOUT_CELL_LEFS))' MACRO_LEFS='$(strip $(LAYOUT_MACRO_LEFS))' \
+  LIBS_SLOW='$(strip $(LAYOUT_LIBS_SLOW))' LIBS_FAST='$(strip $(LAYOUT_LIBS_FAST))' \
+  TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
+  TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
+  $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)
+layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
+
+# $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set: the top Makefile includes tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(2)"
+	@$(layout_env) $(layout_pin) $(LAYOUT) -exit $(1) \
+	  > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# $(call layout_hash,FILES,SETTINGS): rewritten only when the content changes
+define layout_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+floorplan_inputs = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/views.tcl flow/scan_cells.tcl \
+  $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
+  $(LAYOUT_TRACKS_TCL)
+pdn_inputs = flow/pdn.tcl flow/views.tcl
+scan_inputs = flow/scan.tcl flow/scan_cells.tcl flow/views.tcl
+place_inputs = flow/place.tcl flow/stitch.tcl flow/place_reports.tcl flow/views.tcl \
+  $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+
+.PHONY: floorplan pdn scan place check-floorplan check-floorplan-bad picture layout-clean layout-force
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.stamp
+pdn: $(LAYOUT_DIR)/2_pdn.stamp
+scan: $(LAYOUT_DIR)/2_scan.stamp
+place: $(LAYOUT_DIR)/3_place.stamp
+
+$(LAYOUT_DIR)/%.hash: layout-force
+	$(call layout_hash,$($*_inputs),$(layout_settings))
+layout-force: ;
+
+$(LAYOUT_DIR)/floorplan.hash: | $(LAYOUT_NETLIST) $(LAYOUT_TECH_LEF)
+
+$(LAYOUT_DIR)/1_floorplan.stamp: $(LAYOUT_DIR)/floorplan.hash
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+	@touch $@
+
+$(LAYOUT_DIR)/2_pdn.stamp: $(LAYOUT_DIR)/pdn.hash $(LAYOUT_DIR)/1_floorplan.stamp
+	$(call layout_stage,flow/pdn.tcl,2_pdn)
+	@touch $@
+
+$(LAYOUT_DIR)/2_scan.stamp: $(LAYOUT_DIR)/scan.hash $(LAYOUT_DIR)/2_pdn.stamp
+	$(call layout_stage,flow/scan.tcl,2_scan)
+	@touch $@
+
+$(LAYOUT_DIR)/3_place.stamp: $(LAYOUT_DIR)/place.hash $(LAYOUT_DIR)/2_scan.stamp
+	$(call layout_stage,flow/place.tcl,3_place)
+	@touch $@
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(LAYOUT_DIR)/3_place.stamp
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --layout $(LAYOUT_DIR) \
+	  --tech-lef $(LAYOUT_TECH_LEF) --flow flow
+
+# The check must fail on a floorplan that breaks its rules
+check-floorplan-bad:
+	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py --layout tests/cases/floorplan_bad \
+	  --tech-lef tests/cases/floorplan_bad/tech.lef --flow tests/cases/floorplan_bad; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan failed the bad floorplan, as it should"; fi
+
+picture: $(LAYOUT_DIR)/3_place.png
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.stamp flow/picture.tcl
+	$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
+
+# Back end: clock tree, route, ECO and finish, with the hand-off views
+#
+# The ECO stage always runs; its script repairs only when the routed design
+# misses setup or hold, and else passes the database on unchanged.
+
+LAYOUT_KLAYOUT ?= klayout
+LAYOUT_LYT ?= $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+LAYOUT_CELL_GDS ?= $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Neither SRAM model has a layout in the kit
+LAYOUT_GDS_ALLOW_EMPTY ?= fake.*
+VIEWS_DIR ?= build/views
+
+cts_inputs = flow/cts.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+eco_inputs = flow/eco.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+finish_inputs = flow/finish.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL)
+
+.PHONY: cts route eco finish gds final-pictures views
+
+cts: $(LAYOUT_DIR)/4_cts.stamp
+route: $(LAYOUT_DIR)/5_route.stamp
+eco: $(LAYOUT_DIR)/5_route_eco.stamp
+finish: $(LAYOUT_DIR)/6_final.stamp
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/cts.hash $(LAYOUT_DIR)/3_place.stamp
+	$(call layout_stage,flow/cts.tcl,4_cts)
+	@touch $@
+
+$(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/route.hash $(LAYOUT_DIR)/4_cts.stamp
+	$(call layout_stage,flow/route.tcl,5_route)
+	@touch $@
+
+$(LAYOUT_DIR)/5_route_eco.stamp: $(LAYOUT_DIR)/eco.hash $(LAYOUT_DIR)/5_route.stamp
+	$(call layout_stage,flow/eco.tcl,5_route_eco)
+	@touch $@
+
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/finish.hash $(LAYOUT_DIR)/5_route_eco.stamp
+	$(call layout_stage,flow/finish.tcl,6_final)
+	@touch $@
+
+# GDS: the routed DEF merged with the cells' layouts. The technology's LEF
+# paths are rewritten relative to the DEF's folder in a copy beside it.
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.stamp flow/stream_gds.py $(LAYOUT_LYT)
+	$(LAYOUT_KLAYOUT) -b -r flow/stream_gds.py \
+	  -rd design_def=$(LAYOUT_DIR)/6_final.def -rd lyt=$(LAYOUT_LYT) -rd out=$@ \
+	  -rd lefs='$(strip $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS))' \
+	  -rd cells='$(strip $(LAYOUT_CELL_GDS))' -rd allow_empty='$(LAYOUT_GDS_ALLOW_EMPTY)' \
+	  > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
+
+# Layout picture and congestion map
+final-pictures: $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/5_route_congestion.png
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.stamp flow/picture.tcl
+	$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1
+$(LAYOUT_DIR)/5_route_congestion.png: $(LAYOUT_DIR)/5_route.stamp flow/congestion_map.py
+	$(LAYOUT_PYTHON) flow/congestion_map.py $(LAYOUT_DIR)/reports/5_route_demand.tsv $(LAYOUT_DIR)/bands.txt $@
+
+# Hand-off views: abstract, one timing model and SPEF per corner, netlist
+# and constraints. Each corner is written in a session of its own.
+views: $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef $(VIEWS_DIR)/$(LAYOUT_DESIGN)_slow.lib \
+  $(VIEWS_DIR)/$(LAYOUT_DESIGN)_fast.lib $(VIEWS_DIR)/$(LAYOUT_DESIGN).v $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
+
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_DIR)/6_final.stamp flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call layout_stage_env,flow/views_abstract.tcl,views_abstract,VIEWS_DIR='$(VIEWS_DIR)')
+
+$(VIEWS_DIR)/$(LAYOUT_DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.stamp flow/views_model.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call layout_stage_env,flow/views_model.tcl,views_model_$*,VIEWS_DIR='$(VIEWS_DIR)' VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/6_final.stamp $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/6_final.v $@
+	cp $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# $(call layout_stage_env,SCRIPT,LOG,VARIABLES): a stage with variables of its own
+define layout_stage_env
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(2)"
+	@$(layout_env) $(3) $(layout_pin) $(LAYOUT) -exit $(1) \
+	  > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
+endef

@@ -1,0 +1,51 @@
+# Scan flip-flops
+#
+# Every flip-flop but those of the two reset synchronizers becomes its SDFH
+# twin. The library cells differ in their pins, so each flop is rebuilt under
+# its own name on its own nets; SE and SI stay open until the chains are
+# stitched after the first global placement.
+
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] scan_cells.tcl]
+read_db [layout_path 2_pdn.odb]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set kept {}
+foreach inst [reset_sync_flops $block] {
+  dict set kept [$inst getName] 1
+}
+if {[dict size $kept] == 0} {
+  error "no reset synchronizer found: no flip-flop has an asynchronous clear"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![is_flop_master $master_name] || [string match SDF* $master_name] || [dict exists $kept [$inst getName]]} {
+    continue
+  }
+  set twin [scan_twin $master_name]
+  if {$twin eq ""} {
+    error "[$inst getName] ($master_name) has no scan twin"
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  dict for {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  incr swapped
+}
+puts "Scan: $swapped flip-flops swapped, [dict size $kept] kept in reset synchronizers: [lsort [dict keys $kept]]"
+
+write_checkpoint_files 2_scan
