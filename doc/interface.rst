@@ -223,7 +223,7 @@ profile. Requests and credits while ``car<i>_ready`` is low are ignored.
 Latency and throughput
 ----------------------
 
-Each engine packs 16 bytes a cycle. With four engines the block carries the full ingress rate.
+Each engine packs 16 bytes a cycle. The block has five engines, so it carries the full ingress rate with one to spare.
 
 When the buffer is empty and an engine is sending idle fill on a carrier whose credit covers the frame, the beat that
 holds a packet's first byte leaves that carrier's port at most 14 cycles after the edge that takes the packet's first
@@ -257,7 +257,7 @@ error. Reads have no side effects.
    * - ``0x004``
      - ``CONFIG``
      - RO
-     - ``0x0000_0084``
+     - ``0x0000_0085``
      - Bits 3:0 number of engines, bits 7:4 number of carriers
    * - ``0x010``
      - ``RX_PACKETS``
@@ -297,7 +297,7 @@ error. Reads have no side effects.
 
 An ``ACM`` entry reads as the valid flag in bit 31, zeros in bits 30:16 and the size in bits 15:0. A write stores bits
 15:0 of ``pwdata`` and sets the valid flag. A core reset clears every valid flag and keeps the sizes. Counters are
-cleared by the core reset only. The ``CONFIG`` reset value shows four engines; it follows the top's ``ENGINES``.
+cleared by the core reset only. The ``CONFIG`` value shows five engines; it follows the top's ``ENGINES``.
 
 When requests meet
 ------------------

@@ -2,7 +2,7 @@
 module nardoo_mcb
   import mcb_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 5
 ) (
   // clocks and resets
   input logic clk,
