@@ -1,0 +1,87 @@
+# Fill, final checks, sign-off files and timing at each mode and corner
+
+set ::timing_corners {slow fast}
+source [file join [file dirname [info script]] views.tcl]
+read_db [layout_path 5_route_eco.odb]
+source_for_stack $::env(RC_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir [layout_path reports]
+file mkdir $report_dir
+
+# Fill
+#
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them. The half-site filler closes every gap.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+# Every site of every row taken
+set row_gaps 0
+set used {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict incr used [$box yMin] [$box dx]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set taken [expr {[dict exists $used [$box yMin]] ? [dict get $used [$box yMin]] : 0}]
+  dict set used [$box yMin] [expr {$taken - [$box dx]}]
+}
+dict for {y left} $used {
+  if {$left != 0} {
+    incr row_gaps
+  }
+}
+puts "Fill: $row_gaps row lines with cells not matching their row length"
+
+# Checks
+check_placement -verbose
+set wiring_faults [check_wiring]
+set drc_file [file join $report_dir 6_final_drc.rpt]
+detailed_route -check_only -output_drc $drc_file
+set violations [drc_count $drc_file]
+puts "Final checks: $row_gaps unfilled row lines, $wiring_faults wiring faults, $violations router violations"
+
+# Sign-off files, written before extraction
+write_checkpoint_files 6_final
+write_verilog [layout_path 6_final.v]
+
+# Timing at each mode and corner, on extracted wires
+# Shorts that the router left would stop extraction, and the figures are
+# wanted all the same; the shorts stand in the violation count above.
+extract_parasitics -allow_connection_faults -ext_model_file [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
+write_spef [layout_path 6_final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [layout_path 6_final.spef]
+}
+
+set slack {}
+foreach mode {func shift} {
+  read_tree_constraints $::env(SDC_[string toupper $mode]) 0
+  lappend slack {*}[corner_slack 6_final $mode]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set name [expr {$side eq "max" ? "setup" : "hold"}]
+      report_checks -path_delay $side -scenes $corner -group_path_count 20 -fields {slew capacitance fanout} \
+        > [file join $report_dir 6_final_${mode}_${corner}_${name}.rpt]
+    }
+  }
+}
+
+report_design_area
+set handle [open [file join $report_dir 6_final_slack.tsv] w]
+puts $handle "stage\tmode\tcorner\tsetup_worst_ps\tsetup_tns_ps\thold_worst_ps\thold_tns_ps"
+puts $handle [join $slack "\n"]
+puts $handle "# unfilled row lines $row_gaps, wiring faults $wiring_faults, router violations $violations"
+close $handle
+
+# A failed check is written down here and judged by sign-off; the GDS and
+# the views still follow from this database.
+if {$row_gaps > 0 || $wiring_faults > 0 || $violations > 0} {
+  puts "Final checks FAILED: $row_gaps unfilled row lines, $wiring_faults wiring faults, $violations router violations"
+}
