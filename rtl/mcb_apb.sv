@@ -1,5 +1,5 @@
 // APB completer on pclk, with a four-phase handshake into the core domain.
-// The registered setup phase starts an access: cfg_write, cfg_addr and cfg_wdata are loaded from the pins, which the
+// The registered setup phase, or an access phase whose setup was missed in reset, starts an access: cfg_write, cfg_addr and cfg_wdata are loaded from the pins, which the
 // requester holds until pready, and cfg_req rises one cycle later. The synchronized cfg_ack completes the access
 // with the core's data, and a synchronized core reset completes it with pslverr instead. A new request waits until
 // the synchronized cfg_ack is low.
@@ -66,8 +66,21 @@ module mcb_apb
     end
   end
 
-  // The registered copy of the access phase that has just ended never looks like a setup phase.
-  assign start = (state == IDLE) & select & !enable;
+  // The registered copy of the access phase that has just been answered must not start another access, but an access
+  // phase whose setup phase fell while the completer was still in reset must.
+  logic answered;
+
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      answered <= 1'b0;
+    end else if (pready) begin
+      answered <= 1'b1;
+    end else if (!(select & enable)) begin
+      answered <= 1'b0;
+    end
+  end
+
+  assign start = (state == IDLE) & select & !pready & (!enable | !answered);
 
   // The address and data pins stay stable until pready, so they are loaded directly.
   always_ff @(posedge pclk) begin
