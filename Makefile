@@ -22,9 +22,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include checks/checks.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help tech synth counts early FORCE
+.PHONY: help tech synth counts early ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
 # sha256 of every input and its settings, and is rewritten only when that text changes.
@@ -93,9 +94,14 @@ EARLY_INPUT ?= $(firstword $(wildcard $(PLACED_DEF)) $(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
+# continuous integration: every step in order, with a closing count
+ci:
+	bash scripts/ci.sh
+
 help:
 	@echo "make tech     seven-layer platform from the kit in $(STACK_DIR), checked against the kit"
 	@echo "make synth    $(SYNTH_NETLIST) and its SDC, at ENGINES=$(ENGINES)"
 	@echo "make counts   cells per unit at ENGINES = $(COUNT_ENGINES), in $(COUNTS_DIR)/counts.tsv"
 	@echo "make early    signoff --early on $(EARLY_INPUT)"
+	@echo "make ci       the CI steps: tech, own checks, sign-off function, synthesis, layout, gates, equivalence"
 	@echo "Threads: THREADS=$(THREADS). Tools and their versions: tools/README.rst"

@@ -8,6 +8,14 @@ synth = "build/nardoo_mcb/synth/nardoo_mcb.v"
 def = "build/nardoo_mcb/layout/6_final.def"
 gds = "build/nardoo_mcb/layout/6_final.gds"
 
+# the seven-layer set-up, built by make tech from the installed kit
+[platform]
+lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
 # own simulation models; the kit's fakeregfile model has the wrong ports
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
+setup. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - synthesis, 2 to 5 engines
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`01_first_synthesis`
+   * - 02
+     - placement, 4 engines
+     - -103.5
+     - -4,011
+     - n/a
+     - 0
+     - n/a
+     - 12,293 (netlist)
+     - :doc:`02_first_placement`
+   * - 03
+     - GDS, 5 engines
+     - +13.8
+     - 0
+     - -7.6
+     - 0
+     - 872
+     - 21,006
+     - :doc:`03_first_route`
