@@ -85,7 +85,10 @@ Fragment allocator
 and the sequence number. Bytes are allocatable when the head is valid and its bytes written exceed the offset.
 
 ``alloc_empty`` is registered and high when nothing is allocatable. It falls at most one edge after the head shows new
-bytes. It may be low while another engine's grant takes the last bytes, so a request can end with ``frag_none``.
+bytes. It may be low while another engine's grant takes the last bytes, so a request can end with ``frag_none``. The
+allocator does not see the descriptor behind the head, so after a cut that pops the head ``alloc_empty`` stays low for
+one cycle and rises at the next edge only if no further packet is there. With minimum-size packets every cut pops the
+head, and a rise at each pop would stop new requests in every cycle that follows a cut.
 
 ``frag_req[e]`` is a register in engine ``e``. ``frag_space[e]`` is the largest payload that fits (room left in the frame
 less the four header bytes), at least 1 while ``frag_req[e]`` is high. At most one ``frag_gnt`` bit is high in a cycle,
@@ -156,11 +159,13 @@ Packing engine
 needs no further fragment for it (the room left after the fragments already granted is under 5 bytes). ``frame_valid``
 pulses with ``frame`` to hand it a frame. A frame whose ``restart`` bit is set starts with ``RESTART_HEADER``.
 
-While ``alloc_empty`` is high and it holds no fragment, the engine sends idle fill without asking. Otherwise it asks
-for a fragment ahead of the header position where it will go, holding up to two granted fragments ahead of the one that
-it sends. If the engine reaches a header position with no fragment granted while a request is outstanding, it holds
-that position (``out_valid`` low) until the answer comes, and on ``frag_none`` writes an idle header there. When fewer
-than five bytes of the frame remain, it pads with zeros.
+While ``alloc_empty`` is high and it holds no fragment, the engine sends idle fill without asking. Otherwise it asks for
+a fragment ahead of the header position where it will go, holding up to two granted fragments ahead of the one that it
+sends. It does not ask in the cycle after a grant whose fragment has ``last`` set, because ``alloc_empty`` does not yet
+show whether another packet waits, and a ``frag_none`` answer there would hold the beat with the fragment's end. If the
+engine reaches a header position with no fragment granted while a request is outstanding, it holds that position
+(``out_valid`` low) until the answer comes, and on ``frag_none`` writes an idle header there. When fewer than five bytes
+of the frame remain, it pads with zeros.
 
 Each engine has two read ports and a prefetch buffer of eight lines. It asks only for lines that have a free slot, and
 reports ``frag_done`` once the read of a fragment's last line is granted.

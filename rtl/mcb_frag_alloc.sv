@@ -142,7 +142,9 @@ module mcb_frag_alloc
       if (any_request) begin
         upper <= upper_next;
       end
-      alloc_empty <= !allocatable || (cut && takes_rest);
+      // The descriptor after the head is not visible here, so after a cut that pops the head we keep alloc_empty
+      // low. A request that then finds the queue empty ends with frag_none.
+      alloc_empty <= !allocatable || (cut && takes_rest && !head_complete);
     end
   end
 

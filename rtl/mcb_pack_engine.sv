@@ -52,8 +52,53 @@ module mcb_pack_engine
   localparam int FRAMES = 3;
   localparam int LINES_W = 6;
 
+  typedef struct packed {
+    logic [31:0] header;
+    logic [POS_W-1:0] pos;
+  } header_entry_t;
+
+  typedef struct packed {
+    logic [LINE_AW-1:0] line;
+    logic [LINES_W-1:0] lines;
+    logic [3:0] rotate;
+    logic [BEAT_W-1:0] beat;
+    logic [3:0] first_byte;
+    logic [3:0] last_byte;
+  } fetch_entry_t;
+
+  typedef struct packed {
+    logic [2:0] carrier;
+    logic [BEATS_W-1:0] beats;
+    logic [2:0] pad;
+  } frame_entry_t;
+
   function automatic logic [1:0] next_index(logic [1:0] index);
     return index == 2'd2 ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Queue and frame indexes run 0, 1, 2 and never reach 3, so a read takes 3 as 2.
+  function automatic logic pick_flag(logic [2:0] flags, logic [1:0] index);
+    return index[1] ? flags[2] : index[0] ? flags[1] : flags[0];
+  endfunction
+
+  function automatic logic [TAG_W-1:0] pick_tag(logic [TAG_W-1:0] first, logic [TAG_W-1:0] second,
+                                                logic [TAG_W-1:0] third, logic [1:0] index);
+    return index[1] ? third : index[0] ? second : first;
+  endfunction
+
+  function automatic header_entry_t pick_header(header_entry_t first, header_entry_t second, header_entry_t third,
+                                                logic [1:0] index);
+    return index[1] ? third : index[0] ? second : first;
+  endfunction
+
+  function automatic fetch_entry_t pick_fetch(fetch_entry_t first, fetch_entry_t second, fetch_entry_t third,
+                                              logic [1:0] index);
+    return index[1] ? third : index[0] ? second : first;
+  endfunction
+
+  function automatic frame_entry_t pick_frame(frame_entry_t first, frame_entry_t second, frame_entry_t third,
+                                             logic [1:0] index);
+    return index[1] ? third : index[0] ? second : first;
   endfunction
 
   function automatic logic [15:0] lanes_from(logic [3:0] lane);
@@ -119,9 +164,8 @@ module mcb_pack_engine
   logic beat_ready;
 
   // frames in order, the oldest at the output
-  logic [2:0] frame_carrier [FRAMES];
-  logic [BEATS_W-1:0] frame_beats [FRAMES];
-  logic [2:0] frame_pad [FRAMES];
+  frame_entry_t frame_list [FRAMES];
+  frame_entry_t head_frame;
   logic [1:0] frame_head;
   logic [1:0] frame_tail;
   logic [1:0] frame_count;
@@ -143,15 +187,12 @@ module mcb_pack_engine
   logic [QUEUE-1:0] entry_written;
   logic [QUEUE-1:0] entry_loaded;
   logic [QUEUE-1:0] entry_fetched;
-  logic [31:0] entry_header [QUEUE];
-  logic [POS_W-1:0] entry_pos [QUEUE];
   logic [TAG_W-1:0] entry_tag [QUEUE];
-  logic [LINE_AW-1:0] entry_line [QUEUE];
-  logic [LINES_W-1:0] entry_lines [QUEUE];
-  logic [3:0] entry_rotate [QUEUE];
-  logic [BEAT_W-1:0] entry_beat [QUEUE];
-  logic [3:0] entry_first_byte [QUEUE];
-  logic [3:0] entry_last_byte [QUEUE];
+  header_entry_t entry_header [QUEUE];
+  fetch_entry_t entry_fetch [QUEUE];
+  logic [TAG_W-1:0] head_tag;
+  header_entry_t write_entry;
+  fetch_entry_t load_entry;
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [1:0] queue_count;
@@ -279,8 +320,11 @@ module mcb_pack_engine
       if (take_step) begin
         plan_pos <= plan_done ? {plan_end, 4'b0} : plan_pos + POS_W'(step);
       end
+      // After a grant that ends a packet alloc_empty cannot show yet whether another packet waits, so we ask
+      // again only after one more cycle.
       frag_req <= (frag_req & ~frag_gnt)
-        | (plan_active_next & ~restart_pending_next & ~alloc_empty & (queue_count_next != 2'd3));
+        | (plan_active_next & ~restart_pending_next & ~alloc_empty & (queue_count_next != 2'd3)
+          & ~(grant_data & frag.last));
       frame_ready <= ~plan_active_next & (frame_count_next != 2'd3);
     end
   end
@@ -307,8 +351,13 @@ module mcb_pack_engine
   logic fetch_ends;
   logic [1:0] pending_head;
 
-  assign header_gap = entry_pos[write_index][POS_W-1:4] + 8'd1 - out_beat;
-  assign header_go = entry_valid[write_index] & ~entry_written[write_index] & (header_gap <= 8'd7);
+  assign head_tag = pick_tag(entry_tag[0], entry_tag[1], entry_tag[2], queue_head);
+  assign write_entry = pick_header(entry_header[0], entry_header[1], entry_header[2], write_index);
+  assign load_entry = pick_fetch(entry_fetch[0], entry_fetch[1], entry_fetch[2], load_index);
+
+  assign header_gap = write_entry.pos[POS_W-1:4] + 8'd1 - out_beat;
+  assign header_go = pick_flag(entry_valid, write_index) & ~pick_flag(entry_written, write_index)
+    & (header_gap <= 8'd7);
 
   // the oldest entry leaves once its header is written and its last line read is granted
   always_comb begin
@@ -317,13 +366,13 @@ module mcb_pack_engine
     end
   end
 
-  assign retire = entry_valid[queue_head] & entry_written[queue_head] & entry_fetched[queue_head]
-    & (pending_head == 2'b00);
+  assign retire = pick_flag(entry_valid, queue_head) & pick_flag(entry_written, queue_head)
+    & pick_flag(entry_fetched, queue_head) & (pending_head == 2'b00);
 
   assign load_next = next_index(load_index);
-  assign load_pending = entry_valid[load_index] & ~entry_loaded[load_index];
-  assign load_skip = load_pending & ~entry_data[load_index];
-  assign load_take = load_pending & entry_data[load_index] & (fetch_left == LINES_W'(dispatched));
+  assign load_pending = pick_flag(entry_valid, load_index) & ~pick_flag(entry_loaded, load_index);
+  assign load_skip = load_pending & ~pick_flag(entry_data, load_index);
+  assign load_take = load_pending & pick_flag(entry_data, load_index) & (fetch_left == LINES_W'(dispatched));
   assign bypass = grant_data & ~load_pending & (fetch_left == '0);
 
   always_ff @(posedge gated_clk) begin
@@ -351,12 +400,12 @@ module mcb_pack_engine
       if (load_skip | load_take | bypass) begin
         load_index <= load_next;
       end
-      frag_done <= retire & entry_data[queue_head];
+      frag_done <= retire & pick_flag(entry_data, queue_head);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    frag_done_tag <= entry_tag[queue_head];
+    frag_done_tag <= head_tag;
     if (header_go) begin
       entry_written[write_index] <= 1'b1;
     end
@@ -374,15 +423,15 @@ module mcb_pack_engine
       entry_written[queue_tail] <= 1'b0;
       entry_loaded[queue_tail] <= bypass;
       entry_fetched[queue_tail] <= bypass & (grant_lines == LINES_W'(dispatched));
-      entry_header[queue_tail] <= take_restart ? RESTART_HEADER : grant_data ? frag_header(frag) : 32'd0;
-      entry_pos[queue_tail] <= plan_pos;
+      entry_header[queue_tail].header <= take_restart ? RESTART_HEADER : grant_data ? frag_header(frag) : 32'd0;
+      entry_header[queue_tail].pos <= plan_pos;
       entry_tag[queue_tail] <= frag.tag;
-      entry_line[queue_tail] <= frag.addr[BYTE_AW-1:4];
-      entry_lines[queue_tail] <= grant_lines;
-      entry_rotate[queue_tail] <= grant_base[3:0];
-      entry_beat[queue_tail] <= grant_beat;
-      entry_first_byte[queue_tail] <= grant_first_byte;
-      entry_last_byte[queue_tail] <= grant_end[3:0];
+      entry_fetch[queue_tail].line <= frag.addr[BYTE_AW-1:4];
+      entry_fetch[queue_tail].lines <= grant_lines;
+      entry_fetch[queue_tail].rotate <= grant_base[3:0];
+      entry_fetch[queue_tail].beat <= grant_beat;
+      entry_fetch[queue_tail].first_byte <= grant_first_byte;
+      entry_fetch[queue_tail].last_byte <= grant_end[3:0];
     end
   end
 
@@ -475,7 +524,7 @@ module mcb_pack_engine
     end else if (bypass) begin
       fetch_left <= grant_lines - LINES_W'(dispatched);
     end else if (load_take) begin
-      fetch_left <= entry_lines[load_index];
+      fetch_left <= load_entry.lines;
     end else begin
       fetch_left <= fetch_left - LINES_W'(dispatched);
     end
@@ -491,12 +540,12 @@ module mcb_pack_engine
       fetch_last_byte <= grant_end[3:0];
       fetch_entry <= queue_tail;
     end else if (load_take) begin
-      fetch_line <= entry_line[load_index];
-      fetch_beat <= entry_beat[load_index];
-      fetch_rotate <= entry_rotate[load_index];
+      fetch_line <= load_entry.line;
+      fetch_beat <= load_entry.beat;
+      fetch_rotate <= load_entry.rotate;
       fetch_first <= 1'b1;
-      fetch_first_byte <= entry_first_byte[load_index];
-      fetch_last_byte <= entry_last_byte[load_index];
+      fetch_first_byte <= load_entry.first_byte;
+      fetch_last_byte <= load_entry.last_byte;
       fetch_entry <= load_index;
     end else begin
       fetch_line <= fetch_line + 10'(dispatched);
@@ -557,7 +606,7 @@ module mcb_pack_engine
   logic [3:0] idle_lane;
   logic [15:0] header_lanes;
 
-  assign header_lane = entry_pos[write_index][3:0];
+  assign header_lane = write_entry.pos[3:0];
   assign idle_lane = plan_pos[3:0];
   assign header_lanes = rotate_lanes(16'h000f, header_lane);
 
@@ -573,9 +622,9 @@ module mcb_pack_engine
     if (header_go) begin
       control_low_lanes <= header_lanes & lanes_from(header_lane);
       control_high_lanes <= header_lanes & ~lanes_from(header_lane);
-      control_slot <= slot_of(entry_pos[write_index][6:4]);
+      control_slot <= slot_of(write_entry.pos[6:4]);
       control_lane <= rotate_lanes(16'h0001, header_lane);
-      control_header <= entry_header[write_index];
+      control_header <= write_entry.header;
     end else begin
       control_low_lanes <= lanes_from(idle_lane);
       control_high_lanes <= plan_room > 16'd16 ? ~lanes_from(idle_lane) : 16'd0;
@@ -656,7 +705,8 @@ module mcb_pack_engine
   logic [15:0] pad_lanes;
   logic [2:0] head_pad;
 
-  assign head_pad = frame_pad[frame_head];
+  assign head_frame = pick_frame(frame_list[0], frame_list[1], frame_list[2], frame_head);
+  assign head_pad = head_frame.pad;
 
   always_comb begin
     pad_lanes = '0;
@@ -698,14 +748,14 @@ module mcb_pack_engine
         out_beat <= out_beat + 8'd1;
         out_slot <= {out_slot[SLOTS-2:0], out_slot[SLOTS-1]};
         out_first <= out_last;
-        out_last <= ~out_last & (out_count + 12'd2 == frame_beats[frame_head]);
+        out_last <= ~out_last & (out_count + 12'd2 == head_frame.beats);
         out_count <= out_last ? '0 : out_count + 12'd1;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    out_carrier <= frame_carrier[frame_head];
+    out_carrier <= head_frame.carrier;
     out_data <= beat_data;
   end
 
@@ -728,12 +778,12 @@ module mcb_pack_engine
 
   always_ff @(posedge gated_clk) begin
     if (frame_valid) begin
-      frame_carrier[frame_tail] <= frame.carrier;
-      frame_beats[frame_tail] <= frame.beats;
-      frame_pad[frame_tail] <= '0;
+      frame_list[frame_tail].carrier <= frame.carrier;
+      frame_list[frame_tail].beats <= frame.beats;
+      frame_list[frame_tail].pad <= '0;
     end
     if (plan_done) begin
-      frame_pad[plan_frame] <= room_after[2:0];
+      frame_list[plan_frame].pad <= room_after[2:0];
     end
   end
 

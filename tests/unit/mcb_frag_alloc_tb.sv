@@ -159,9 +159,13 @@ module mcb_frag_alloc_tb;
       int packet;
       int offset;
       logic [15:0] busy;
+      bit allocatable;
+      bit took_rest;
       packet = cut_packet;
       offset = cut_offset;
       busy = tag_busy;
+      allocatable = last_head_valid && int'(last_head_bytes) > offset && packet < PACKETS;
+      took_rest = 0;
 
       if ($countones(frag_gnt) > 1) fail("two grants");
       if ((last_req & ~last_gnt) != '0 && last_head_valid && int'(last_head_bytes) > offset && packet < PACKETS) begin
@@ -196,6 +200,7 @@ module mcb_frag_alloc_tb;
             held_line[e].push_back(packet_start[packet] + offset / 16);
             held_due[e].push_back(cycle + $urandom_range(1, 60));
             if (held_tag[e].size() > HELD) fail("engine holds too many");
+            took_rest = offset + length == int'(last_head_bytes);
             offset = offset + length;
             if (frag.last) begin
               packet++;
@@ -207,6 +212,9 @@ module mcb_frag_alloc_tb;
         end
       end
       if (event_fragment != (frag_gnt != '0 && !frag_none)) fail("event_fragment");
+
+      // alloc_empty follows the head a cycle back and stays low for a cycle after a pop
+      if (alloc_empty != (!allocatable || (took_rest && !last_head_complete))) fail("alloc_empty");
 
       // requests, space fixed while asking
       for (int e = 0; e < ENGINES; e++) begin

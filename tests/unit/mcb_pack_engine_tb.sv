@@ -251,6 +251,7 @@ module mcb_pack_engine_tb;
   logic empty_next;
 
   task automatic alloc_apply();
+    if (frag_req && frag_gnt && !frag_none && frag.last) fail("request in the cycle after a grant that ends a packet");
     frag_gnt = grant_next;
     frag_none = none_next;
     frag = frag_next;
