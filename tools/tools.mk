@@ -19,6 +19,5 @@ LAYOUT := laypnr -no_splash -threads $(THREADS)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
-# equivalence check
+# equivalence check: commands in tools/checks.mk, thread count in its job file
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
-EQUIV := eqcheck --threads $(THREADS)
