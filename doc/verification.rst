@@ -1,0 +1,344 @@
+Nardoo-MCB verification
+=======================
+
+The testbench ``nardoo_mcb_tb`` drives the whole block, ``nardoo_mcb``, through its ports only. A packet source feeds
+the ingress stream, eight modem models request frames and return credit, and a far-end model takes every carrier beat,
+parses the fragments and rebuilds the packets in sequence order. The APB requester is part of the bench module. Each
+run is one ``+test=NAME``, and all twelve are listed under ``bench`` in the design description. Stimulus and checks are
+done at the falling edge of ``clk`` (``pclk`` for APB), so nothing in the bench races the block's edges.
+
+Reference model
+---------------
+
+The model is the package ``mcb_ref_pkg``. It holds no copy of the packets. Each byte follows from the run's key, the
+packet number and the byte index, so the far end can check any byte of any packet as it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Role
+   * - ``packet_source``
+     - Sends packets of random or listed lengths with ``tkeep`` as the interface allows, at a chosen share of valid
+       cycles. It counts the packets, beats, bytes and buffer lines taken, and it is reset with ``rst_n``, as the
+       traffic manager is.
+   * - ``modem``
+     - Requests one frame at a time with a random profile, keeps a buffer of a fixed size that drains at a paced air
+       rate, and returns one credit for each beat drained. It can withhold credit, and it returns credit for its whole
+       buffer when ``car<i>_ready`` rises.
+   * - ``far_end``
+     - Checks frame length against the ACM entry that was requested, ``sof`` and ``eof``, the restart mark, headers,
+       padding and credit (no beat beyond the credit returned). It orders fragments by sequence number and compares
+       every packet byte for byte, with the first and last flags.
+
+The ACM model takes a new size when the APB write starts, because a waiting request may be served before ``pready``.
+The model was checked on its own by a self-test of the package (``tests/unit/mcb_ref_selftest.sv``).
+
+Checks in every run
+-------------------
+
+Every run ends by stopping the traffic and waiting until every packet has been delivered and every credit returned.
+It then reads ``RX_PACKETS``, ``TX_FRAGMENTS`` and, for each carrier, ``CAR_FRAMES``, ``CAR_DROPPED``, ``CAR_INVALID``
+and ``CAR_CREDIT``, and compares them with what the source and the far end saw. Throughout the run the bench also
+checks that no more frames are open than there are engines, that ``s_axis_tready``, ``car<i>_ready`` and
+``car<i>_valid`` are low in core reset and that the ready outputs are up 8 cycles after ``rst_n`` rises, that
+``car<i>_ready`` never falls outside reset, that no modem buffer overflows and that ``pready`` is never high outside
+an access. A watchdog ends a run after 400,000 core cycles. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Every run starts with both resets low for 80 cycles. ``presetn`` rises first, and an ``ID`` read starts in the same
+instant, so that its setup phase falls in the first ``pclk`` cycle after the reset. It must end with the ID or with
+``pslverr``, and never hang. ``rst_n`` follows 1.71 ns later.
+
+Runs
+----
+
+The review rows are the findings of *Nardoo-MCB design review*. Its last column uses some older run names, which are
+now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three reset runs (resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 12 18
+
+   * - Run
+     - What it does and checks
+     - Review rows
+     - Figures
+   * - ``workload``
+     - ACM sizes of 64, 512, 128 to 255 and 256 to 511 beats, every carrier requesting back to back with random
+       profiles, packets of 64 to 1,518 bytes offered in every cycle. Over 20,000 cycles of steady state the ingress
+       must not be held back in more than 1% of cycles. Then six backlog windows, where the engine rate must reach
+       15.8 bytes a cycle.
+     - R2, R3
+     - ``block_bytes_per_cycle``, ``ingress_bytes_per_cycle``, ``engine_bytes_per_cycle``
+   * - ``latency``
+     - 512-beat frames of idle fill on every carrier and 160 isolated packets of 1 to 1,518 bytes (the first eight of
+       1 to 8 bytes). The first byte must leave within 14 cycles of the edge that takes the first beat.
+     -
+     - ``first_byte_latency_cycles``
+   * - ``idle_fill``
+     - Carriers 0 and 1 with 64- and 100-beat frames and a 10-byte zero remainder in the modem. Frames of idle fill
+       must end within their size. Then 96 pairs of short packets, one timed to beat 2 of a frame and one to 3 to 14
+       beats before its end. At least one fragment must start with 20 to 28 bytes of the frame left, and frames with
+       data may run at most 16 cycles over their size.
+     - R1, R14
+     -
+   * - ``backlog``
+     - One engine on a full buffer of 1,500-byte packets (at least 15.0 bytes a cycle) and of 65-byte packets (at least
+       14.5). All engines from a full buffer on 1,500-byte packets, and on 65-byte packets where the ingress must not
+       be held back. A full buffer of 9,216-byte packets and 2,048-beat frames on every carrier, measured as a backlog
+       window (at least 15.5 per engine).
+     - R2, S1
+     - ``backlog_1500_one_engine_bytes_per_cycle`` and the four below it in the figures table
+   * - ``small_frames``
+     - 64-beat frames and 64-byte packets on eight carriers. The engines must reach 15.5 bytes a cycle unless the
+       ingress is not held back, and a frame may start with at most one idle beat on average.
+     - R3, R11
+     - ``small_frames_bytes_per_cycle``, ``frame_start_idle_beats``
+   * - ``midline``
+     - Odd frame sizes of 65 to 301 beats, which cut packets in mid-line, with credit paced at a beat in four and
+       600-beat modem buffers. Packets of 1 to 400 bytes, then 40 to 1,518, at 90% valid. The buffer must be full in
+       at least 10% of offered cycles, and every byte is compared at the far end.
+     - R4
+     -
+   * - ``paced``
+     - 128-beat frames, credit paced at a beat in three and 256-beat modem buffers. Carrier 3 fades to a beat in 24,
+       and carrier 5 withholds credit for 2 us from the middle of a fragment. Every other carrier must still get its
+       paced share, less two frames.
+     - R5
+     -
+   * - ``acm_apb``
+     - Requests right after reset to unwritten, zero, 63-, 2,049-, 64- and 2,048-beat entries. Invalid ones get no
+       frame, count once in ``CAR_INVALID`` and are served once a good entry is written. A request without credit waits,
+       and two more are dropped and counted. Writes to read-only registers are ignored, 12 unmapped addresses give
+       ``pslverr`` on read and write, all 256 ACM entries are written and read back, and credit saturates at 65,535
+       and still pays for a 2,048-beat frame.
+     - R9, S2
+     -
+   * - ``corners``
+     - The descriptor queue fills at 64 packets and the line buffer at 900 to 1,024 lines while no frame is requested.
+       Packet sizes at the edges, 9,216-byte packets over 64-beat frames (one must cross three carriers), as many
+       frames open as engines, and tiny packets until the sequence number wraps.
+     -
+     -
+   * - ``core_reset``
+     - Three core resets alone, at the minimum length and at random points in mid-traffic, with 1,024-beat modem
+       buffers. An ``ID`` read starts in the first ``pclk`` cycle after each reset, and a request and a credit arrive
+       before ``car<i>_ready`` rises. ACM sizes survive and valid flags do not, every carrier starts with the restart
+       mark, and the rate afterwards must be at least 90% of the rate before.
+     - R6 (part), R7, S3 (part), S4
+     -
+   * - ``apb_reset``
+     - An APB reset alone at 16 points through an ACM write, in 2.3 ns steps, in mid-traffic. The entry holds the old
+       or the new size and its eight neighbours are unchanged. An ``ID`` read starts in the first ``pclk`` cycle after
+       each reset and must return the ID with OKAY. Then both resets together with an access in flight and another in
+       the first cycle after, and at least 16 restart marks.
+     - R10 (part), S3 (part)
+     -
+   * - ``reset_handshake``
+     - A core reset in each core cycle of an APB read and of an ACM write. Every access is answered, a read gives the
+       right data or ``pslverr``, and a write leaves the valid flag clear and the old or the new size. Both outcomes
+       must occur.
+     - R8
+     -
+
+Every run prints ``FIGURE cycles``, its length in core cycles. Rows R12, R13, R15 and R16 are checked by synthesis,
+layout, timing and IR drop, not by this bench. The four-state part of R6 and the timing part of R10 need a four-state
+simulation and sign-off timing. The far end is reset with the block, so the slow carrier of S3 that still brings an old
+frame after a reset is not modelled. The bench checks only that every carrier's first frame starts with the restart mark
+and that numbering starts again at 0.
+
+Figures
+-------
+
+Data-fragment bytes are the headers and payload of data fragments. Idle fill, restart marks and padding are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``engine_bytes_per_cycle``
+     - ``workload``
+     - Data-fragment bytes that leave all carrier ports per cycle and per engine, over six backlog windows together. For
+       each window the carriers hold their requests until the buffer is full and ``s_axis_tready`` is low, then all
+       request back to back while the ingress is still offered in every cycle. The window opens in the first cycle in
+       which every engine has a frame at a port, and closes when the backlog falls under 4 KiB.
+   * - ``block_bytes_per_cycle``
+     - ``workload``
+     - Data-fragment bytes that leave all carrier ports per cycle, over 20,000 cycles of steady state with no backlog.
+       It is the ingress rate plus the headers.
+   * - ``ingress_bytes_per_cycle``
+     - ``workload``
+     - Packet bytes taken at the stream port per cycle, over the same window
+   * - ``first_byte_latency_cycles``
+     - ``latency``
+     - The longest time, over 160 packets, from the edge that takes a packet's first beat to the cycle in which its
+       first byte is at a carrier port
+   * - ``backlog_1500_one_engine_bytes_per_cycle``, ``backlog_65_one_engine_bytes_per_cycle``
+     - ``backlog``
+     - Data-fragment bytes per cycle on one carrier over 10,000 cycles of a backlog
+   * - ``backlog_1500_all_engines_bytes_per_cycle``, ``backlog_65_all_engines_bytes_per_cycle``
+     - ``backlog``
+     - Data-fragment bytes per cycle and per engine over 10,000 cycles, all carriers requesting. The ingress is the
+       limit here once the buffer has drained.
+   * - ``backlog_9216_all_engines_bytes_per_cycle``
+     - ``backlog``
+     - As ``engine_bytes_per_cycle``, for one backlog window of 9,216-byte packets and 2,048-beat frames
+   * - ``small_frames_bytes_per_cycle``
+     - ``small_frames``
+     - Data-fragment bytes per cycle and per engine over 10,000 cycles
+   * - ``frame_start_idle_beats``
+     - ``small_frames``
+     - Idle beats before the first data fragment of a frame, per frame, over the same window
+
+The backlog is the packet bytes taken at the ingress less the payload bytes delivered at the carrier ports. With the
+buffer full it is about 16,200 bytes, and five engines bring it down by about 18.5 bytes a cycle against a full-rate
+ingress, so a window lasts about 550 cycles. The backlog includes the fragments that the engines already hold, so
+an engine can run dry while others still hold bytes. A trace of the first windows, in 16-cycle steps, showed the
+engines at 15.6 to 16.0 bytes a cycle each down to a backlog of about 2 KiB, and at the ingress rate below it. The
+window closes at twice that. The figure hardly moves with the threshold (``workload`` with ``+seed=1`` to ``3`` on the
+RTL of the results below, in copies of the bench with the threshold changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 2 KiB
+     - 15.906
+     - 15.913
+     - 15.905
+   * - 4 KiB
+     - 15.915
+     - 15.931
+     - 15.871
+   * - 8 KiB
+     - 15.883
+     - 15.934
+     - 15.867
+
+Deliberate faults
+-----------------
+
+Each fault was put into a copy of the RTL, and the bench was built on the copy and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Run
+     - First failing message
+   * - Sequence number steps by two (fragment allocator)
+     - ``workload``
+     - ``far end: sequence gap: 2049 fragments wait for 1``
+   * -
+     - ``latency``
+     - ``latency: 1 packets not delivered after 4000 cycles``
+   * - Credit check 64 beats short (scheduler)
+     - ``paced``
+     - ``far end: carrier 0: beat 620 received against 619 beats of credit``
+   * -
+     - ``acm_apb``
+     - ``far end: carrier 6: beat 1 received against 0 beats of credit``
+   * - Last flag set without the packet complete (fragment allocator)
+     - ``workload``
+     - ``far end: packet 1: last fragment 0 after 384 of 1455 bytes``
+   * - Line release ignores unfinished fragments, R4 (fragment allocator)
+     - ``midline``
+     - ``far end: packet 1833: byte 288 is 0xe3, sent 0xb9 (fragment 3127, carrier 5)``
+   * - An access starts only on a setup phase, as before the completer's fix (APB completer)
+     - ``apb_reset``, ``workload``
+     - ``APB access to 0x000 never completes`` (the read in the first cycle after power-up)
+   * - An engine asks for a fragment only with its queue empty, R2 (packing engine)
+     - ``workload``
+     - ``engines on a backlog: 15.196 bytes a cycle each``
+   * -
+     - ``backlog``
+     - ``one engine on 65-byte packets: 13.504 bytes a cycle``
+   * - An engine takes its next frame only when its frames are done, R3 (packing engine)
+     - ``workload``
+     - ``engines on a backlog: 15.471 bytes a cycle each``
+   * -
+     - ``small_frames``
+     - ``64-beat frames and 64-byte packets: 12.287 bytes a cycle for each of 5 engines, ingress held back in 9.6% of
+       cycles``
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator into ``build/bench/`` and runs the twelve runs, with a log for each in
+``build/bench/test_NAME.log``. A single run is repeated with
+``build/bench/nardoo_mcb_tb +test=NAME +period_ns=0.711112``, and ``+seed=N`` gives other random choices.
+
+Results
+-------
+
+The latest results are from ``make bench`` at commit 0b1b5b0, with the testbench described on this page. All twelve
+runs passed in 8.8 s of run time, with Verilator on one thread for each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Run
+     - Result
+     - Time
+     - Figures and notes
+   * - ``workload``
+     - Pass
+     - 1.2 s
+     - ``engine_bytes_per_cycle`` 15.915 (6 windows, 3,348 cycles), ``block_bytes_per_cycle`` 64.424,
+       ``ingress_bytes_per_cycle`` 61.506
+   * - ``latency``
+     - Pass
+     - 0.5 s
+     - ``first_byte_latency_cycles`` 11
+   * - ``idle_fill``
+     - Pass
+     - 0.4 s
+     -
+   * - ``backlog``
+     - Pass
+     - 1.7 s
+     - One engine: 15.622 (1,500 bytes), 15.606 (65 bytes). All engines: 13.127 (1,500 bytes) and 7.300 (65 bytes),
+       both held by the ingress, which was not held back. ``backlog_9216_all_engines_bytes_per_cycle`` 15.982
+   * - ``small_frames``
+     - Pass
+     - 0.4 s
+     - ``small_frames_bytes_per_cycle`` 13.600, held by the ingress. ``frame_start_idle_beats`` 0.000 over 669 frames
+   * - ``midline``
+     - Pass
+     - 0.7 s
+     -
+   * - ``paced``
+     - Pass
+     - 0.6 s
+     -
+   * - ``acm_apb``
+     - Pass
+     - 1.0 s
+     -
+   * - ``corners``
+     - Pass
+     - 0.3 s
+     -
+   * - ``core_reset``
+     - Pass
+     - 0.6 s
+     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``
+   * - ``apb_reset``
+     - Pass
+     - 0.7 s
+     - Reads in the first cycle after a reset: 18 OKAY
+   * - ``reset_handshake``
+     - Pass
+     - 0.7 s
+     -
+
+No run failed. The other ten runs each made one read in the first cycle after power-up, and each got the ID with
+OKAY.
