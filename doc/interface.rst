@@ -136,7 +136,9 @@ continues in mid-packet after a core reset is outside this specification (the bl
 packet). When ``car<i>_ready`` rises, the modem drops any partial frame and returns credit for its whole free space.
 
 After a core reset, the first frame on each carrier starts with a restart mark (see Fragments), so that the far end can
-tell new sequence numbers from old ones.
+tell new sequence numbers from old ones. The mark carries no count of resets, so a second core reset may come only after
+the first frame of every carrier since the previous reset has reached the far end. Otherwise the far end must be reset
+with the block.
 
 An APB reset alone ends an APB access in progress without a response. Core traffic and the core's registers are not
 affected.
@@ -213,7 +215,8 @@ The block serves pending requests oldest first. Requests that arrive in one cycl
 
 A request whose entry is invalid or out of range stays pending, and is counted once in ``CAR_INVALID``. It does not hold
 up requests of other carriers, and it is served once software writes a good entry. A request whose credit is short also
-stays pending until enough credit has come back.
+stays pending until enough credit has come back, and it does not hold up other carriers either: only requests that can
+be served compete, oldest first. The protocol model shows that the link can deadlock otherwise.
 
 When a frame is assigned, its beats are taken from the carrier's credit count at once, so the frame is never stopped by
 credit. Each ``car<i>_credit`` pulse adds one beat. The count is 16 bits wide and saturates at 65,535. A credit pulse and
