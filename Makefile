@@ -25,7 +25,7 @@ include tools/tools.mk
 -include checks/checks.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help tech synth counts early ci FORCE
+.PHONY: help tech synth counts early ci signoff FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
 # sha256 of every input and its settings, and is rewritten only when that text changes.
@@ -94,6 +94,10 @@ EARLY_INPUT ?= $(firstword $(wildcard $(PLACED_DEF)) $(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
+# the design rebuilt to GDS, the whole sign-off run and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 # continuous integration: every step in order, with a closing count
 ci:
 	bash scripts/ci.sh
@@ -103,5 +107,6 @@ help:
 	@echo "make synth    $(SYNTH_NETLIST) and its SDC, at ENGINES=$(ENGINES)"
 	@echo "make counts   cells per unit at ENGINES = $(COUNT_ENGINES), in $(COUNTS_DIR)/counts.tsv"
 	@echo "make early    signoff --early on $(EARLY_INPUT)"
+	@echo "make signoff  the design to GDS and views, the whole sign-off run, the project's own checks"
 	@echo "make ci       the CI steps: tech, own checks, sign-off function, synthesis, layout, gates, equivalence"
 	@echo "Threads: THREADS=$(THREADS). Tools and their versions: tools/README.rst"

@@ -6,7 +6,8 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 below was shown with a failing case, and the plan was fixed before the specification was written. A second pass over the
 fixed plan found four more cases, S1 to S4.
 
-Run names in the last column are runs of the testbench (``+test=NAME``). The others are stages of the flow or checks of
+Run names in the last column are runs of the testbench (``+test=NAME``), with their figures from the latest bench run
+(*Nardoo-MCB verification*). The others are stages of the flow or checks of
 the sign-off. The table says where each case is covered, and the results are kept with the runs.
 
 .. list-table::
@@ -34,14 +35,15 @@ the sign-off. The table says where each case is covered, and the results are kep
        give 13.8 bytes a cycle on 65-byte packets.
      - Serious
      - Eight-line prefetch in each engine, and two fragments held ahead of the one being sent.
-     - backlog: one engine, then four, on a backlog of 1,500-byte and of 65-byte packets, bytes a cycle per engine
-       over 10,000 cycles.
+     - backlog: one engine, then all five, on a backlog of 1,500-byte and of 65-byte packets, bytes a cycle per engine
+       over 10,000 cycles; one engine reaches 15.62 and 15.61. workload: engine rate over backlog windows, 15.915.
    * - R3
      - An engine that takes its next frame only after the current one ends idles 7 to 8 cycles at each change. With
        64-beat frames it averages 14.2 bytes a cycle.
      - Serious
      - An engine accepts its next frame once the last fragment of its current frame is granted.
-     - small_frames: 64-beat frames, bytes a cycle per engine and the gap at each frame start.
+     - small_frames: 64-beat frames, bytes a cycle per engine and the idle beats at each frame start (0 over 669
+       frames).
    * - R4
      - A line that two fragments use is freed too early. A 100-byte packet is cut after byte 36, engine A finishes
        lines 40 to 42 and line 42 is freed while engine B has still to read its bytes 4 to 15. The next ingress beat
@@ -58,32 +60,32 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - A frame is assigned only when its carrier's credit covers the whole frame, and the credit is taken at once. The
        modem's credit pool holds at least two frames of its largest profile.
-     - credit: eight carriers on paced credit, one faded to an eighth or withheld for 2 us in mid-fragment, while the
-       others keep their rate. The message model has a carrier that withholds credit.
+     - paced: eight carriers on paced credit, one faded to an eighth and one withheld for 2 us in mid-fragment, while
+       the others keep their rate. The message model has a carrier that withholds credit for good.
    * - R6
      - Clock-gated registers miss the synchronous reset. The engines' gates are closed during the reset, so the fill
        count, prefetch valid bits and held fragments stay unknown, and the first frame drives X on ``car0_valid``.
      - Serious
      - Every clock gate is enabled while its domain is in reset, and the minimum reset length counts the gate's latch
        cycle.
-     - resets: a four-state run from all X with a first frame on every engine, and resets from a random start state
-       that check the engines' state afterwards.
+     - ``make xprop``: the four-state run from all X with a first frame on every engine. core_reset: resets at their
+       minimum length in mid-traffic; the bench also passes from a random start state.
    * - R7
      - A core reset alone breaks the credit count. Credits returned during the reset are lost, so the count restarts
        at 0 and the carrier stalls for good, or at the buffer size and the modem overflows.
      - Serious
      - New outputs ``car<i>_ready``, low during a core reset. When one rises, the modem drops any partial frame and
        returns credit for its whole free space.
-     - resets: core resets alone at random points in mid-traffic, with a modem model of finite buffer. No overflow, and
-       every carrier returns to full rate.
+     - core_reset: core resets alone at random points in mid-traffic, with a modem model of finite buffer. No overflow,
+       and every carrier returns to at least 90% of its rate.
    * - R8
      - A core reset during an APB read returns wrong data with an OKAY response. A reset that lands between the two
        acknowledge synchronizer stages clears the read data before the APB side samples it.
      - Serious
      - The crossing's data-holding registers have no reset, and the acknowledge falls only with the request or with
        the core reset.
-     - resets: a core reset in each core cycle of an APB read and of a write. Every access gives the right data or
-       ``pslverr``.
+     - reset_handshake: a core reset in each core cycle of an APB read and of a write. Every access gives the right
+       data or ``pslverr``.
    * - R9
      - An unwritten or zero ACM entry gives a zero-length or a huge frame. After power-up an entry holds anything. Zero
        makes the room less four underflow, and a large value holds an engine for seconds, with X reaching
@@ -91,8 +93,8 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - A valid flag for each entry, cleared by the core reset, and legal sizes of 64 to 2,048 beats. A request that
        finds a bad entry gets no frame. Since S2 it stays pending rather than being dropped.
-     - acm: requests for unwritten, zero, smallest and largest entries right after a reset, and a four-state run
-       before the table is written.
+     - acm_apb: requests for unwritten, zero, 63-, 2,049-, smallest and largest entries right after a reset.
+       ``make xprop`` runs from all X before the table is written.
    * - R10
      - An asynchronous reset assertion splits one clock edge across flip-flops with synchronous reset. When
        ``presetn`` falls 40 ps before an edge, the nearby address registers clear while the distant request registers
@@ -100,14 +102,16 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - The reset synchronizer ends in a plain flip-flop, so the reset tree asserts and releases on the clock and is a
        timed path.
-     - Timing after the first clock tree, with the reset tree's slack in both modes and at both corners. resets: the
-       reset edge swept around an APB request, with no stray write.
+     - Sign-off timing of the routed design, both modes, SS, TT and FF: the reset tree is timed like any path, and
+       recovery at the synchronizers has 0.72 ns of slack at SS. apb_reset: the reset swept through an ACM write in
+       2.3 ns steps, with no stray write.
    * - R11
      - The allocator is short of rate at small frames. 64-byte packets at four engines need 0.94 + 3.76 / F
        fragments a cycle for F-beat frames, 1.06 at 32 beats and 1.18 at 16, against one a cycle.
      - Serious if small frames are legal
      - The smallest frame is 64 beats, where the need is 1.00.
-     - small_frames: 64-byte packets in 64-beat frames at four engines.
+     - small_frames: 64-byte packets in 64-beat frames at five engines. The allocator cuts one fragment a cycle and
+       the ingress is never held back (13.6 B/cycle per engine, the one-fragment-a-cycle limit at five engines).
    * - R12
      - The floorplan starves either the bank channels or the engine region. At 190 x 143 um, engines east of the banks
        need 98.5 um of the width, which leaves 3.9 um channels for 272 wires each. Wider channels put the engines at
@@ -121,20 +125,20 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Two engines cannot carry 400GbE. They give 32 bytes a cycle, and 1,518-byte packets with their headers need
        about 35.4.
      - Minor
-     - Stated in the plan. The sizing rule is expected to give four engines.
+     - Stated in the plan. The sizing rule gave five engines (85,260 cells).
      - First synthesis: cell counts for each value of ``ENGINES`` in the run table.
    * - R14
      - Frame sizes are in beats but the modem's payload is in bytes. A 7,274-byte payload is 454 beats and 10 bytes,
        and those 10 bytes are read as headers unless they are zero.
      - Minor
      - Software rounds the size down to whole beats, and the modem fills the remainder with zeros, which read as idle.
-     - misc: far-end parse of frames with a zero-filled remainder.
+     - idle_fill: far-end parse of frames with a 10-byte zero-filled remainder in the modem.
    * - R15
      - The logic budget per cycle was too generous. 711 - 21 - 89 - 30 - 25 - 20 = 526 ps leaves about 500 ps after
        the 5% derate, not 550.
      - Minor
      - 500 ps, derived in the plan.
-     - Timing after the first clock tree.
+     - Routed design at SS: setup met with 19 ps of slack in sign-off timing, with paths of up to about 20 cells.
    * - R16
      - The IR drop holds only with wide M7 straps and dense M6. With 0.288 um M7 straps, M7 alone takes the whole
        21 mV.
@@ -149,7 +153,8 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - A fragment's payload is capped at 512 bytes. The twelve fragments that four engines can hold then cover at
        most 396 lines, and the rest of the buffer keeps the ingress and the other engines busy.
-     - backlog: a full buffer with a 9,216-byte packet and four 2,048-beat frames, bytes a cycle per engine.
+     - backlog: a full buffer of 9,216-byte packets and 2,048-beat frames on every carrier, 15.98 B/cycle per
+       engine.
    * - S2
      - Requests made before the ACM table is written are lost, and the carrier hangs. A core reset clears every valid
        flag, ``car<i>_ready`` rises a few cycles after it, and each modem sends its request at once. Rewriting the
@@ -158,7 +163,8 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - A request whose entry is invalid or out of range stays pending, without holding up the other carriers, and is
        served once software writes a good entry. It is counted once in ``CAR_INVALID``.
-     - acm: modems request right after a reset, and the table is written afterwards. Every carrier gets its frame.
+     - acm_apb: modems request right after a reset, and the table is written afterwards. Every carrier gets its
+       frame.
    * - S3
      - After a core reset the far end cannot tell new sequence numbers from old ones. Numbering starts again at 0
        while the far end may expect 9,000. If the reset comes at number 20, a slow carrier may still deliver a whole
@@ -167,8 +173,9 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - A restart mark, header ``0x0002_0000`` (first flag, length 0, sequence 0), starts the first frame of every
        carrier after a core reset. The far end drops what it holds from that carrier and restarts at 0.
-     - resets: a far-end reassembler that is not reset with the block, and a slow carrier that still sends an old
-       frame.
+     - core_reset and apb_reset: every carrier's first frame after a reset starts with the mark and numbering starts
+       again at 0. Not covered: the bench's far end is reset with the block, so the slow carrier that still brings an
+       old frame is not modelled; the message model covers one reset at any point.
    * - S4
      - A core reset in mid-packet sends the packet's tail as a whole packet. The block has taken four beats of a
        10-beat packet when the core is reset. A traffic manager that is not reset sees only back-pressure and goes on
@@ -176,5 +183,5 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - ``rst_n`` also resets the traffic manager's stream output, which then starts again with the first beat of a
        packet. This is part of the interface specification.
-     - resets: the traffic manager model is reset with ``rst_n``. *Nardoo-MCB interface*, section Resets, states the
-       rule.
+     - core_reset: the traffic manager model is reset with ``rst_n``. *Nardoo-MCB interface*, section Resets, states
+       the rule.

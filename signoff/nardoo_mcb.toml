@@ -79,3 +79,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after the floorplan"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each cleared into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req*"]
+reason = "the APB request of the four-phase handshake into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack*", "u_core_reset.rst*"]
+reason = "the core's acknowledge and its reset state, back into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_write*", "u_apb.cfg_addr*", "u_apb.cfg_wdata*"]
+reason = "held while the request is up and copied once at the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_rdata*", "u_regs.cfg_err*"]
+reason = "loaded before the acknowledge rises, without reset, and sampled after the synchronized acknowledge"
