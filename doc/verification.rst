@@ -111,7 +111,8 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
        frame, count once in ``CAR_INVALID`` and are served once a good entry is written. A request without credit waits,
        and two more are dropped and counted. Writes to read-only registers are ignored, 12 unmapped addresses give
        ``pslverr`` on read and write, all 256 ACM entries are written and read back, and credit saturates at 65,535
-       and still pays for a 2,048-beat frame.
+       and still pays for a 2,048-beat frame. 64 accesses run back to back, with ``psel`` held high from one access
+       phase into the next setup phase, and with one to three idle cycles between them.
      - R9, S2
      -
    * - ``corners``
@@ -268,6 +269,77 @@ Each fault was put into a copy of the RTL, and the bench was built on the copy a
      - ``64-beat frames and 64-byte packets: 12.287 bytes a cycle for each of 5 engines, ingress held back in 9.6% of
        cycles``
 
+Mutants
+-------
+
+The sign-off mutant check draws 50 mutants of the RTL (30 over all modules and 20 in control logic) and counts one as
+caught when a run of this bench fails or hangs. With the bench as of the *Results* below it left six survivors. Each
+was then put by hand into a copy of the RTL, and the bench was built on the copy and run with all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 0
+     - Packing engine 3, port 0: bit 0 of the rotation stuck at 0 in the lane mask of the bytes that wrap into the next
+       slot
+     - Cannot change an output. The mutated comparison is lane 9 against the rotation (``9 >= r``), and for an odd lane
+       ``9 >= r`` and ``9 >= (r & ~1)`` agree for every ``r``. All twelve runs give logs identical to those of the real
+       RTL.
+   * - 4
+     - Bank 5 arbiter: a grant of port 7 no longer moves the round-robin pointer past ports 8 and 9
+     - Not caught. After port 7 wins, ports 8 and 9 lose their turn once, and every waiting request is still served
+       within a few cycles. The engines fetch up to eight beats ahead, so the delay does not reach the carrier ports
+       as a rate or latency loss. The order in which read ports are served is not part of the interface. With this
+       mutant the bench passes with equal or higher figures (``backlog_9216_all_engines_bytes_per_cycle`` 16.000
+       against 15.982, ``engine_bytes_per_cycle`` 15.917 against 15.915).
+   * - 9
+     - Upper half of ``CAR_INVALID[7]``: bit 1 of the increment inverted
+     - Out of reach. The upper half first counts at the 65,536th event. Each event needs a new request on an invalid or
+       out-of-range entry, and that request must be served (a frame of at least 64 beats) before the next one is taken,
+       with two ACM writes between events. That is over 4 million core cycles, far past the bench's time budget.
+   * - 23
+     - Fragment allocator: the busy flag of tag 15 clears one cycle after it is set
+     - Not caught. Tag 15 is reached, because five engines hold three fragments each and a retiring tag stays busy for
+       two more cycles (63 times in ``workload``). The only effect at the ports is that the lines of a fragment with
+       tag 15 are released early once it is the oldest one still being read. Those lines are overwritten only when the
+       ingress then runs more than the 12 lines of reserve past the true release point before the engine reads them.
+       That needs a full buffer while five engines run, which drain faster than the ingress fills. Bursts of all
+       carriers on a full buffer, with frames of 64 to 2,048 beats, did not reach it.
+   * - 98
+     - Ingress: the core reset no longer enables the clock of the output stage
+     - Cannot change an output. The registers behind that clock gate (line rows and data, descriptor fields) are read
+       only in a cycle where ``wr_en`` or ``beat_valid`` is high, and both rise at the same edge that loads them. The
+       reset term only sets their values while nothing reads them. All twelve runs give logs identical to those of the
+       real RTL.
+   * - 103
+     - APB completer: the registered ``penable`` stuck at 1
+     - Caught by ``acm_apb``. The completer then starts an access only after ``psel`` has been low for a cycle, so an
+       access that follows another with no idle cycle never completes (``APB access to 0x460 never completes``).
+       The back-to-back accesses were added to ``acm_apb`` for this.
+
+The mutant check was run again with the back-to-back accesses in the bench (sign-off mutant check, default seed, the
+same 50 mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - All modules
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - Control logic
+     - 18 of 20 (90.0%)
+     - 19 of 20 (95.0%)
+
+Mutants 0, 4, 9, 23 and 98 still survive. Mutants 0 and 98 cannot change an output, and mutant 9 is out of reach. Mutant
+4 changes only the grant order of read ports. Mutant 23 is the one that a longer test might still catch.
+
 Running the bench
 -----------------
 
@@ -342,3 +414,6 @@ runs passed in 8.8 s of run time, with Verilator on one thread for each run.
 
 No run failed. The other ten runs each made one read in the first cycle after power-up, and each got the ID with
 OKAY.
+
+The back-to-back APB accesses in ``acm_apb`` came after these results. With them, all twelve runs pass again on the same
+RTL in 8.4 s of run time together, with ``acm_apb`` at 1.3 s and every figure unchanged.
