@@ -12,19 +12,6 @@ set block [ord::get_db_block]
 set report_dir [layout_path reports]
 file mkdir $report_dir
 
-# The partial blockages over the bank channels steered the global placer. The
-# legalizer reads them as full blockages, so every cell added from here on
-# (the macros' clock buffers and the hold buffers of their inputs) would be
-# pushed out of the channels into their mouths: they go.
-set channel_blockages 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-    incr channel_blockages
-  }
-}
-puts "Clock tree: $channel_blockages partial placement blockages removed"
-
 # The platform prices clock wires at 51 ohm/um, for a tree that is routed on
 # M5 at about 19; with the platform's figure the tree comes out far too deep.
 set_wire_rc -clock -layer M5
@@ -67,12 +54,17 @@ clock_tree_synthesis -max_slew $clock_slew -max_skew 30
 
 # Macro clock pins on the register tree
 #
-# Each macro gets a leaf buffer of its own, fed from the same net as the leaf
-# buffer that stands nearest to it, so that the macro is clocked with the
-# registers of that leaf. Only leaves with an even number of inversions from
-# the root qualify. Two macro clock pins load a leaf as much as 100 flops, so
-# the buffer is the largest that the tree may use.
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Each macro is clocked through two buffers that stand for the last two levels
+# of the register tree: the first beside the driver of the leaf buffer nearest
+# to the macro, fed from the driver's input net, the second in the channel
+# beside the macro's clock pins. The long wire between them carries one buffer
+# input, and the macro's clock pins hang on a short one, which keeps both
+# within the slew limit. Leaves with an even number of inversions from the
+# root and a buffer for their driver qualify, and a net feeds two macros at
+# most. The two clock pins of a macro (25 fF each) load the second buffer as
+# much as 100 flops, so it is larger than any leaf buffer.
+set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 proc repeater_kind {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   if {$cell eq ""} {
@@ -135,6 +127,41 @@ foreach pair $macro_clocks {
   dict lappend pins_of [[$iterm getInst] getName] $pair
 }
 set leaves_of {}
+set macro_buffers_on {}
+set most_per_net 2
+set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+
+proc leaf_feed {leaf_input} {
+  set driver [[$leaf_input getNet] getFirstOutput]
+  if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [list $inst [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+proc new_clock_buffer {name master feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return $buffer
+}
+
 dict for {macro pairs} $pins_of {
   lassign [lindex $pairs 0] first_pin root
   set root_name [$root getName]
@@ -145,10 +172,21 @@ dict for {macro pairs} $pins_of {
   set best ""
   set best_distance ""
   foreach leaf [dict get $leaves_of $root_name] {
+    if {[repeater_kind [lindex $leaf 0]] ne "buffer"} {
+      continue
+    }
+    set feed [leaf_feed [lindex $leaf 1]]
+    if {$feed eq ""} {
+      continue
+    }
+    set feed_name [[lindex $feed 1] getName]
+    if {[dict exists $macro_buffers_on $feed_name] && [dict get $macro_buffers_on $feed_name] >= $most_per_net} {
+      continue
+    }
     lassign [centre [[lindex $leaf 0] getBBox]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best [list {*}$leaf {*}$feed]
       set best_distance $distance
     }
   }
@@ -159,14 +197,19 @@ dict for {macro pairs} $pins_of {
     puts "Clock tree: $macro has no leaf on [$root getName], left on the root net"
     continue
   }
-  # The buffer goes in the channel beside the pin, in the row of the pin: west
-  # of a pin on the macro's west edge, east of one on its east edge.
-  lassign $best leaf_inst leaf_input
-  set master $macro_buffer
+  lassign $best leaf_inst leaf_input driver feed
+  dict incr macro_buffers_on [$feed getName]
+  incr macro_buffers
+
+  # First buffer beside the leaf's driver
+  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed \
+    {*}[$driver getLocation]]
+
+  # Second buffer in the channel beside the pin, in the row of the pin: west
+  # of a pin on the macro's west edge, east of one on its east edge
   set macro_box [[$first_pin getInst] getBBox]
-  set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
   if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+    set x [expr {[$macro_box xMin] - $halo - [$macro_buffer getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $halo}]
   }
@@ -179,31 +222,23 @@ dict for {macro pairs} $pins_of {
       break
     }
   }
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_[incr macro_buffers]]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block [$buffer getName]_net]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect [$leaf_input getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
+  set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] $x $y]
   foreach pair $pairs {
-    [lindex $pair 0] connect $net
+    [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
   }
-  lappend macro_leaves $buffer
-  puts [format "Clock tree: %s on %s beside %s (%.1f um)" $macro [$buffer getName] [$leaf_inst getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  lappend macro_leaves $trunk $buffer
+  puts [format "Clock tree: %s on %s from %s, beside %s (%.1f um)" $macro [$buffer getName] [$trunk getName] \
+    [$leaf_inst getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Repairs would size these buffers and move them out of the channels, which
-# fill with hold buffers: they are fixed where they stand.
+# Repairs would size these buffers, take them out or move the second ones
+# out of the channels, which fill with hold buffers: they keep their cells,
+# and the second ones their places.
 detailed_placement
 foreach buffer $macro_leaves {
-  $buffer setPlacementStatus FIRM
+  if {![string match *_trunk [$buffer getName]]} {
+    $buffer setPlacementStatus FIRM
+  }
   set_dont_touch [get_cells [$buffer getName]]
 }
 
@@ -211,8 +246,7 @@ foreach buffer $macro_leaves {
 #
 # Sign-off reads hold on the flat design 4 to 6 ps worse than a block alone,
 # and extraction moves it a few more, so hold is repaired to 10 ps.
-read_tree_constraints $::env(SDC_FUNC)
-estimate_parasitics -placement
+read_estimated_timing -placement $::env(SDC_FUNC)
 report_clock_skew > [file join $report_dir 4_cts_skew.rpt]
 set hold_margin 10
 repair_timing -hold_margin $hold_margin
@@ -220,10 +254,8 @@ detailed_placement
 check_placement
 
 write_checkpoint_files 4_cts
-read_tree_constraints $::env(SDC_FUNC) 0
+read_estimated_timing -placement $::env(SDC_FUNC) 0
 write_sdc [layout_path 4_cts.sdc]
-
-estimate_parasitics -placement
 set slack [corner_slack 4_cts]
 
 # Reports

@@ -1,46 +1,67 @@
 # ECO on the routed database: the last setup and hold misses
 #
-# The routed design is timed on extracted wires at both corners. Without a
-# miss it is passed on unchanged; with one, repair runs inside an incremental
-# global route, the nets of every changed or moved cell lose their wires, and
-# the detailed router routes them again.
+# The routed design is timed as sign-off times it: the wires are extracted,
+# written as SPEF and read for each corner, with the constraints read after
+# them. Without a miss it is passed on unchanged; with one, repair runs inside
+# an incremental global route, the nets of every changed or moved cell lose
+# their wires, the detailed router routes them again, and the result is
+# extracted and judged anew.
 
 set ::timing_corners {slow fast}
 source [file join [file dirname [info script]] views.tcl]
 read_db [layout_path 5_route.odb]
-read_tree_constraints $::env(SDC_FUNC)
 source_for_stack $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set report_dir [layout_path reports]
-set rules [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
+set drc_file [file join $report_dir 5_route_eco_drc.rpt]
+set spef [layout_path 5_route_eco.spef]
 
-extract_parasitics -for_timing -ext_model_file $rules
-set before [corner_slack 5_route]
-set missed 0
-foreach line $before {
-  lassign [split $line "\t"] stage mode corner setup_worst setup_tns hold_worst hold_tns
-  if {$setup_worst < 0 || $hold_worst < 0} {
-    set missed 1
+# Sign-off reads hold a picosecond or two either side of this session, so
+# hold is repaired to 5 ps at both corners.
+set hold_margin 5
+proc setup_missed {lines} {
+  foreach line $lines {
+    if {[lindex [split $line "\t"] 3] < 0} {
+      return 1
+    }
   }
+  return 0
+}
+proc misses {lines margin} {
+  foreach line $lines {
+    lassign [split $line "\t"] stage mode corner setup_worst setup_tns hold_worst hold_tns
+    if {$setup_worst < 0 || $hold_worst < $margin} {
+      return 1
+    }
+  }
+  return 0
 }
 
-set slack $before
-if {!$missed} {
-  puts "ECO: no setup or hold miss at either corner, database passed on unchanged"
-} else {
+extract_to_spef $spef
+read_routed_timing $spef $::env(SDC_FUNC)
+set slack [corner_slack 5_route]
+
+set rounds 0
+while {[misses [lrange $slack end-1 end] $hold_margin] && $rounds < 2} {
+  incr rounds
+
   # Cells as they stand, to find what the repair touched
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # Only new and resized cells may move in legalization.
+  # Only new and resized cells may move in legalization. With setup met,
+  # only hold is repaired, so that the rest of the routed design stays.
   global_route -start_incremental
-  set hold_margin 5
-  repair_timing -hold_margin $hold_margin
+  if {[setup_missed [lrange $slack end-1 end]]} {
+    repair_timing -hold_margin $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -76,12 +97,11 @@ if {!$missed} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [dict size $touched] nets lose their wires"
+  puts "ECO round $rounds: [dict size $touched] nets lose their wires"
   global_route -end_incremental
 
   # A pin without access point (DRT-1231) can stop the router on nets that
   # were not touched: those lose their wires too, and the route runs again.
-  set drc_file [file join $report_dir 5_route_eco_drc.rpt]
   if {[catch {detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7} message]} {
     puts "ECO: detailed route stopped: $message"
     set again 0
@@ -97,18 +117,26 @@ if {!$missed} {
     }
     detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
   }
-  extract_parasitics -for_timing -ext_model_file $rules
-  lappend slack {*}[corner_slack 5_route_eco]
+  mend_wiring $drc_file
+
+  extract_to_spef $spef
+  read_routed_timing $spef $::env(SDC_FUNC)
+  lappend slack {*}[corner_slack 5_route_eco_$rounds]
+}
+if {$rounds == 0} {
+  puts "ECO: setup met and hold above $hold_margin ps at both corners, database passed on unchanged"
+} elseif {[misses [lrange $slack end-1 end] $hold_margin]} {
+  puts "ECO: still short after $rounds rounds"
 }
 
-set drc_file [file join $report_dir 5_route_eco_drc.rpt]
+set wiring_faults [lindex [wiring_faults] 0]
 detailed_route -check_only -output_drc $drc_file
 set violations [drc_count $drc_file]
-puts "ECO: $violations router violations"
+puts "ECO: $violations router violations, $wiring_faults wiring faults"
 write_checkpoint_files 5_route_eco
 
 set handle [open [file join $report_dir 5_route_eco_slack.tsv] w]
 puts $handle "stage\tmode\tcorner\tsetup_worst_ps\tsetup_tns_ps\thold_worst_ps\thold_tns_ps"
 puts $handle [join $slack "\n"]
-puts $handle "# router violations $violations"
+puts $handle "# router violations $violations, wiring faults $wiring_faults"
 close $handle

@@ -54,15 +54,12 @@ write_verilog [layout_path 6_final.v]
 # Timing at each mode and corner, on extracted wires
 # Shorts that the router left would stop extraction, and the figures are
 # wanted all the same; the shorts stand in the violation count above.
-extract_parasitics -allow_connection_faults -ext_model_file [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
-write_spef [layout_path 6_final.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [layout_path 6_final.spef]
-}
+set spef [layout_path 6_final.spef]
+extract_to_spef $spef
 
 set slack {}
 foreach mode {func shift} {
-  read_tree_constraints $::env(SDC_[string toupper $mode]) 0
+  read_routed_timing $spef $::env(SDC_[string toupper $mode]) 0
   lappend slack {*}[corner_slack 6_final $mode]
   foreach corner {slow fast} {
     foreach side {max min} {
@@ -74,6 +71,19 @@ foreach mode {func shift} {
 }
 
 report_design_area
+
+# Port buffers after every repair
+set unbuffered [unbuffered_ports]
+set farthest 0.0
+foreach bterm [signal_ports] {
+  set buffer [port_buffer $bterm]
+  if {$buffer ne ""} {
+    set farthest [expr {max($farthest, [pin_distance $bterm $buffer])}]
+  }
+}
+puts [format "Ports without a buffer: %d %s; farthest buffer %.1f um from its pin" \
+  [llength $unbuffered] $unbuffered $farthest]
+
 set handle [open [file join $report_dir 6_final_slack.tsv] w]
 puts $handle "stage\tmode\tcorner\tsetup_worst_ps\tsetup_tns_ps\thold_worst_ps\thold_tns_ps"
 puts $handle [join $slack "\n"]

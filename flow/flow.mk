@@ -31,6 +31,7 @@ layout_libs = $(foreach vt,LVT SLVT,\
   $(LAYOUT_LIB_DIR)/fakeregfile_128x64.lib $(LAYOUT_LIB_DIR)/fakeram7_256x32.lib
 LAYOUT_LIBS_SLOW ?= $(call layout_libs,SS)
 LAYOUT_LIBS_FAST ?= $(call layout_libs,FF)
+LAYOUT_LIBS_TYPICAL ?= $(call layout_libs,TT)
 LAYOUT_TRACKS_TCL ?= $(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
 LAYOUT_RC_TCL ?= $(LAYOUT_PLATFORM)/setRC.tcl
 LAYOUT_TAP_CELL ?= TAPCELL_ASAP7_75t_L
@@ -43,6 +44,7 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   SDC_FUNC='$(LAYOUT_SDC)' SDC_SHIFT='$(LAYOUT_SHIFT_SDC)' TECH_LEF='$(LAYOUT_TECH_LEF)' \
   CELL_LEFS='$(strip $(LAYOUT_CELL_LEFS))' MACRO_LEFS='$(strip $(LAYOUT_MACRO_LEFS))' \
   LIBS_SLOW='$(strip $(LAYOUT_LIBS_SLOW))' LIBS_FAST='$(strip $(LAYOUT_LIBS_FAST))' \
+  LIBS_TYPICAL='$(strip $(LAYOUT_LIBS_TYPICAL))' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
@@ -138,7 +140,8 @@ VIEWS_DIR ?= build/views
 cts_inputs = flow/cts.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 eco_inputs = flow/eco.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
-finish_inputs = flow/finish.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL)
+finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
+  $(LAYOUT_LIBS_TYPICAL)
 
 .PHONY: cts route eco finish gds final-pictures views
 
@@ -160,8 +163,10 @@ $(LAYOUT_DIR)/5_route_eco.stamp: $(LAYOUT_DIR)/eco.hash $(LAYOUT_DIR)/5_route.st
 	$(call layout_stage,flow/eco.tcl,5_route_eco)
 	@touch $@
 
+# The typical corner's clock checks follow in a session of their own.
 $(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/finish.hash $(LAYOUT_DIR)/5_route_eco.stamp
 	$(call layout_stage,flow/finish.tcl,6_final)
+	$(call layout_stage,flow/typical.tcl,6_final_typical)
 	@touch $@
 
 # GDS: the routed DEF merged with the cells' layouts. The technology's LEF

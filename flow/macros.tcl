@@ -80,6 +80,39 @@ proc on_site {x x0 site} {
   return [expr {$x0 + int(ceil(($x - $x0) / double($site))) * $site}]
 }
 
+# Pin edges against the M5 tracks
+#
+# The router reaches a macro pin on M4 through a via from the M5 track
+# nearest it. Where a track crosses the 24 nm pin more than a nanometre in
+# from the edge, the via's M4 reaches past the pin's inner end towards the
+# macro's wide M4 supply stripes, 48 nm in from the edge, and breaks corner,
+# end-of-line and wide-metal spacing along the whole edge. Each macro is put
+# on the first site from x at which the track nearest its pin edge lies on
+# the edge or up to 6 nm outside it: a via there keeps its M4 within the pin,
+# and the next track inward misses the pin.
+set m5 [$tech findLayer M5]
+set m5_grid [$block findTrackGrid $m5]
+set m5_x0 [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_x0}]
+proc pin_edge_clear {edge side} {
+  set offset [expr {($edge - $::m5_x0) % $::m5_pitch}]
+  if {$side eq "east"} {
+    return [expr {$offset <= 1 || $offset >= $::m5_pitch - 6}]
+  }
+  return [expr {$offset <= 6 || $offset >= $::m5_pitch - 1}]
+}
+proc on_clear_site {x width side} {
+  set x [on_site $x $::core_llx $::site]
+  for {set step 0} {$step < 64} {incr step} {
+    set edge [expr {$side eq "east" ? $x + $width : $x}]
+    if {[pin_edge_clear $edge $side]} {
+      return $x
+    }
+    incr x $::site
+  }
+  error "no site near $x puts the $side pin edge clear of the M5 tracks"
+}
+
 # Ingress width
 #
 # The ingress column holds the input register stage of the 580 west pins and
@@ -91,14 +124,18 @@ set regfile [[lindex [dict get $bank_macros 0] 0] getMaster]
 set macro_width [$regfile getWidth]
 set macro_height [$regfile getHeight]
 set channel [expr {round(9.0 * $dbu)}]
+
+# Back to back, two columns keep 0.1 um between their macros: closer, their
+# obstructions break the spacing of M1 to M3.
+set column_gap [expr {round(0.1 * $dbu)}]
 set north_y [on_track [expr {$core_ury - $macro_height}] $regfile $m4_y0 $m4_pitch down]
 set south_y [on_track $core_lly $regfile $m4_y0 $m4_pitch up]
 set bank_x [on_site [expr {$core_llx + round($ingress_width * $dbu)}] $core_llx $site]
 set bank_x0 $bank_x
 set channel_boxes {}
 for {set column 0} {$column < 4} {incr column} {
-  set west_x $bank_x
-  set east_x [on_site [expr {$west_x + $macro_width + $channel}] $core_llx $site]
+  set west_x [on_clear_site $bank_x $macro_width east]
+  set east_x [on_clear_site [expr {$west_x + $macro_width + $channel}] $macro_width west]
   foreach bank [list $column [expr {$column + 4}]] y [list $north_y $south_y] {
     lassign [bank_order [dict get $bank_macros $bank]] first second
     place_macro -macro_name [$first getName] -orientation MY -exact \
@@ -109,7 +146,7 @@ for {set column 0} {$column < 4} {incr column} {
     $second setPlacementStatus FIRM
     lappend channel_boxes [list [expr {$west_x + $macro_width}] $y $east_x [expr {$y + $macro_height}]]
   }
-  set bank_x [on_site [expr {$east_x + $macro_width}] $core_llx $site]
+  set bank_x [expr {$east_x + $macro_width + $column_gap}]
 }
 set bank_x1 [expr {$east_x + $macro_width}]
 
@@ -119,7 +156,7 @@ set bank_x1 [expr {$east_x + $macro_width}]
 # and 20 um in from the east edge, so that the port registers of carriers 6
 # and 7 keep the strip beside the pins. Its pins face west to the scheduler.
 set acm [$acm_macro getMaster]
-set acm_x [on_site [expr {$core_urx - round(20.0 * $dbu) - [$acm getWidth]}] $core_llx $site]
+set acm_x [on_clear_site [expr {$core_urx - round(20.0 * $dbu) - [$acm getWidth]}] [$acm getWidth] west]
 set acm_y [on_track $core_lly $acm $m4_y0 $m4_pitch up]
 place_macro -macro_name [$acm_macro getName] -orientation R0 -exact \
   -location [list [expr {$acm_x / double($dbu)}] [expr {$acm_y / double($dbu)}]]
@@ -129,7 +166,9 @@ $acm_macro setPlacementStatus FIRM
 #
 # The placer would fill each channel with logic and the 272 wires at its mouth
 # would then overflow; a partial blockage keeps room for the bank's own
-# registers and hold buffers. It leaves out the channel rows' end taps.
+# registers and hold buffers. It leaves out the channel rows' end taps. The
+# legalizer reads a partial blockage as a full one, so placement makes these
+# soft once the global placer has used them.
 set tap_clearance [expr {round(1.5 * $dbu)}]
 foreach box $channel_boxes {
   lassign $box x1 y1 x2 y2

@@ -37,7 +37,50 @@ puts [format "Placement: cells fill %.1f%% of the free core, target density %.2f
 
 global_placement -timing_driven -density $density
 
+# Channel blockages
+#
+# The partial blockages over the bank channels have steered the global
+# placer. The legalizer would read them as full and push the bank's address
+# and read registers, and later the hold buffers of the macro inputs, out into
+# the channel mouths; as soft blockages they stay on record and bind nothing.
+set channel_blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setMaxDensity 0
+    $blockage setSoft
+    incr channel_blockages
+  }
+}
+puts "Placement: $channel_blockages channel blockages made soft"
+
 source [file join [file dirname [info script]] stitch.tcl]
+
+# Port buffers
+#
+# Every port that switches meets a buffer beside its pin. buffer_ports leaves
+# out the clock inputs, which the tree's root buffer serves, and inputs under
+# case analysis (scan_en, whose chain buffers stand along the south edge);
+# any other port without a buffer within 10 um of its pin gets one there.
+buffer_ports
+set port_buffers {}
+foreach bterm [signal_ports 1] {
+  set buffer [port_buffer $bterm]
+  if {$buffer ne "" && [pin_distance $bterm $buffer] <= 10} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
+      -location $location -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $name] \
+      -location $location -buffer_name port_buffer -net_name port_net
+  }
+  lappend port_buffers $name
+}
+puts "Placement: buffers put by hand at [llength $port_buffers] ports ($port_buffers), unbuffered left: [unbuffered_ports 1]"
 
 estimate_parasitics -placement
 repair_design

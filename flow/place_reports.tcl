@@ -76,6 +76,32 @@ dict for {name box} $regions {
 puts $report [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $report
 
+# Port buffers: the distance from each port's pin to the buffer at it
+set report [open [file join $report_dir 3_place_ports.rpt] w]
+set farthest 0.0
+set far_name ""
+set distances {}
+foreach bterm [signal_ports 1] {
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    continue
+  }
+  set distance [pin_distance $bterm $buffer]
+  lappend distances $distance
+  if {$distance > $farthest} {
+    set farthest $distance
+    set far_name [$bterm getName]
+  }
+}
+set unbuffered [unbuffered_ports 1]
+puts $report "ports with a buffer: [llength $distances], without: [llength $unbuffered] $unbuffered"
+if {[llength $distances] > 0} {
+  set sorted [lsort -real $distances]
+  puts $report [format "pin to buffer (um): median %.1f, 95%% %.1f, farthest %.1f (%s)" \
+    [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted [expr {int(0.95 * [llength $sorted])}]] $farthest $far_name]
+}
+close $report
+
 # Trial global route
 #
 # Demand on a layer is the length of the route guides along its direction,

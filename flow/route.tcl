@@ -85,7 +85,7 @@ if {[catch {global_route -congestion_report_file $congestion_file} message]} {
 puts "Global route: no overflow"
 
 # Repair on global routes
-estimate_parasitics -global_routing
+read_estimated_timing -global_routing $::env(SDC_FUNC)
 corner_slack 5_1_grt
 repair_design
 set hold_margin 10
@@ -93,7 +93,7 @@ global_route -start_incremental
 repair_timing -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
-estimate_parasitics -global_routing
+read_estimated_timing -global_routing $::env(SDC_FUNC)
 set slack [corner_slack 5_1_grt]
 write_tile_demand [file join $report_dir 5_route_demand.tsv]
 write_checkpoint_files 5_1_grt
@@ -108,15 +108,18 @@ puts "Antennas on global routes: $antenna_nets"
 # Detailed route
 set drc_file [file join $report_dir 5_route_drc.rpt]
 detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
+set wiring_faults [mend_wiring $drc_file]
 detailed_route -check_only -output_drc $drc_file
 set violations [drc_count $drc_file]
-puts "Detailed route: $violations violations"
+puts "Detailed route: $violations violations, $wiring_faults wiring faults"
 check_antennas -report_file [file join $report_dir 5_route_antenna.rpt]
 
 write_checkpoint_files 5_route
 
-# Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
+# Timing on extracted wires, read as sign-off reads them
+set spef [layout_path 5_route.spef]
+extract_to_spef $spef
+read_routed_timing $spef $::env(SDC_FUNC)
 lappend slack {*}[corner_slack 5_route]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
   > [file join $report_dir 5_route_paths.rpt]
@@ -127,5 +130,5 @@ report_design_area
 set handle [open [file join $report_dir 5_route_slack.tsv] w]
 puts $handle "stage\tmode\tcorner\tsetup_worst_ps\tsetup_tns_ps\thold_worst_ps\thold_tns_ps"
 puts $handle [join $slack "\n"]
-puts $handle "# router violations $violations"
+puts $handle "# router violations $violations, wiring faults $wiring_faults"
 close $handle

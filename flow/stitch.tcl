@@ -259,7 +259,8 @@ foreach chain $chains {
     set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     set leaf_name scan_en_leaf_${index}_[llength $leaves]
     set leaf [new_instance BUFx4_ASAP7_75t_L $leaf_name $centre]
-    set leaf_net [odb::dbNet_create $block $leaf_name]
+    # the net must not share the buffer's name, or netlist readers refuse the design
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
     [$leaf findITerm Y] connect $leaf_net
     [$leaf findITerm A] connect $chain_net
     foreach inst $group {

@@ -57,6 +57,169 @@ proc read_tree_constraints {sdc {scan_free 1}} {
   }
 }
 
+# Extracted parasitics as sign-off reads them
+#
+# The wires are extracted once, written as SPEF and read for each corner.
+# The port budgets count from the mean clock arrival, which the constraints
+# take from the timing at hand, so they are read after the parasitics; the
+# SPEF is then read again, because a load that the constraints set after it
+# is timed wrongly until then.
+proc extract_to_spef {path} {
+  extract_parasitics -allow_connection_faults \
+    -ext_model_file [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
+  write_spef $path
+}
+
+proc read_corner_spef {path} {
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $path
+  }
+}
+
+proc read_routed_timing {path sdc {scan_free 1}} {
+  read_corner_spef $path
+  read_tree_constraints $sdc $scan_free
+  read_corner_spef $path
+}
+
+# Estimated parasitics, with the constraints read in between for the same
+# reason
+proc read_estimated_timing {kind sdc {scan_free 1}} {
+  estimate_parasitics $kind
+  read_tree_constraints $sdc $scan_free
+  estimate_parasitics $kind
+}
+
+# Wiring faults
+#
+# The router can leave a dead end or an open behind (check_wiring). The nets
+# that it names lose their wires and are routed again; returns the faults
+# that remain.
+proc mend_wiring {drc_file} {
+  lassign [wiring_faults] faults text
+  if {$faults == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^([A-Za-z]+) (\S+) (M\d+) \(} $line -> kind name layer]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  if {[dict size $nets] == 0} {
+    puts "Wiring: $faults faults on no net that could be found"
+    return $faults
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Wiring: [dict keys $nets] routed again"
+  detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
+  return [lindex [wiring_faults] 0]
+}
+
+proc wiring_faults {} {
+  sta::redirect_string_begin
+  set faults [check_wiring -verbose]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  return [list $faults $text]
+}
+
+# Port buffers
+#
+# A port is buffered where an input has buffers alone for loads, or an output
+# has a buffer for its driver; port_buffer returns the buffer nearest the pin,
+# or nothing. Before the tree, the clock inputs are left out.
+proc is_buffer_inst {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc pin_distance {bterm inst} {
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  return [expr {(abs([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) \
+    + abs([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax])) / 2.0 \
+    / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set buffers {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![is_buffer_inst [$iterm getInst]]} {
+        return ""
+      }
+      lappend buffers [$iterm getInst]
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer_inst [$driver getInst]]} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  set nearest ""
+  foreach buffer $buffers {
+    if {$nearest eq "" || [pin_distance $bterm $buffer] < [pin_distance $bterm $nearest]} {
+      set nearest $buffer
+    }
+  }
+  return $nearest
+}
+
+proc signal_ports {{skip_clocks 0}} {
+  set clock_ports {}
+  if {$skip_clocks} {
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+      }
+    }
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}
+        && ![dict exists $clock_ports [$bterm getName]] && [switching_port $bterm]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# An input that drives nothing and an output tied to a constant never switch.
+proc switching_port {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc unbuffered_ports {{skip_clocks 0}} {
+  set found {}
+  foreach bterm [signal_ports $skip_clocks] {
+    if {[port_buffer $bterm] eq ""} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
 # Worst and total negative slack, setup and hold, at each corner (ps)
 proc corner_slack {stage {mode func}} {
   set lines {}

@@ -10,9 +10,7 @@ read_db [layout_path 6_final.odb]
 source_for_stack $::env(RC_TCL)
 
 set stem [file join $::env(VIEWS_DIR) $::env(DESIGN)]
-extract_parasitics -allow_connection_faults -ext_model_file [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
-write_spef ${stem}_$corner.spef
-read_spef ${stem}_$corner.spef
+extract_to_spef ${stem}_$corner.spef
 
 # The driving cell of each input would be counted into every arc of the
 # model, and again at the top by its own driver: the model is written from a
@@ -30,6 +28,6 @@ set handle [open $model_sdc w]
 puts $handle [join $lines "\n"]
 close $handle
 
-read_tree_constraints $model_sdc 0
+read_routed_timing ${stem}_$corner.spef $model_sdc 0
 write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner ${stem}_$corner.lib
 corner_slack views_model

@@ -43,3 +43,12 @@ setup. Area is standard-cell area.
      - 872
      - 21,006
      - :doc:`03_first_route`
+   * - 04
+     - GDS, 5 engines, closure
+     - +25.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 21,147
+     - :doc:`04_closure`
