@@ -149,7 +149,13 @@ about 29,500 cells and each engine with its crossbar ports about 14,500:
 ===========  ================  =============
 
 The RTL is counted at its first synthesis, and ``ENGINES`` is then set to the value whose count comes nearest 85,000. At
-the estimate that is 4. If no value comes near, the estimate here is corrected, and nothing is padded or cut. Note that
+the estimate that was 4. If no value comes near, the estimate here is corrected, and nothing is padded or cut.
+
+The first synthesis (run 01 in the run records) counted 47,964, 62,668, 73,920 and 85,260 cells at two to five engines,
+so ``ENGINES`` is 5. An engine came out smaller than estimated (9,900 cells) and the descriptor queue larger (6,300).
+With five engines the ingress, not the engines, limits the steady rate: packed beats of 64- to 1,518-byte packets carry
+about 61.5 bytes a cycle. The testbench therefore measures the engines' 16 bytes a cycle over windows in which the buffer
+holds a backlog, and reports the steady block rate beside it (*Nardoo-MCB verification*, Figures). Note that
 two engines cannot carry a full 400GbE link. At 1.40625 GHz a link of 1,518-byte packets needs about 35.4 bytes a cycle
 with three fragment headers a packet, against the 32 that two engines give.
 
@@ -692,3 +698,34 @@ Targets
    * - Scan
      - 16 chains, full scan, clock gating
      - Scan shift simulation, placement check
+
+RTL freeze
+----------
+
+The RTL is frozen at five engines, with the outline below. Later RTL changes need a reason from a report, a review row
+or a failing test, written in the commit. The outline comes from the netlist of the frozen RTL (14,453 um2 of standard
+cells with their scan flip-flops and 4,846 um2 of macros at 56%), and the bands and feed points follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die
+     - 218.484 x 165.240 (aspect 1.32)
+   * - Core
+     - (2.160, 2.160) to (216.324, 163.080), 214.164 x 160.920
+   * - Starting utilization
+     - 56% (standard cells and macros over the core)
+   * - Reserved M7 bands (x from, x to)
+     - 14.032 24.464, 44.048 54.416, 74.064 84.432, 104.016 114.448, 134.032 144.464, 164.048 174.416,
+       194.064 204.432
+   * - M7 feed points, VDD
+     - x = 8.720 + 30 k, k = 0 to 6
+   * - M7 feed points, VSS
+     - x = 29.712 + 30 k, k = 0 to 6
+   * - Feed points along each strap
+     - y = 22.620 + 30 j, j = 0 to 4
+
+The bands take 73 um of the 218.5 um width, one third. After the tree, repair and fill the design holds about 61% of the
+core (run 04).

@@ -12,15 +12,16 @@ M7_LAYER = 70
 
 
 def read_bands(path):
+    """Band lines 'band x_low x_high' in um; the file's 'die' and 'feed' lines are passed over."""
     bands = []
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
-            if not words:
+            if not words or words[0] in ("die", "feed"):
                 continue
-            if len(words) != 2:
-                raise ValueError(f"{path}: cannot read band line: {line.strip()}")
-            low, high = float(words[0]), float(words[1])
+            if words[0] != "band" or len(words) != 3:
+                raise ValueError(f"{path}: cannot read line: {line.strip()}")
+            low, high = float(words[1]), float(words[2])
             if high <= low:
                 raise ValueError(f"{path}: empty band {low} {high}")
             bands.append((low, high))
@@ -70,7 +71,7 @@ def check_bands(layout, top, bands):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
-    parser.add_argument("--bands", required=True, help="file of band edges in um, one 'x_low x_high' a line")
+    parser.add_argument("--bands", required=True, help="the flow's bands file: 'band x_low x_high' lines in um")
     parser.add_argument("--top", help="top cell; default: the only top cell")
     args = parser.parse_args()
 

@@ -54,7 +54,7 @@ step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/r
 step check-floorplan-bad make check-floorplan-bad
 
 # function: lock, design and the testbench on the RTL
-step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
 # synthesis, layout at full size, checks on the placed design
 step synth make synth

@@ -80,6 +80,85 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after the floorplan"
 
+# The top feeds the block at M7 points on a 30 um pitch: one VDD and one VSS strap beside each reserved
+# band, a point every 30 um along each. The points follow the frozen outline (flow/pdn.tcl writes them too).
+[power]
+mode = "func"
+sources.VDD = [
+  ["M7", 8.720, 22.620],
+  ["M7", 8.720, 52.620],
+  ["M7", 8.720, 82.620],
+  ["M7", 8.720, 112.620],
+  ["M7", 8.720, 142.620],
+  ["M7", 38.720, 22.620],
+  ["M7", 38.720, 52.620],
+  ["M7", 38.720, 82.620],
+  ["M7", 38.720, 112.620],
+  ["M7", 38.720, 142.620],
+  ["M7", 68.720, 22.620],
+  ["M7", 68.720, 52.620],
+  ["M7", 68.720, 82.620],
+  ["M7", 68.720, 112.620],
+  ["M7", 68.720, 142.620],
+  ["M7", 98.720, 22.620],
+  ["M7", 98.720, 52.620],
+  ["M7", 98.720, 82.620],
+  ["M7", 98.720, 112.620],
+  ["M7", 98.720, 142.620],
+  ["M7", 128.720, 22.620],
+  ["M7", 128.720, 52.620],
+  ["M7", 128.720, 82.620],
+  ["M7", 128.720, 112.620],
+  ["M7", 128.720, 142.620],
+  ["M7", 158.720, 22.620],
+  ["M7", 158.720, 52.620],
+  ["M7", 158.720, 82.620],
+  ["M7", 158.720, 112.620],
+  ["M7", 158.720, 142.620],
+  ["M7", 188.720, 22.620],
+  ["M7", 188.720, 52.620],
+  ["M7", 188.720, 82.620],
+  ["M7", 188.720, 112.620],
+  ["M7", 188.720, 142.620]
+]
+sources.VSS = [
+  ["M7", 29.712, 22.620],
+  ["M7", 29.712, 52.620],
+  ["M7", 29.712, 82.620],
+  ["M7", 29.712, 112.620],
+  ["M7", 29.712, 142.620],
+  ["M7", 59.712, 22.620],
+  ["M7", 59.712, 52.620],
+  ["M7", 59.712, 82.620],
+  ["M7", 59.712, 112.620],
+  ["M7", 59.712, 142.620],
+  ["M7", 89.712, 22.620],
+  ["M7", 89.712, 52.620],
+  ["M7", 89.712, 82.620],
+  ["M7", 89.712, 112.620],
+  ["M7", 89.712, 142.620],
+  ["M7", 119.712, 22.620],
+  ["M7", 119.712, 52.620],
+  ["M7", 119.712, 82.620],
+  ["M7", 119.712, 112.620],
+  ["M7", 119.712, 142.620],
+  ["M7", 149.712, 22.620],
+  ["M7", 149.712, 52.620],
+  ["M7", 149.712, 82.620],
+  ["M7", 149.712, 112.620],
+  ["M7", 149.712, 142.620],
+  ["M7", 179.712, 22.620],
+  ["M7", 179.712, 52.620],
+  ["M7", 179.712, 82.620],
+  ["M7", 179.712, 112.620],
+  ["M7", 179.712, 142.620],
+  ["M7", 209.712, 22.620],
+  ["M7", 209.712, 52.620],
+  ["M7", 209.712, 82.620],
+  ["M7", 209.712, 112.620],
+  ["M7", 209.712, 142.620]
+]
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
@@ -105,3 +184,9 @@ reason = "held while the request is up and copied once at the synchronized reque
 scheme = "qualified"
 from = ["u_regs.cfg_rdata*", "u_regs.cfg_err*"]
 reason = "loaded before the acknowledge rises, without reset, and sampled after the synchronized acknowledge"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "tkeep is contiguous from byte 0 and a beat carries at least one byte, so bit 0 is always set and tells nothing"

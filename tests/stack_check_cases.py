@@ -9,7 +9,7 @@ from pathlib import Path
 import klayout.db as db
 
 CHECK = Path(__file__).resolve().parent.parent / "scripts" / "check_stack_gds.py"
-BANDS = "10.0 20.0\n40.0 50.0\n"
+BANDS = "die 60.0 60.0\nband 10.0 20.0\nband 40.0 50.0\nfeed VDD M7 25.0 30.0\n"
 
 
 def make_gds(path, extra):
@@ -33,6 +33,9 @@ CASES = {
     "m7_pin_in_band": ([((70, 251), (19.9, 10.0, 20.1, 10.2))], 1),
 }
 
+# a bands file that cannot be read fails the check too
+BAD_BANDS = "band 10.0\n"
+
 
 def main():
     failures = 0
@@ -49,7 +52,14 @@ def main():
             print(f"{'PASS' if ok else 'FAIL'} {name}: exit {result.returncode}, expected {expected}")
             if not ok:
                 print(result.stdout + result.stderr)
-    print(f"{len(CASES) - failures} passed, {failures} failed")
+        bad_bands = Path(folder) / "bad_bands.txt"
+        bad_bands.write_text(BAD_BANDS)
+        result = subprocess.run([sys.executable, str(CHECK), str(Path(folder) / "clean.gds"), "--bands", str(bad_bands)],
+                                capture_output=True, text=True)
+        ok = result.returncode != 0
+        failures += not ok
+        print(f"{'PASS' if ok else 'FAIL'} unreadable_bands: exit {result.returncode}, expected a failure")
+    print(f"{len(CASES) + 1 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
