@@ -39,7 +39,7 @@ endef
 FORCE:
 
 # seven-layer technology set-up
-TECH_INPUTS := tech/make_stack.tcl tests/check_stack_views.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
+TECH_INPUTS := tech/make_stack.tcl tech/macro_power_views.py tests/check_stack_views.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt
 
 build/tech/inputs.sha256: FORCE
@@ -48,6 +48,7 @@ build/tech/inputs.sha256: FORCE
 $(STACK_LEF): build/tech/inputs.sha256
 	tclsh tech/make_stack.tcl build/tech
 	tclsh tests/check_stack_views.tcl $(STACK_DIR)
+	python3 tech/macro_power_views.py $(KIT)/lib/NLDM build/tech/macro_views fakeregfile_128x64 fakeram7_256x32
 
 tech: $(STACK_LEF)
 

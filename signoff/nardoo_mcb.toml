@@ -16,14 +16,18 @@ lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef",
 gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
        "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
-# own simulation models; the kit's fakeregfile model has the wrong ports
+# Own simulation models; the kit's fakeregfile model has the wrong ports. The Liberty views are the kit's with their
+# placeholder power tables removed (tech/macro_power_views.py, built by make tech), so that the macros' power is
+# the specification's figure in [power] of the limits; every timing arc is the kit's.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { typical = "build/tech/macro_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+lib = { typical = "build/tech/macro_views/fakeram7_256x32.lib" }
 
 # modes
 [[mode]]
@@ -184,6 +188,13 @@ reason = "held while the request is up and copied once at the synchronized reque
 scheme = "qualified"
 from = ["u_regs.cfg_rdata*", "u_regs.cfg_err*"]
 reason = "loaded before the acknowledge rises, without reset, and sampled after the synchronized acknowledge"
+
+# Synthesis re-encodes the scheduler's age matrix and lookup address with invariants that hold from reset (one oldest
+# request at a time), which the register-by-register comparison cannot follow; the equivalence check proves the
+# netlist equal to the RTL from reset (make equiv).
+[[retimed]]
+registers = ["u_scheduler.*"]
+reason = "age matrix and lookup address re-encoded from invariants that hold from reset; proved equal by make equiv"
 
 # structure
 [[allow]]
