@@ -107,6 +107,12 @@ The models could only be written, or only pass, with the rules below. The specif
    far end. A restart mark carries no count of resets, so otherwise the far end cannot place it (see
    ``reset_unsynced_carrier`` under Testbench cases). A system that cannot keep to this must reset the far end with the block.
 
+The fragment allocator of the RTL keeps decision 3 but not the in-order table of decision 1. It frees a fragment's tag
+as soon as that fragment is done, and takes ``rel_ptr`` from the first line of the oldest busy tag, which it finds from
+a record of the tags cut before each one. A done fragment therefore never holds a tag. Each of the five engines holds at
+most three fragments, so at most 15 of the 16 tags are busy, counting a freed tag for the two cycles until its flag
+clears. The table cannot fill with done fragments, and the allocator never needs ``frag_none`` for a full table.
+
 Findings
 --------
 
@@ -198,8 +204,8 @@ Testbench cases
 ---------------
 
 Each counterexample, and the case that forced decision 1, becomes a case of the top-level testbench. The name in front
-is the run of the testbench that holds it. Every case ends with the far-end checker comparing all packets byte for byte,
-with no gap in the sequence numbers.
+is the run of the testbench that holds it (*Nardoo-MCB verification* gives the part of the run). Every case ends with
+the far-end checker comparing all packets byte for byte, with no gap in the sequence numbers.
 
 ``midline/shared_line_release``
    Packets whose length is not a multiple of 16 bytes, with frame sizes chosen so that fragments end in mid-line, and
@@ -217,7 +223,7 @@ with no gap in the sequence numbers.
    grant lands in the cycle after the grant that finished the head packet. No packet may appear twice, and
    ``TX_FRAGMENTS`` must equal the number of data fragments at the far end.
 
-``misc/single_request``
+``idle_fill/single_request``
    One engine asks once while the buffer holds a single short packet and no other engine asks. The allocator must
    answer exactly once. This is also a unit assertion of the allocator: ``frag_gnt[e]`` only in the cycle after a
    request seen outside a grant cycle of ``e``.
@@ -231,11 +237,11 @@ with no gap in the sequence numbers.
    outstanding, with 20 to 28 bytes of the frame left. No data fragment may be granted into room already sent as idle
    fill, and no fragment may cross the frame's end.
 
-``credit/credit_short_oldest``
+``paced/credit_short_oldest``
    Carrier 1 requests first and then stops returning credit, and carrier 0 requests after it. Carrier 0 must get
    frames and carry every packet, while carrier 1 stays pending.
 
-``resets/reset_after_restart``
+``core_reset/reset_after_restart``
    Both carriers carry a frame after power-up, then a core reset comes in mid-traffic, and carrier 1 gets the first
    frame after the reset while frames sent before it are still on their way on carrier 0. Each carrier's first frame
    after the reset must start with the restart mark, and a far-end checker that keeps decision 7 must rebuild every
@@ -244,9 +250,11 @@ with no gap in the sequence numbers.
    delivered. That order breaks decision 8, lies outside the specification and is not a testbench case.
 
 ``backlog/outstanding_table_full``
-   One engine reads slowly (a long frame in progress with its prefetch full) while the others take many 1-byte
-   fragments. More fragments are done than the table holds behind the slow one. The allocator must answer
-   ``frag_none`` and never reuse a tag that is still outstanding.
+   In the model this case fills the in-order table behind a slow engine. The RTL's table cannot fill (see Decisions),
+   so the case becomes the one where every tag is in use: five engines each hold three fragments on a full buffer, and
+   the allocator gives out its last tag. The fragment with that tag must keep its lines until it is read, also when it
+   is the oldest one left with all its lines unread and the ingress waits right behind it, and no tag that is still
+   busy may be given out again.
 
 What the models leave out
 -------------------------

@@ -29,7 +29,9 @@ packet number and the byte index, so the far end can check any byte of any packe
    * - ``far_end``
      - Checks frame length against the ACM entry that was requested, ``sof`` and ``eof``, the restart mark, headers,
        padding and credit (no beat beyond the credit returned). It orders fragments by sequence number and compares
-       every packet byte for byte, with the first and last flags.
+       every packet byte for byte, with the first and last flags. It is normally cleared with the core reset. In
+       ``core_reset`` it is not: each carrier can be given an air delay, and the far end follows the restart marks
+       alone, with an epoch for itself and for each carrier as the protocol model's decision 7 states.
 
 The ACM model takes a new size when the APB write starts, because a waiting request may be served before ``pready``.
 The model was checked on its own by a self-test of the package (``tests/unit/mcb_ref_selftest.sv``).
@@ -83,15 +85,18 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
      - R1, R14
      -
    * - ``backlog``
-     - One engine on a full buffer of 1,500-byte packets (at least 15.0 bytes a cycle) and of 65-byte packets (at least
-       14.5). All engines from a full buffer on 1,500-byte packets, and on 65-byte packets where the ingress must not
-       be held back. A full buffer of 9,216-byte packets and 2,048-beat frames on every carrier, measured as a backlog
-       window (at least 15.5 per engine).
+     - A burst of exactly 1,024 lines with no frame requested, which must all be taken, then sent on one carrier,
+       after which ``s_axis_tready`` must be up again. One engine on a full buffer of 1,500-byte packets (at least 15.0
+       bytes a cycle) and of 65-byte packets (at least 14.5). All engines from a full buffer on 1,500-byte packets, and
+       on 65-byte packets where the ingress must not be held back. A full buffer of 9,216-byte packets and 2,048-beat
+       frames on every carrier, measured as a backlog window (at least 15.5 per engine). Then four windows with every
+       fragment tag in use (see Protocol model cases), each after a core reset.
      - R2, S1
      - ``backlog_1500_one_engine_bytes_per_cycle`` and the four below it in the figures table
    * - ``small_frames``
      - 64-beat frames and 64-byte packets on eight carriers. The engines must reach 15.5 bytes a cycle unless the
-       ingress is not held back, and a frame may start with at most one idle beat on average.
+       ingress is not held back, and a frame may start with at most one idle beat on average. Then 5,000 cycles of
+       1- to 48-byte packets at full rate.
      - R3, R11
      - ``small_frames_bytes_per_cycle``, ``frame_start_idle_beats``
    * - ``midline``
@@ -125,7 +130,9 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
      - Three core resets alone, at the minimum length and at random points in mid-traffic, with 1,024-beat modem
        buffers. An ``ID`` read starts in the first ``pclk`` cycle after each reset, and a request and a credit arrive
        before ``car<i>_ready`` rises. ACM sizes survive and valid flags do not, every carrier starts with the restart
-       mark, and the rate afterwards must be at least 90% of the rate before.
+       mark, and the rate afterwards must be at least 90% of the rate before. Carrier 0 reaches the far end 3,000
+       cycles late, and the far end keeps epochs, so frames from before a reset arrive after the new epoch has begun.
+       At least one of their fragments must be dropped, and every packet taken after a reset must be rebuilt.
      - R6 (part), R7, S3 (part), S4
      -
    * - ``apb_reset``
@@ -144,9 +151,69 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
 
 Every run prints ``FIGURE cycles``, its length in core cycles. Rows R12, R13, R15 and R16 are checked by synthesis,
 layout, timing and IR drop, not by this bench. The four-state part of R6 and the timing part of R10 need a four-state
-simulation and sign-off timing. The far end is reset with the block, so the slow carrier of S3 that still brings an old
-frame after a reset is not modelled. The bench checks only that every carrier's first frame starts with the restart mark
-and that numbering starts again at 0.
+simulation and sign-off timing. Outside ``core_reset`` the far end is reset with the block. In ``core_reset`` the slow
+carrier of S3 that still brings old frames after a reset is modelled by the air delay of carrier 0.
+
+Protocol model cases
+--------------------
+
+Each testbench case of *Nardoo-MCB protocol model* is a part of one run, as below. Five were already done in full by an
+existing run. The other four were added to ``backlog``, ``small_frames`` and ``core_reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Case
+     - Run
+     - Part of the run
+   * - ``shared_line_release``
+     - ``midline``
+     - The whole run as it stood. Odd frame sizes cut packets of 1 to 1,518 bytes in mid-line, consecutive fragments go
+       to different engines, each of which holds up to two more fragments ahead of the one it sends, and the buffer is
+       full in at least 10% of offered cycles.
+   * - ``tready_full_buffer``
+     - ``backlog``
+     - One engine on 1,500-byte packets, as it stood. Beats are offered back to back with no frame requested until
+       ``s_axis_tready`` has been low for 50 cycles, then carrier 0 starts and every packet is compared at the end.
+   * - ``back_to_back_last_fragment``
+     - ``small_frames``
+     - Added: packets of 1 to 48 bytes at full rate on eight carriers with 64-beat frames. Almost every grant ends the
+       head packet, and ``TX_FRAGMENTS`` is compared with the far end's count when the run ends.
+   * - ``single_request``
+     - ``idle_fill``
+     - The pairs of short packets, as they stood. Carrier 1 stops requesting, so one engine has a frame, and each pair
+       starts with a single packet of 1 to 60 bytes in an empty buffer.
+   * - ``release_after_drain``
+     - ``backlog``
+     - Added: sixteen 1,024-byte packets fill exactly the buffer's 1,024 lines with no frame requested. They are sent on
+       carrier 0, and after a pause of 500 cycles ``s_axis_tready`` must be high for the packets that follow.
+   * - ``idle_under_request``
+     - ``idle_fill``
+     - The second packet of each pair, as it stood. It arrives 3 to 14 beats before the end of an idle frame, and at
+       least one fragment must start with 20 to 28 bytes of the frame left.
+   * - ``credit_short_oldest``
+     - ``paced``
+     - Carrier 5 withholding credit, as it stood. Its request becomes the oldest one pending while its credit is short,
+       and every other carrier must still get its paced share.
+   * - ``reset_after_restart``
+     - ``core_reset``
+     - Added: the air delay of carrier 0 and a far end that keeps epochs (see Reference model).
+   * - ``outstanding_table_full``
+     - ``backlog``
+     - Added: four windows in which every fragment tag is in use, described below.
+
+The RTL's allocator frees a tag as soon as its fragment is done, so the model's full table cannot occur (see *Nardoo-MCB
+protocol model*, Decisions). What can occur is that all five engines hold three fragments each and the allocator gives
+out its sixteenth tag. That fragment must keep its lines until it is read. Its lines are at risk only when it is the
+oldest fragment left, with most of its lines unread, while the ingress waits right behind its first line. This needs
+the engine that holds it to be behind the others. Each window therefore empties the block, applies a core reset, so
+that the allocator, engines and buffer pointers always start alike, fills the buffer with a listed head of the stream
+followed by 9,216-byte packets, and then lets every carrier request 1,024-beat frames for 300 cycles. The four heads
+mix 16- to 1,024-byte packets so that one engine gets two long fragments back to back while the others run ahead on
+short ones. They were found by a search of random heads against the allocator with mutant 23 below (about one head in
+300 hits). With the first head, for example, that fragment becomes the oldest one left with all its 32 lines unread
+and the ingress 26 lines behind its first line.
 
 Figures
 -------
@@ -273,7 +340,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 50 mutants of the RTL (30 over all modules and 20 in control logic) and counts one as
-caught when a run of this bench fails or hangs. With the bench as of the *Results* below it left six survivors. Each
+caught when a run of this bench fails or hangs. With the bench before the back-to-back APB accesses and the cases of
+the protocol model, it left six survivors. Each
 was then put by hand into a copy of the RTL, and the bench was built on the copy and run with all twelve runs.
 
 .. list-table::
@@ -303,12 +371,12 @@ was then put by hand into a copy of the RTL, and the bench was built on the copy
        with two ACM writes between events. That is over 4 million core cycles, far past the bench's time budget.
    * - 23
      - Fragment allocator: the busy flag of tag 15 clears one cycle after it is set
-     - Not caught. Tag 15 is reached, because five engines hold three fragments each and a retiring tag stays busy for
-       two more cycles (63 times in ``workload``). The only effect at the ports is that the lines of a fragment with
-       tag 15 are released early once it is the oldest one still being read. Those lines are overwritten only when the
-       ingress then runs more than the 12 lines of reserve past the true release point before the engine reads them.
-       That needs a full buffer while five engines run, which drain faster than the ingress fills. Bursts of all
-       carriers on a full buffer, with frames of 64 to 2,048 beats, did not reach it.
+     - Caught by ``backlog`` since the windows with every tag in use were added (see Protocol model cases), in all four
+       windows: ``far end: packet 9909: byte 240 is 0x1c, sent 0x15 (fragment 21, carrier 1)``. Without them it was not
+       caught, although tag 15 is given out (63 times in ``workload``). The ingress writes 4 lines a cycle and an engine
+       reads 1, so an early release overwrites unread lines only when the ingress is within a few dozen lines of the
+       fragment's first line at the moment when everything older is done. Five engines drain the buffer faster than
+       the ingress fills it, and in the other runs the ingress was 200 to 900 lines behind at that moment.
    * - 98
      - Ingress: the core reset no longer enables the clock of the output stage
      - Cannot change an output. The registers behind that clock gate (line rows and data, descriptor fields) are read
@@ -337,8 +405,11 @@ same 50 mutants):
      - 18 of 20 (90.0%)
      - 19 of 20 (95.0%)
 
-Mutants 0, 4, 9, 23 and 98 still survive. Mutants 0 and 98 cannot change an output, and mutant 9 is out of reach. Mutant
-4 changes only the grant order of read ports. Mutant 23 is the one that a longer test might still catch.
+Mutants 0, 4, 9, 23 and 98 survived that check. Mutants 0 and 98 cannot change an output, and mutant 9 is out of reach.
+Mutant 4 changes only the grant order of read ports. Mutant 23 was put by hand into a copy of the RTL (bit 15 of
+``busy & ~done_mask`` held at 0) after the windows with every tag in use were added. There ``backlog`` fails with four
+far-end errors, one for each window, and the other eleven runs pass. On the unchanged RTL all twelve pass. The sign-off
+mutant check has not been run again since.
 
 Running the bench
 -----------------
@@ -350,8 +421,8 @@ Running the bench
 Results
 -------
 
-The latest results are from ``make bench`` at commit 0b1b5b0, with the testbench described on this page. All twelve
-runs passed in 8.8 s of run time, with Verilator on one thread for each run.
+The latest results are from ``make bench`` on the RTL of commit fe16745, with the testbench described on this page.
+All twelve runs passed in 6.3 s of run time, with Verilator on one thread for each run.
 
 .. list-table::
    :header-rows: 1
@@ -363,57 +434,58 @@ runs passed in 8.8 s of run time, with Verilator on one thread for each run.
      - Figures and notes
    * - ``workload``
      - Pass
-     - 1.2 s
+     - 0.7 s
      - ``engine_bytes_per_cycle`` 15.915 (6 windows, 3,348 cycles), ``block_bytes_per_cycle`` 64.424,
        ``ingress_bytes_per_cycle`` 61.506
    * - ``latency``
      - Pass
-     - 0.5 s
+     - 0.3 s
      - ``first_byte_latency_cycles`` 11
    * - ``idle_fill``
      - Pass
-     - 0.4 s
+     - 0.2 s
      -
    * - ``backlog``
      - Pass
-     - 1.7 s
-     - One engine: 15.622 (1,500 bytes), 15.606 (65 bytes). All engines: 13.127 (1,500 bytes) and 7.300 (65 bytes),
-       both held by the ingress, which was not held back. ``backlog_9216_all_engines_bytes_per_cycle`` 15.982
+     - 1.0 s
+     - Burst: 1,024 lines taken with no frame requested. One engine: 15.622 (1,500 bytes), 15.595 (65 bytes). All
+       engines: 13.140 (1,500 bytes) and 7.300 (65 bytes), both held by the ingress, which was not held back.
+       ``backlog_9216_all_engines_bytes_per_cycle`` 16.000
    * - ``small_frames``
      - Pass
      - 0.4 s
      - ``small_frames_bytes_per_cycle`` 13.600, held by the ingress. ``frame_start_idle_beats`` 0.000 over 669 frames
    * - ``midline``
      - Pass
-     - 0.7 s
+     - 0.5 s
      -
    * - ``paced``
      - Pass
-     - 0.6 s
+     - 0.4 s
      -
    * - ``acm_apb``
      - Pass
-     - 1.0 s
-     -
+     - 0.7 s
+     - 64 APB accesses back to back and with idle cycles between
    * - ``corners``
      - Pass
      - 0.3 s
-     -
+     - Descriptor queue full after 64 packets, buffer full after 1,022 lines, a packet across 8 carriers
    * - ``core_reset``
      - Pass
-     - 0.6 s
-     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``
+     - 0.7 s
+     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``. Old fragments dropped at the far end: 41, 127 and
+       200 after the three resets (counted from the start)
    * - ``apb_reset``
      - Pass
-     - 0.7 s
+     - 0.6 s
      - Reads in the first cycle after a reset: 18 OKAY
    * - ``reset_handshake``
      - Pass
-     - 0.7 s
-     -
+     - 0.5 s
+     - 116 reset points for each access kind: 67 OKAY and 49 ``pslverr`` for reads and for writes
 
 No run failed. The other ten runs each made one read in the first cycle after power-up, and each got the ID with
-OKAY.
-
-The back-to-back APB accesses in ``acm_apb`` came after these results. With them, all twelve runs pass again on the same
-RTL in 8.4 s of run time together, with ``acm_apb`` at 1.3 s and every figure unchanged.
+OKAY. Against the results before the cases of the protocol model were added, ``backlog_65_one_engine_bytes_per_cycle``
+moved from 15.606 to 15.595 and ``backlog_9216_all_engines_bytes_per_cycle`` from 15.982 to 16.000, because the burst
+at the start of ``backlog`` shifts the later windows. Every other figure is unchanged.
