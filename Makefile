@@ -4,6 +4,9 @@ TOP := nardoo_mcb
 ENGINES ?= 5
 COUNT_ENGINES := 2 3 4 5
 
+# the machine's flow installation, which holds the kit's platform files
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(FLOW_HOME)/platforms/asap7
 STACK_DIR := build/tech/asap7
 STACK_LEF := $(STACK_DIR)/lef/asap7_tech_1x_201209.lef

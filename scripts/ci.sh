@@ -39,6 +39,7 @@ signoff_ok() {
 signoff_step() {
   local out=$1
   shift
+  mkdir -p "$(dirname "$out")"
   signoff run signoff/nardoo_mcb.toml --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && signoff_ok "$out.log"
