@@ -28,7 +28,7 @@ include tools/tools.mk
 -include checks/checks.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help tech synth counts early ci signoff FORCE
+.PHONY: help tech synth counts early ci signoff doc-picture FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
 # sha256 of every input and its settings, and is rewritten only when that text changes.
@@ -101,6 +101,10 @@ early: $(EARLY_INPUT)
 # the design rebuilt to GDS, the whole sign-off run and the project's own checks
 signoff:
 	bash scripts/signoff.sh
+
+# the README's layout picture, scaled from the routed design's picture
+doc-picture: build/$(TOP)/layout/6_final.png
+	convert $< -resize 640x -strip doc/layout.png
 
 # continuous integration: every step in order, with a closing count
 ci:

@@ -4,12 +4,12 @@ Nardoo-MCB integration notes
 Nardoo-MCB is delivered to the chip as one hard block, ``nardoo_mcb``, on ASAP7 with the seven-layer stack (M1 to M7).
 It takes the traffic manager's 400GbE stream on its west edge and drives up to eight modem carrier ports on its east
 edge, with APB, clocks, resets and scan on its south edge. It holds 17 SRAM macros and about 85,000 instances, and its
-die is about 193.5 x 146.3 um. Sizes here are estimates from *Nardoo-MCB plan* until the first layout, and the outline
-and the band positions are frozen with the RTL.
+die is 218.484 x 165.240 um, frozen with the RTL together with the band positions and the feed points (*Nardoo-MCB
+plan*, section RTL freeze).
 
-The block is not signed off, and none of the built hand-off views exists yet. The Makefile will build them from the
-final routed design into the build area, which is not committed. Until then the chip team can plan with the figures
-below.
+``make views`` builds the hand-off views from the final routed design into ``build/views/``, which is not committed;
+``make signoff`` rebuilds everything from a clean checkout and runs the sign-off. The README gives the sign-off state
+and the run that made each figure.
 
 Hand-off views
 --------------
@@ -22,22 +22,22 @@ Hand-off views
      - Status
    * - GDS
      - The merged layout on M1 to M7, with no shape on M8, M9, V7 or V8 and no block shape in a reserved M7 band
-     - Not built yet
+     - ``make gds`` (``build/nardoo_mcb/layout/6_final.gds``)
    * - LEF abstract
      - Size, pins, and obstructions on M1 to M6 over the whole block. M7 is obstructed everywhere except in the
        reserved bands, which are left open for the top's wires, and on the VDD and VSS straps, which are the supply
        pins.
-     - Not built yet
+     - ``make views``
    * - Liberty timing model
      - One for each corner, SS (0.63 V, 100 C) and FF, in function mode, with the port arcs and the port registers'
        timing
-     - Not built yet
+     - ``make views``, each corner written in a session of its own
    * - Netlist
      - The final Verilog netlist with scan chains and clock gates
-     - Not built yet
+     - ``make views``
    * - SPEF
      - Parasitics of the final routing for each corner
-     - Not built yet
+     - Written by the final stage of the flow, and by the sign-off's own extraction
    * - SDC
      - The block's constraints for the modes ``func`` and ``shift``, in ps and fF
      - Written, in the repository
@@ -81,17 +81,17 @@ the top must balance its side of each interface to that point. The Liberty model
 Power and reserved bands
 ------------------------
 
-VDD and VSS come in on M7 only. The die is divided into whole 30 um columns centred on it, six at the present width with
-about 6.75 um left at each side. Each column has one VDD strap 4.5 um east of its start and one VSS strap 4.5 um west of
+VDD and VSS come in on M7 only. The die is divided into whole 30 um columns centred on it, seven at the frozen width
+with 4.242 um left at each side. Each column has one VDD strap 4.5 um east of its start and one VSS strap 4.5 um west of
 its end, 0.544 um wide and running the full height. The top must land its M7 feed points on these straps at a 30 um
 pitch along each of them. The static IR-drop limit of the block is 21 mV (3% of 0.7 V) on each rail, counted from those
 feed points. The drop in the top's grid up to the feed points comes on top of it, and the chip's budget must allow for
-both. The block is expected to draw about 100 mW in the sustained workload (estimate), including 1.2 mW for each of the
+both. The block draws 84.9 mW in the sustained workload (sign-off power, run 05), including 1.2 mW for each of the
 16 buffer macros and 0.8 mW for the ACM table.
 
 One third of the M7 tracks over the block are reserved for the modem-to-SerDes buses that cross it. Each column has one
-band in its middle, running the full height, and the bands together take one third of the die width (about 10.75 um
-each). The power grid step writes the band edges and the feed points, in die coordinates, with the layout, and the LEF
+band in its middle, running the full height, and the bands together take one third of the die width (10.37 to 10.43 um
+each, their edges on M7 tracks). The power grid step writes the band edges and the feed points, in die coordinates, with the layout, and the LEF
 abstract carries the same bands. The block puts no shape of its own in a band, signal or power, and no V6 via either.
 The top may route on M7 in the bands and nowhere else over the block. M1 to M6 belong to the block everywhere.
 
