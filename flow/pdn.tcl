@@ -50,28 +50,87 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizes
 #
-# At about 100 mW (our estimate until the workload gives its figure) the
-# block draws 5.4 uA per um2. A 30 um column is fed every 30 um along its VDD
-# strap, so a strap segment collects 4.9 mA fed from both ends, and on M7 at
-# 0.4 ohm a square its middle drops I R / 8: 13 mV at the widest width the
-# layer allows (0.544 um), 25 mV at 0.288 um. Each M6 strap carries its 5.4 um
-# share 15 um sideways to the nearest M7 strap of its net: 4 mV at 0.288 um.
-# That leaves about 4 mV of the 21 mV (3% of 0.7 V) for M5, the via stacks
-# and the rails. The VDD strap lies 4.5 um east of its column's start and the
-# VSS strap 4.5 um west of its end, both clear of the band.
+# The top feeds each rail at one M7 strap a column, a point every 30 um along
+# it. At 85 mW a fed strap carries the current of a 30 um wide strip, and on
+# 0.544 um M7 (0.74 ohm/um, the widest that the layer takes) the middle of a
+# 30 um segment drops about 9 mV, more where a bank row lies in the span. So
+# each column gets a second strap of each net outside the band, with no feed
+# point of its own: a VSS strap midway between the VDD strap and the band,
+# and a VDD strap midway between the band and the VSS strap. The M6 straps tie
+# them to the fed straps.
 set m7_width 0.544
 set vdd_x [on_m7_track [expr {$column_x0 + 4.5}]]
 set vss_x [on_m7_track [expr {$column_x0 + $feed_pitch - 4.5}]]
+lassign [lindex $bands 0] band_x1 band_x2
+set half_strap [expr {$m7_width / 2}]
+set vss_inner_x [on_m7_track [expr {($vdd_x + $half_strap + $band_x1) / 2}]]
+set vdd_inner_x [on_m7_track [expr {($band_x2 + $vss_x - $half_strap) / 2}]]
+
+# The fed VSS strap nearest the west edge is 27 um from the ingress rows,
+# which draw twice the average current, and the fed VDD strap nearest the
+# east edge as far from the east rows. M6 carries that current sideways, so
+# it has 0.288 um straps (the only wide width of the M5 to M6 via rule) at
+# 1.8 um for each rail, and one more strap of the short net stands at each
+# die edge to even out the load along it.
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set vss_edge_x [on_m7_track [expr {$core_llx + 0.8}]]
+set vdd_edge_x [on_m7_track [expr {$core_urx - 3.5}]]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets VDD \
-  -offset [expr {$vdd_x - $core_llx}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets VSS \
-  -offset [expr {$vss_x - $core_llx}]
+set m5_offset 0.3
+set m5_pitch 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# Channel straps
+#
+# The rows of a bank channel are 6.9 um long between the macro halos, and the
+# 5.4 um M5 pitch puts one strap pair over them, sometimes near one end. The
+# followpins then carry the macro clock buffers and the bank registers up to
+# 5 um to it. Each channel gets a pair 1.7 um in from each macro edge, clear
+# of the pin access at the edge, unless a pair of the main set already lies
+# over the rows within 1.2 um of that place.
+set channel_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [$inst getOrient] ne "MY"} {
+    continue
+  }
+  set west [$inst getBBox]
+  set east_x ""
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[[$other getMaster] getName] eq "fakeregfile_128x64" && [$box yMin] == [$west yMin] &&
+        [$box xMin] > [$west xMax] && ($east_x eq "" || [$box xMin] < $east_x)} {
+      set east_x [$box xMin]
+    }
+  }
+  lappend channel_xs [list [expr {[$west xMax] / double($dbu)}] [expr {$east_x / double($dbu)}]]
+}
+set pair_span [expr {0.12 + 0.072}]
+foreach channel [lsort -unique $channel_xs] {
+  lassign $channel x1 x2
+  foreach x [list [expr {$x1 + 1.7}] [expr {$x2 - 1.7 - $pair_span}]] {
+    set offset [expr {$x - $core_llx}]
+    set main [expr {$m5_offset + round(($offset - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    set main_x [expr {$main + $core_llx}]
+    set over_rows [expr {$main_x > $x1 + 1.0 && $main_x + $pair_span < $x2 - 1.0}]
+    if {abs($main - $offset) > 1.2 || !$over_rows} {
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $die_width -offset $offset \
+        -number_of_straps 1
+    }
+  }
+}
+
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
+foreach {net x} [list VDD $vdd_x VSS $vss_x VSS $vss_inner_x VDD $vdd_inner_x] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets $net \
+    -offset [expr {$x - $core_llx}]
+}
+foreach {net x} [list VSS $vss_edge_x VDD $vdd_edge_x] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $die_width -nets $net \
+    -offset [expr {$x - $core_llx}] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
