@@ -119,8 +119,9 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Serious
      - Channels of about 9 um. The engines' fetch and align stages move into the band between the bank rows, and
        density is checked region by region.
-     - First floorplan and global placement: density of each region, and global-route overflow at the channel mouths
-       and in the east region.
+     - First floorplan and global placement (run 02): west 53.3%, middle band 58.0%, east 53.8%, no global-route
+       overflow, the busiest spot at a channel mouth. Routed design (run 04): no overflow, no router marker, channels
+       22 to 29% used once their blockages turn soft after global placement.
    * - R13
      - Two engines cannot carry 400GbE. They give 32 bytes a cycle, and 1,518-byte packets with their headers need
        about 35.4.
@@ -138,13 +139,15 @@ the sign-off. The table says where each case is covered, and the results are kep
        the 5% derate, not 550.
      - Minor
      - 500 ps, derived in the plan.
-     - Routed design at SS: setup met with 19 ps of slack in sign-off timing, with paths of up to about 20 cells.
+     - Routed design at SS: setup met in sign-off timing (run 04: +36 ps), with paths of up to about 20 cells.
    * - R16
      - The IR drop holds only with wide M7 straps and dense M6. With 0.288 um M7 straps, M7 alone takes the whole
        21 mV.
      - Minor
-     - M7 straps of 0.544 um and M6 straps at about 5 um pitch, derived in the plan.
-     - signoff ir on the first routed design.
+     - M7 straps of 0.544 um and M6 straps at about 5 um pitch, derived in the plan. That grid read 3.2% and 4.2% at
+       84.9 mW, so each column now has a second M7 strap of each net, M6 straps at 1.8 um and M5 pairs in the bank
+       channels (run 05).
+     - Sign-off ir on the routed design: under 3% on both rails after the fix (run 05 and the whole run, run 06).
    * - S1
      - Uncapped fragments and the in-order release cut throughput below half. The buffer holds a 9,216-byte packet A
        (576 lines) and the first 448 lines of packet B, and four engines start 2,048-beat frames. Engine 0 takes all

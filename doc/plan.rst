@@ -561,48 +561,63 @@ side. Each column has one band in its middle, and the bands together take one th
 um each. Their edges lie on M7 tracks. The block puts no shape in a band, signal or power, and no V6 via there either,
 because its M7 landing would be a block shape. The layout abstract marks the bands.
 
-Each column carries one VDD strap 4.5 um east of its start and one VSS strap 4.5 um west of its end, both 0.544 um wide
-(the widest in the width table of the kit), with feed points every 30 um along them::
+In the built outline (218.5 x 165.2 um) there are seven columns with 4.24 um left over at each side, and the bands
+are 10.4 um wide.
+
+Each column carries two straps of each net outside its band, all 0.544 um wide (the widest in the width table of the
+kit). The fed pair takes the top's feed points every 30 um: a VDD strap 4.5 um east of the column's start and a VSS
+strap 4.5 um west of its end. The second pair has no feed points. Its VSS strap lies midway between the VDD strap and
+the band, and its VDD strap midway between the band and the VSS strap::
 
     |<------------------------------ 30 um column ----------------------------->|
-    |      VDD                  |/////// band, 10.75 um ///////|          VSS     |
-    |<-4.5->|                                                          |<-4.5->|
+    |    VDD  VSS        |/////// band, 10.4 um ///////|         VDD  VSS       |
+    |<-4.5->|<-2.8->|                                           |<-2.8->|<-4.5->|
+
+Two more straps stand at the die edges, a VSS strap 0.8 um inside the west core edge and a VDD strap 3.5 um inside
+the east one, because the fed strap of that net nearest the edge is 25 um away. The top feeds only the fed pairs
+(35 points for each net); the other straps reach the feed points through M6.
 
 The grid below them is:
 
 ======  ====================================================================================
 Layer   Use
 ======  ====================================================================================
-M7      VDD and VSS straps, 0.544 um, one pair in each 30 um column outside the band
-M6      Horizontal straps, 0.288 um, 5.4 um pitch for each rail
-M5      Vertical straps, 0.12 um, 5.4 um pitch for each rail, also across the macros' M4 stripes
+M7      VDD and VSS straps, 0.544 um, two of each net in each 30 um column outside the band
+        and one more at each die edge
+M6      Horizontal straps, 0.288 um, 1.8 um pitch for each rail
+M5      Vertical straps, 0.12 um, 5.4 um pitch for each rail, also across the macros' M4 stripes,
+        and one more pair 1.7 um in from each macro edge of a bank channel
 M1, M2  Followpins on each row
 ======  ====================================================================================
 
-M6 and M7 also carry signals. The straps take about 14% of the M6 tracks and 4% of M7, and the bands another third of
-M7, so signals keep about 86% of M6 and 62% of M7. The M6 to M7 vias are given an explicit cut pitch, because the
-default via arrays break a spacing rule of the kit.
+0.288 um is the only wide M6 width that the kit's M5 to M6 via rule takes, so M6 gains conductance by pitch rather
+than width. Each bank channel has rows 6.9 um long between the macro halos, and the 5.4 um M5 pitch puts only one
+strap pair over them, in one channel 0.3 um outside the rows. The channel pairs keep every channel cell within about
+2.5 um of followpin from an M5 strap. A channel pair is left out where a pair of the main set already lies over the
+rows within 1.2 um of its place, and it stays 1.7 um clear of the macro pins at the channel edge.
+
+M6 and M7 also carry signals. The straps take about 43% of the M6 tracks and 7% of M7, and the bands another third of
+M7, so signals keep about 57% of M6 and 60% of M7. The M6 to M7 vias are given an explicit cut pitch, because the
+default via arrays break a spacing rule of the kit. Every crossing of an M5 and an M6 strap has a via, and so has
+every crossing of an M6 and an M7 strap (an array of 4 x 7 cuts). Each M5 strap meets each followpin of its net over
+the rows through a stack of 3, 2 and 2 cuts on V2 to V4.
 
 The static IR drop must stay within 3% of 0.7 V, 21 mV, on each rail, at the power of the sustained workload with 1.2 mW
-for each buffer macro and 0.8 mW for the ACM table. Until the workload run gives the activity we take 100 mW (estimate:
-20 mW of macros and 80 mW of cells), which is 143 mA on each rail over 27,000 um2, 5.3 uA/um2. The drop from a feed
-point, with the layer resistances of the RC set-up in the kit and the current taken as uniform:
+for each buffer macro and 0.8 mW for the ACM table. That workload gives 84 mW, 20.5 mW of it in the macros, or
+3.4 uA/um2 on average. The drop has three parts:
 
-===================================  ===================================================================  ====
-Path                                 Model                                                                mV
-===================================  ===================================================================  ====
-M7 strap, 0.74 ohm/um at 0.544 um    4.8 mA for each feed point, half each way, taken evenly over 15 um   13.2
-M6 strap, 1.32 ohm/um at 0.288 um    29 uA/um taken evenly over 15 um to the nearest M7 strap             4.2
-M5 straps and followpins             2.7 um of M5 to the nearest M6 strap, 2.7 um of followpin to M5      0.7
-Vias V2 to V6                        One via stack to the followpins, V5 and V6 at each strap crossing    1.8
-Total                                                                                                     19.9
-===================================  ===================================================================  ====
+* Vertical, along M7 from a feed point to the middle of the 30 um span. With one strap of each net per column a strap
+  carries a 30 um wide strip, and at 3.4 uA/um2 that drops about 9 mV (0.74 ohm/um). The bank rows put 16 macros and
+  their dense channels into the spans next to the north and south feed rows. The second pair halves this share.
+* Sideways, along M6 to the nearest M7 strap of the net. West of the first fed VSS strap (x = 29.7 um) the ingress
+  rows draw 7 to 9 uA/um2, and that current travels up to 27 um on M6. The same holds for VDD at the east edge, at a
+  lower density. M6 at 1.8 um carries three times the first grid's current at the same drop.
+* Locally, along the followpins to M5. This matters only in the bank channels, where the channel pairs shorten it.
 
-That meets 21 mV with 1.1 mV to spare. The M5 straps also carry part of the vertical current beside M7, which the
-estimate leaves out. With 0.288 um M7 straps, M7 alone would take 24.9 mV, so the widest straps are needed. The margin
-is thin against two uncertainties, the power of the workload and the densest regions, which draw about a fifth more per
-area than the average. If the IR figure of the first routed design misses, the M6 pitch closes up first (2.7 um halves
-the M6 share for another 14% of its tracks).
+The first routed grid (one strap of each net per column, M6 at 5.4 um, no channel straps) read 3.23% on VDD and 4.20%
+on VSS. Doubling M7 and M6 brought that to 2.52% and 2.78%, with the worst points left in the bank channels and the
+west ingress. The grid above, with the channel straps and M6 at 1.8 um, reads 10.0 mV
+(1.43%) on VDD and 14.4 mV (2.06%) on VSS at 84.8 mW (run 05 in the run records, static IR drop).
 
 Technology change
 -----------------

@@ -52,3 +52,12 @@ setup. Area is standard-cell area.
      - 0
      - 21,147
      - :doc:`04_closure`
+   * - 05
+     - GDS, 5 engines, power grid
+     - +14.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 21,170
+     - :doc:`05_ir`
