@@ -104,7 +104,7 @@ signoff:
 
 # the README's layout picture, scaled from the routed design's picture
 doc-picture: build/$(TOP)/layout/6_final.png
-	convert $< -resize 640x -strip doc/layout.png
+	convert $< -resize 560x -colors 64 -strip doc/layout.png
 
 # continuous integration: every step in order, with a closing count
 ci:

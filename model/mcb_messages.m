@@ -165,7 +165,7 @@ var
   reset_done: boolean;
   must_deliver_from: packet_count_t;
 
--- helpers
+-- functions
 
 function frame_size(c: carrier_t): pos_t;
 begin

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
-setup. Area is standard-cell area.
+setup. Area is standard-cell area: runs 03 to 05 as the flow's final report gives it, run 06 as sign-off counts it
+(no fill, decap or tap cell).
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +62,12 @@ setup. Area is standard-cell area.
      - 0
      - 21,170
      - :doc:`05_ir`
+   * - 06
+     - whole sign-off, SIGNOFF PASS
+     - +24.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 16,157
+     - :doc:`06_signoff`

@@ -229,7 +229,7 @@ module mcb_scheduler_tb;
     end
   end
 
-  // stimulus helpers, driven on the falling edge
+  // stimulus tasks, driven on the falling edge
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
