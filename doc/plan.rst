@@ -742,5 +742,5 @@ cells with their scan flip-flops and 4,846 um2 of macros at 56%), and the bands 
    * - Feed points along each strap
      - y = 22.620 + 30 j, j = 0 to 4
 
-The bands take 73 um of the 218.5 um width, one third. After the tree, repair and fill the design holds about 61% of the
-core (run 04).
+The bands take 73 um of the 218.5 um width, one third. After the tree, repair and buffers the cells and macros hold
+61.4% of the core (run 06).

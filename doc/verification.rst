@@ -408,8 +408,9 @@ same 50 mutants):
 Mutants 0, 4, 9, 23 and 98 survived that check. Mutants 0 and 98 cannot change an output, and mutant 9 is out of reach.
 Mutant 4 changes only the grant order of read ports. Mutant 23 was put by hand into a copy of the RTL (bit 15 of
 ``busy & ~done_mask`` held at 0) after the windows with every tag in use were added. There ``backlog`` fails with four
-far-end errors, one for each window, and the other eleven runs pass. On the unchanged RTL all twelve pass. The sign-off
-mutant check has not been run again since.
+far-end errors, one for each window, and the other eleven runs pass. On the unchanged RTL all twelve pass. The mutant
+check of the whole sign-off run (run 06 in the run records) then caught it too: there 27 of 30 over all modules and 19 of
+20 in control logic were caught, and mutants 0, 4, 9 and 98 survived.
 
 Running the bench
 -----------------
