@@ -41,6 +41,10 @@ puts "Fill: $row_gaps row lines with cells not matching their row length"
 
 # Checks
 check_placement -verbose
+
+# every supply shape and pin joined to its net's grid
+check_power_grid -net VDD
+check_power_grid -net VSS
 set wiring_faults [check_wiring]
 set drc_file [file join $report_dir 6_final_drc.rpt]
 detailed_route -check_only -output_drc $drc_file
