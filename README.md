@@ -16,7 +16,9 @@ bands shaded.
 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The project's own checks
 (floorplan and scan targets, scan shift through all 16 chains, four-state reset, GDS stack checks, Vt mix, routed
 gate, equivalence) passed on the same layout. The table gives the specification's targets against the figures of that
-run. Estimates and limits of these figures are listed under Caveats.
+run, whose layout was built from the RTL and flow of commit 845d002; the commits after it change documents and add
+a supply check to the finish stage, with the same DEF and netlist. Estimates and limits of these figures are listed
+under Caveats.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
