@@ -31,7 +31,9 @@ packet number and the byte index, so the far end can check any byte of any packe
        padding and credit (no beat beyond the credit returned). It orders fragments by sequence number and compares
        every packet byte for byte, with the first and last flags. It is normally cleared with the core reset. In
        ``core_reset`` it is not: each carrier can be given an air delay, and the far end follows the restart marks
-       alone, with an epoch for itself and for each carrier as the protocol model's decision 7 states.
+       alone, with an epoch for itself and for each carrier as the protocol model's decision 7 states. Each fragment
+       and mark carries the epoch in which the block sent it, and the far end reports any that it drops or takes
+       against that epoch.
 
 The ACM model takes a new size when the APB write starts, because a waiting request may be served before ``pready``.
 The model was checked on its own by a self-test of the package (``tests/unit/mcb_ref_selftest.sv``).
@@ -130,9 +132,13 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
      - Three core resets alone, at the minimum length and at random points in mid-traffic, with 1,024-beat modem
        buffers. An ``ID`` read starts in the first ``pclk`` cycle after each reset, and a request and a credit arrive
        before ``car<i>_ready`` rises. ACM sizes survive and valid flags do not, every carrier starts with the restart
-       mark, and the rate afterwards must be at least 90% of the rate before. Carrier 0 reaches the far end 3,000
-       cycles late, and the far end keeps epochs, so frames from before a reset arrive after the new epoch has begun.
-       At least one of their fragments must be dropped, and every packet taken after a reset must be rebuilt.
+       mark, and the rate afterwards must be at least 90% of the rate before. Every carrier has its own air delay, from
+       150 to 3,800 cycles, and the far end keeps epochs. The first frames after a reset start about 2,200 cycles after
+       it. Carrier 1's mark then opens the new epoch, and carriers 3, 5 and 7 deliver their old frames before it.
+       Old frames of carriers 0, 2, 4 and 6 can still arrive after it, and are dropped. After each reset, old frames
+       must arrive late on at least five carriers and after the new epoch on at least three. Every packet taken after
+       a reset must be rebuilt. A reset waits until every carrier's mark has reached the far end, as the interface
+       requires.
      - R6 (part), R7, S3 (part), S4
      -
    * - ``apb_reset``
@@ -152,7 +158,9 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
 Every run prints ``FIGURE cycles``, its length in core cycles. Rows R12, R13, R15 and R16 are checked by synthesis,
 layout, timing and IR drop, not by this bench. The four-state part of R6 and the timing part of R10 need a four-state
 simulation and sign-off timing. Outside ``core_reset`` the far end is reset with the block. In ``core_reset`` the slow
-carrier of S3 that still brings old frames after a reset is modelled by the air delay of carrier 0.
+carriers of S3 that still bring old frames after a reset are modelled by an air delay on every carrier. The late
+fragments carry sequence numbers above 2,000, which the new epoch has not reached when they arrive, so the run never
+meets one number in both epochs. The far end drops them by epoch alone, whatever their number.
 
 Protocol model cases
 --------------------
@@ -198,7 +206,7 @@ existing run. The other four were added to ``backlog``, ``small_frames`` and ``c
        and every other carrier must still get its paced share.
    * - ``reset_after_restart``
      - ``core_reset``
-     - Added: the air delay of carrier 0 and a far end that keeps epochs (see Reference model).
+     - Added: an air delay on every carrier and a far end that keeps epochs (see Reference model).
    * - ``outstanding_table_full``
      - ``backlog``
      - Added: four windows in which every fragment tag is in use, described below.
@@ -474,9 +482,10 @@ All twelve runs passed in 6.3 s of run time, with Verilator on one thread for ea
      - Descriptor queue full after 64 packets, buffer full after 1,022 lines, a packet across 8 carriers
    * - ``core_reset``
      - Pass
-     - 0.7 s
-     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``. Old fragments dropped at the far end: 41, 127 and
-       200 after the three resets (counted from the start)
+     - 0.6 s
+     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``. Old fragments dropped at the far end: 327, 655
+       and 921 after the three resets (counted from the start). Old frames arrived late on 7, 8 and 7 carriers, and
+       after the new epoch on carriers 0, 2, 4 and 6 each time
    * - ``apb_reset``
      - Pass
      - 0.6 s
