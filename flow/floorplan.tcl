@@ -13,14 +13,18 @@ read_sdc $::env(SDC_FUNC)
 
 # Outline
 #
-# The core is sized at 56% utilization: standard cells, counted with every
-# flip-flop already at its scan twin's area, plus the macros. The first full
-# synthesis at four engines has 12,293 um2 of cells (17,385 flops at SDFH
-# area) and 4,845 um2 of macros, so the core is 17,138 / 0.56 = 30,600 um2,
-# which at 4:3 is 201.7 x 151.7 um; with a 2.16 um margin the die is
-# 206.0 x 156.1 um. Until the outline is frozen with the RTL it follows the
-# netlist: rows come in pairs (0.54 um) so that both supply rails end alike,
-# and the width is a whole number of 0.054 um sites.
+# The outline was frozen with the RTL (the specification's plan, RTL freeze):
+# the netlist of the frozen RTL, with every flip-flop at its scan twin's
+# area, over this core gives the 56% starting utilization. The core is a
+# whole number of row pairs (0.54 um) and 0.054 um sites, and the margin of
+# 2.16 um puts rows, sites and the die corner on one grid.
+set die_width 218.484
+set die_height 165.240
+set margin 2.16
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+# Starting utilization of this netlist in the frozen outline
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -40,31 +44,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-
 set utilization 0.56
 set aspect [expr {4.0 / 3.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.27
 set site_width 0.054
-
-# An early netlist with units missing does not fill the bank rows, the
-# ingress column and the ACM table (about 165 um); the outline then keeps
-# its shape at that width and the utilization falls below the target.
-set least_width 165.0
-if {sqrt($core_area * $aspect) < $least_width} {
-  puts [format "Outline: %.0f um2 of core is too small for the macros, using %.0f um of width" $core_area $least_width]
-  set core_area [expr {$least_width * $least_width / $aspect}]
-}
-set core_height [expr {2 * round(sqrt($core_area / $aspect) / (2 * $row_height)) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-# The margin is a whole number of row pairs and sites, so that rows, sites
-# and the die corner share one grid.
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Outline: cells %.0f um2 (%d scan flops), macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $flop_count $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "Outline: cells %.0f um2 (%d scan flops), macros %.0f um2, starting utilization %.1f%%" \
+  $cell_area $flop_count $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
