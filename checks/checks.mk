@@ -8,9 +8,9 @@ CHECK_PYTHON ?= python3
 CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
 
 # The final layout where there is one, else the placed one, and the chain file
-# that the placement wrote
+# that goes with it (the clock tree stage puts the chains in clock-leaf order)
 CHECK_DB ?= $(firstword $(wildcard $(CHECK_LAYOUT_DIR)/6_final.odb) $(CHECK_LAYOUT_DIR)/3_place.odb)
-CHECK_CHAINS ?= $(CHECK_LAYOUT_DIR)/scan_chains.txt
+CHECK_CHAINS ?= $(if $(filter %3_place.odb,$(CHECK_DB)),$(CHECK_LAYOUT_DIR)/scan_chains.txt,$(CHECK_LAYOUT_DIR)/4_cts_scan_chains.txt)
 CHECK_CHAIN_COUNT := 16
 
 # simulation models

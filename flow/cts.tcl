@@ -61,8 +61,19 @@ clock_tree_synthesis -max_slew $clock_slew -max_skew 30
 # input, and the macro's clock pins hang on a short one, which keeps both
 # within the slew limit. Leaves with an even number of inversions from the
 # root and a buffer for their driver qualify, and a net feeds two macros at
-# most. The two clock pins of a macro (25 fF each) load the second buffer as
-# much as 100 flops, so it is larger than any leaf buffer.
+# most. A macro's clock pin (25 fF) loads the second buffer as much as 50
+# flops, so it is larger than any leaf buffer.
+#
+# A register file's write clock (wclk) and read clock (rclk) get a second
+# buffer each. The write clock gets a first buffer of its own, fed up to two
+# levels further up the tree, where the tree allows it: never within three
+# buffers of the clock port, whose extra load would delay the whole tree
+# and slow the edge at its root. The write data, address and enable come from flops
+# through an inverter, and the macro model asks 50 ps of hold on them, so
+# every level that the write clock gains saves a hold buffer or two on each
+# of them. The write side has over 250 ps of setup slack at the slow corner.
+# The read clock stays with the registers, because the read address has
+# about 45 ps.
 set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 proc repeater_kind {inst} {
@@ -121,6 +132,31 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spot for a macro's clock buffer in the channel beside a clock pin, in the
+# row of the pin: west of a pin on the macro's west edge, east of one on its
+# east edge
+proc channel_spot {pin} {
+  set block [ord::get_db_block]
+  lassign [centre [$pin getBBox]] x y
+  set macro_box [[$pin getInst] getBBox]
+  set width [$::macro_buffer getWidth]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $::halo - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $::halo}]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$y >= [$row_box yMin] && $y < [$row_box yMax] && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+      set y [$row_box yMin]
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 set pins_of {}
 foreach pair $macro_clocks {
   lassign $pair iterm root
@@ -143,6 +179,54 @@ proc leaf_feed {leaf_input} {
     }
   }
   return ""
+}
+
+# Walk up the tree through buffers from a net, at most the given number of
+# levels, and never onto a net fewer than three buffers from the clock
+# port: returns the net reached, the buffer that it feeds on the way and the
+# levels climbed
+proc net_depth {net} {
+  set depth 0
+  while {[$net getBTermCount] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net $input
+    incr depth
+  }
+  return $depth
+}
+
+proc upstream_feed {net buffer levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || [net_depth $input] < 3} {
+      break
+    }
+    set net $input
+    set buffer $inst
+  }
+  return [list $net $buffer $level]
 }
 
 proc new_clock_buffer {name master feed x y} {
@@ -201,34 +285,47 @@ dict for {macro pairs} $pins_of {
   dict incr macro_buffers_on [$feed getName]
   incr macro_buffers
 
-  # First buffer beside the leaf's driver
-  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed \
-    {*}[$driver getLocation]]
-
-  # Second buffer in the channel beside the pin, in the row of the pin: west
-  # of a pin on the macro's west edge, east of one on its east edge
-  set macro_box [[$first_pin getInst] getBBox]
-  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - $halo - [$macro_buffer getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $halo}]
-  }
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {$y >= [$row_box yMin] && $y < [$row_box yMax] && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
-      set site [[$row getSite] getWidth]
-      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-      set y [$row_box yMin]
-      break
+  # Read clock (and the single clock of the ACM table): first buffer beside
+  # the leaf's driver, second in the channel beside the pin
+  set read_pairs {}
+  set write_pairs {}
+  foreach pair $pairs {
+    if {[[[lindex $pair 0] getMTerm] getName] eq "wclk"} {
+      lappend write_pairs $pair
+    } else {
+      lappend read_pairs $pair
     }
   }
-  set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] $x $y]
-  foreach pair $pairs {
+  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed \
+    {*}[$driver getLocation]]
+  set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] \
+    {*}[channel_spot [lindex $read_pairs 0 0]]]
+  foreach pair $read_pairs {
     [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
   }
   lappend macro_leaves $trunk $buffer
   puts [format "Clock tree: %s on %s from %s, beside %s (%.1f um)" $macro [$buffer getName] [$trunk getName] \
     [$leaf_inst getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Write clock: a pair of its own where the tree allows a higher feed,
+  # else a second buffer on the read clock's first one
+  if {[llength $write_pairs] == 0} {
+    continue
+  }
+  lassign [upstream_feed $feed $driver 2] write_feed write_driver levels
+  if {$levels > 0} {
+    set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_write_trunk $trunk_buffer $write_feed \
+      {*}[$write_driver getLocation]]
+    lappend macro_leaves $trunk
+  }
+  set buffer [new_clock_buffer clkbuf_macro_${macro_buffers}_write $macro_buffer [[$trunk findITerm Y] getNet] \
+    {*}[channel_spot [lindex $write_pairs 0 0]]]
+  foreach pair $write_pairs {
+    [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
+  }
+  lappend macro_leaves $buffer
+  puts [format "Clock tree: %s write clock on %s from %s, %d levels above its read clock's feed" $macro \
+    [$buffer getName] [[[$trunk findITerm A] getNet] getName] $levels]
 }
 
 # Repairs would size these buffers, take them out or move the second ones
@@ -241,6 +338,8 @@ foreach buffer $macro_leaves {
   }
   set_dont_touch [get_cells [$buffer getName]]
 }
+
+source [file join [file dirname [info script]] restitch.tcl]
 
 # Repair at both corners
 #

@@ -137,7 +137,7 @@ LAYOUT_CELL_GDS ?= $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 LAYOUT_GDS_ALLOW_EMPTY ?= fake.*
 VIEWS_DIR ?= build/views
 
-cts_inputs = flow/cts.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 eco_inputs = flow/eco.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
@@ -177,6 +177,13 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.stamp flow/stream_gds.py $(LAYO
 	  -rd lefs='$(strip $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS))' \
 	  -rd cells='$(strip $(LAYOUT_CELL_GDS))' -rd allow_empty='$(LAYOUT_GDS_ALLOW_EMPTY)' \
 	  > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
+
+# Hold buffers of a stage by the kind of path that they repair
+HOLD_STAGE ?= 6_final
+.PHONY: hold-report
+hold-report: $(LAYOUT_DIR)/$(HOLD_STAGE).stamp flow/hold_report.tcl
+	$(call layout_stage_env,flow/hold_report.tcl,hold_report_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE))
+	@sed -n '/^class /,/^total /p' $(LAYOUT_DIR)/logs/hold_report_$(HOLD_STAGE).log | tee $(LAYOUT_DIR)/reports/$(HOLD_STAGE)_hold_buffers.rpt
 
 # Layout picture and congestion map
 final-pictures: $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/5_route_congestion.png
