@@ -53,6 +53,7 @@ step_fails vt-mix-bad python3 scripts/check_vt_mix.py tests/cases/vt_mix_over.de
 step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/route_gate_bad \
   --pending tests/cases/route_gate_bad/pending
 step check-floorplan-bad make check-floorplan-bad
+step bench-bad make bench-bad
 
 # function: lock, design and the testbench on the RTL
 step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants

@@ -41,3 +41,21 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]; }
+
+# The core_reset run must fail when only carrier 0 has an air delay: too few carriers then bring old frames
+BENCH_BAD_SED := tests/cases/bench_one_air_delay.sed
+BENCH_BAD_DIR := $(BENCH_DIR)/bad
+.PHONY: bench-bad
+bench-bad: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_BAD_SED)
+	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)/tb
+	sed -f $(BENCH_BAD_SED) tb/nardoo_mcb_tb.sv > $(BENCH_BAD_DIR)/tb/nardoo_mcb_tb.sv
+	@! cmp -s tb/nardoo_mcb_tb.sv $(BENCH_BAD_DIR)/tb/nardoo_mcb_tb.sv || { echo "bench-bad: $(BENCH_BAD_SED) no longer changes the bench"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_BAD_DIR)/obj -o ../$(BENCH_TOP) \
+	  $(BENCH_MODELS) $(BENCH_RTL) tb/mcb_ref_pkg.sv $(BENCH_BAD_DIR)/tb/nardoo_mcb_tb.sv > $(BENCH_BAD_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BAD_DIR)/build.log; exit 1; }
+	@./$(BENCH_BAD_DIR)/$(BENCH_TOP) +test=core_reset +period_ns=$(BENCH_PERIOD) > $(BENCH_BAD_DIR)/core_reset.log 2>&1; \
+	if grep -q 'old frames arrived after the reset on' $(BENCH_BAD_DIR)/core_reset.log \
+	  && ! grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/core_reset.log; then \
+	  echo "core_reset failed with one delayed carrier, as it should"; \
+	else echo "core_reset did not fail with one delayed carrier"; exit 1; fi
