@@ -714,6 +714,38 @@ Targets
      - 16 chains, full scan, clock gating
      - Scan shift simulation, placement check
 
+Sign-off
+--------
+
+``make signoff`` rebuilds the design from the RTL to GDS and the hand-off views, runs the sign-off command on all of its
+checks and then the project's own scripts, which cover what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own script
+     - Target
+   * - ``make check-floorplan``
+     - Utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers
+   * - ``make scan-sim``
+     - Scan shift through all 16 chains of the final netlist
+   * - ``make xprop``
+     - No control output unknown after reset, in a four-state simulation
+   * - ``make equiv``
+     - Synthesized and laid-out netlists equal to the RTL
+   * - ``scripts/check_stack_gds.py``
+     - No shape on M8, M9, V7 or V8, and no block shape in a reserved M7 band
+   * - ``scripts/check_vt_mix.py``
+     - SLVT at most 25% of cells
+   * - ``scripts/check_route.py``
+     - No router marker and no negative slack that the pending list does not name
+   * - ``make check-handoff-sdc``
+     - Hand-off constraints time the final layout as the project's constraints do
+
+The design is signed off only when the command ends in SIGNOFF PASS and every own script passes. SIGNOFF OPEN means
+that some check failed with its item on the pending list, and is not signed off. The block is one flat level, so the
+flat timing across the levels of a hierarchy that the specification asks for does not apply.
+
 RTL freeze
 ----------
 

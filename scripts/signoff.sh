@@ -1,9 +1,12 @@
 #!/bin/bash
-# The sign-off: the design rebuilt to GDS, the sign-off command's whole run and the project's own checks.
+# Sign-off: the design rebuilt to GDS and views, the sign-off command's whole run and the project's own checks.
+# Signed off only on SIGNOFF PASS with every own check passing; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff
+out=build/signoff
+mkdir -p "$out"
+signoff_args=${SIGNOFF_ARGS:-}
 passed=0
 failed=0
 failures=()
@@ -11,7 +14,7 @@ failures=()
 step() {
   local name=$1
   shift
-  local log=build/signoff/own_$name.log
+  local log=$out/own_$name.log
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name"
@@ -27,21 +30,31 @@ step() {
 step build make tech synth finish gds views
 
 # the sign-off command, every check
-step signoff bash -c 'signoff run signoff/nardoo_mcb.toml | tee build/signoff/nardoo_mcb.log; \
-  grep -E "^SIGNOFF (PASS|OPEN)" build/signoff/nardoo_mcb.log > /dev/null'
+signoff run signoff/nardoo_mcb.toml $signoff_args 2>&1 | tee "$out/nardoo_mcb.log"
+verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$out/nardoo_mcb.log" | tail -n 1)
+[ -n "$verdict" ] || verdict="SIGNOFF (no verdict line)"
 
 # the project's own checks of targets that the command does not measure
 step floorplan make check-floorplan
 step scan-shift make scan-sim
 step four-state make xprop
+step equivalence make equiv
 step stack python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gds \
   --bands build/nardoo_mcb/layout/bands.txt
 step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
 step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
+step handoff-constraints make check-handoff-sdc
 
 echo
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
+echo "sign-off command: $verdict"
+echo "own checks: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
+if [ "$verdict" = "SIGNOFF OPEN" ] && [ -f signoff/pending ]; then
+  echo "open items in signoff/pending:"
+  sed 's/^/    /' signoff/pending
 fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+if [ "$verdict" = "SIGNOFF PASS" ] && [ "$failed" -eq 0 ]; then
+  echo "SIGNED OFF: the sign-off command passes and every own check passes"
+  exit 0
+fi
+echo "NOT SIGNED OFF: only SIGNOFF PASS with every own check passing is signed off"
+exit 1
