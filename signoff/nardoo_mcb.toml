@@ -189,12 +189,23 @@ scheme = "qualified"
 from = ["u_regs.cfg_rdata*", "u_regs.cfg_err*"]
 reason = "loaded before the acknowledge rises, without reset, and sampled after the synchronized acknowledge"
 
-# Synthesis re-encodes the scheduler's age matrix and lookup address with invariants that hold from reset (one oldest
-# request at a time), which the register-by-register comparison cannot follow; the equivalence check proves the
-# netlist equal to the RTL from reset (make equiv).
+# The register-by-register comparison starts the RTL and the netlist from any matching state, not only from reset.
+# Synthesis keeps these registers by name (its register record lists each as kept, with QN inverted), but under the
+# keep policy it may rebuild the logic between registers, and choices (priorities and one-hot selects) need not stay
+# as written. The scheduler's oldest-request select, which feeds the lookup address, and the age order's update are
+# such choices. On states that are not reachable from reset (an age order that is not total, two oldest requests)
+# the rebuilt logic differs from the RTL, and the comparison's points file names exactly these 29 registers: the
+# lookup address and 21 bits of the age order. make equiv proves that the netlist can replace the RTL, with registers
+# free rather than paired one to one.
 [[retimed]]
-registers = ["u_scheduler.*"]
-reason = "age matrix and lookup address re-encoded from invariants that hold from reset; proved equal by make equiv"
+registers = ["u_scheduler.acm_rd_addr",
+             "u_scheduler.older[0][1]", "u_scheduler.older[0][2]", "u_scheduler.older[0][3]", "u_scheduler.older[0][4]",
+             "u_scheduler.older[0][5]", "u_scheduler.older[0][6]", "u_scheduler.older[1][2]", "u_scheduler.older[1][3]",
+             "u_scheduler.older[1][4]", "u_scheduler.older[1][5]", "u_scheduler.older[1][6]", "u_scheduler.older[2][3]",
+             "u_scheduler.older[2][4]", "u_scheduler.older[2][5]", "u_scheduler.older[2][6]", "u_scheduler.older[3][4]",
+             "u_scheduler.older[3][5]", "u_scheduler.older[3][6]", "u_scheduler.older[4][5]", "u_scheduler.older[4][6]",
+             "u_scheduler.older[5][6]"]
+reason = "synthesis rebuilds the oldest-request select and the age-order update, which differ from the RTL only on states not reachable from reset; make equiv proves that the netlist can replace the RTL"
 
 # structure
 [[allow]]
