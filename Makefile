@@ -102,9 +102,12 @@ early: $(EARLY_INPUT)
 signoff:
 	bash scripts/signoff.sh
 
-# the README's layout picture, scaled from the routed design's picture
-doc-picture: build/$(TOP)/layout/6_final.png
-	convert $< -resize 560x -colors 64 -strip doc/layout.png
+# the pictures in doc/: the routed design (also the README's), the placed design without wires, and the
+# congestion map after global routing, scaled down
+doc-picture: build/$(TOP)/layout/6_final.png build/$(TOP)/layout/3_place.png build/$(TOP)/layout/5_route_congestion.png
+	convert build/$(TOP)/layout/6_final.png -resize 560x -colors 64 -strip doc/layout.png
+	convert build/$(TOP)/layout/3_place.png -resize 800x -colors 64 -strip doc/placement.png
+	convert build/$(TOP)/layout/5_route_congestion.png -resize 800x -colors 64 -strip doc/congestion.png
 
 # continuous integration: every step in order, with a closing count
 ci:
@@ -116,5 +119,6 @@ help:
 	@echo "make counts   cells per unit at ENGINES = $(COUNT_ENGINES), in $(COUNTS_DIR)/counts.tsv"
 	@echo "make early    signoff --early on $(EARLY_INPUT)"
 	@echo "make signoff  the design to GDS and views, the whole sign-off run, the project's own checks"
+	@echo "make views    hand-off views in $(VIEWS_DIR); check-handoff-sdc, model-compare and the -bad targets check them"
 	@echo "make ci       the CI steps: tech, own checks, sign-off function, synthesis, layout, gates, equivalence"
 	@echo "Threads: THREADS=$(THREADS). Tools and their versions: tools/README.rst"

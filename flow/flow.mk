@@ -117,9 +117,10 @@ check-floorplan-bad:
 	else echo "check_floorplan failed the bad floorplan, as it should"; fi
 
 picture: $(LAYOUT_DIR)/3_place.png
-$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.stamp flow/picture.tcl
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.stamp flow/picture_placed.tcl
 	$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+	  PICTURE_SETTINGS=$(LAYOUT_DIR)/floorplan.txt PICTURE_BANDS=$(LAYOUT_DIR)/bands.txt \
+	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture_placed.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
