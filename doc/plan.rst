@@ -631,6 +631,20 @@ The top routing layer and the top supply layer of the grid are M7.
 A project script checks the stack on the merged GDS. It finds no shape on M8, M9, V7 or V8, and no block shape, signal
 or power, inside a reserved M7 band.
 
+Clock tree
+----------
+
+The tree builder builds ``core_clk``'s tree over the registers and clock gates to a slew of 60 ps at the slow corner
+and a skew of 30 ps, the bound that the port budgets set on port registers. The 33 clock pins of the macros are taken
+off the net first, because the builder would give them a tree of their own that clocks them well before their
+registers. Each is then hung on the register tree through two buffers that stand for its last two levels: the first
+beside the driver of the leaf nearest the macro, the second in the channel beside the pin. A register file's read and
+write clocks get a second buffer each. The write clock's is fed from a first buffer of its own, up to two levels
+further up the tree, where that stays at least three buffers below the port (banks 1 and 2 in the final layout), and
+otherwise from the read clock's first buffer. The write inputs come from flip-flops through an inverter and the macro
+model asks 50 ps of hold on them, while the read address has the least setup slack of the macro paths (about 45 ps at
+the slow corner), so only the write clock is moved.
+
 Scan and clock gating
 ---------------------
 
@@ -638,7 +652,9 @@ All flip-flops except the four asynchronously cleared stages of the two reset sy
 (``SDFH``). Their output is QN only. Each stage inverts, and the scan shift simulation expects that polarity. There are
 16 chains, 15 on ``core_clk`` and one on ``apb_clk``. No chain mixes clocks, and no lockup latch is needed. The chains
 are stitched by location after the first global placement, balanced in length, and do not end on the first stage of a
-synchronizer. ``scan_en`` gets a buffer tree of its own. Chain lengths come from the first scan netlist.
+synchronizer. Once the clock tree is built, each chain keeps its flip-flops and both ends, and its flip-flops are put
+in runs that share a clock leaf net, so that a shift from one to the next has almost no skew and needs no hold buffer.
+``scan_en`` gets a buffer tree of its own. Chain lengths come from the first scan netlist.
 
 Clock gates are ``mcb_clock_gate`` instances (``ICGx2`` with ``SE`` on ``scan_en``, so that shift mode opens them). They
 switch each engine off while it has no frame and nothing in its pipeline, and each ingress and buffer register stage
