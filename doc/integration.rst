@@ -14,39 +14,242 @@ and the run that made each figure.
 Hand-off views
 --------------
 
+Every view is written from the files of the final layout stage (``6_final``) by ``make views``, which runs after
+``make finish gds``. Its rules depend on those files and not on the flow's stage stamps, so it never starts the layout
+flow again. A single view can be built by its file name, for example ``make build/views/nardoo_mcb.lef``. The files
+that only the checks use go to ``build/views/work/``, which is not part of the hand-off.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Status
+     - File in ``build/views/``
+     - Built by
+     - What it is for
    * - GDS
-     - The merged layout on M1 to M7, with no shape on M8, M9, V7 or V8 and no block shape in a reserved M7 band
-     - ``make gds`` (``build/nardoo_mcb/layout/6_final.gds``)
+     - ``nardoo_mcb.gds``
+     - ``make gds``, copied by ``make views``
+     - The chip's GDS merge. It holds the layout on M1 to M7 merged with the cells' layouts, with no shape on M8, M9,
+       V7 or V8 and no block shape in a reserved M7 band.
    * - LEF abstract
-     - Size, pins, and obstructions on M1 to M6 over the whole block. M7 is obstructed everywhere except in the
-       reserved bands, which are left open for the top's wires, and on the VDD and VSS straps, which are the supply
-       pins.
-     - ``make views``
+     - ``nardoo_mcb.lef``
+     - ``make views`` (``flow/views_abstract.tcl``)
+     - Placement and routing of the chip. It holds the size and pins, an obstruction over the whole die on M1 to M6,
+       and on M7 an obstruction everywhere except in the seven reserved bands and on the VDD and VSS straps, which are
+       the supply pins.
    * - Liberty timing model
-     - One for each corner, SS (0.63 V, 100 C) and FF, in function mode, with the port arcs and the port registers'
-       timing
-     - ``make views``, each corner written in a session of its own
+     - ``nardoo_mcb_slow.lib``, ``nardoo_mcb_typical.lib``, ``nardoo_mcb_fast.lib``
+     - ``make views`` (``flow/views_model.tcl``)
+     - Chip timing with the block as one cell, in function mode, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
    * - Netlist
-     - The final Verilog netlist with scan chains and clock gates
-     - ``make views``
+     - ``nardoo_mcb.v``
+     - ``make finish``, copied by ``make views``
+     - The final netlist with scan chains, clock gates and port buffers, for the chip netlist, LVS and flat timing
    * - SPEF
-     - Parasitics of the final routing for each corner
-     - Written by the final stage of the flow, and by the sign-off's own extraction
+     - ``nardoo_mcb.spef``
+     - ``make finish``, copied by ``make views``
+     - Parasitics of the final routing, for flat timing at every corner
    * - SDC
-     - The block's constraints for the modes ``func`` and ``shift``, in ps and fF
-     - Written, in the repository
+     - ``nardoo_mcb_func.sdc``, ``nardoo_mcb_shift.sdc``
+     - ``make views`` (``flow/views_sdc.tcl``)
+     - The block's constraints for function and scan shift, standing alone (see Hand-off constraints)
    * - Stack set-up script
-     - Generates the seven-layer technology set-up from the installed ASAP7 kit by removing M8, M9, V7 and V8
-     - Written, in the repository
+     - ``tech/make_stack.tcl``, in the repository
+     - ``make tech`` runs it for the project
+     - The seven-layer technology set-up from an installed ASAP7 kit (see Stack set-up script)
 
-The timing model and the SPEF are extracted with the reserved bands empty. The top's buses in the bands couple to the
-block's M6 wires beneath them, and the chip's own timing must cover that.
+The kit has one set of extraction rules (``rcx_patterns.rules``), with no slow or fast variant, so one SPEF serves
+every corner and the corners differ in their Liberty files only. The SPEF and the timing models are extracted with
+the reserved bands empty. The top's buses in the bands couple to the block's M6 wires beneath them, and the chip's
+own timing must cover that.
+
+Before the abstract is written, the script writes a second abstract whose shapes are not grown and checks every M7
+shape of the block in it (signal wires, straps and supply pins) against the bands. A shape that only touches a band
+edge counts as outside. ``make check-abstract-bad`` runs the script with the first band widened over the straps of
+the first column (``tests/cases/abstract_band_on_strap.sed`` applied to the layout's ``bands.txt``) and passes only
+when the script stops on metal in a band.
+
+Hand-off constraints
+--------------------
+
+The project's SDC files count every port budget from the clock arrival at one register, the one nearest the mean
+arrival of its clock's registers. They take that register from ``at_mean_arrival``, a procedure of the sign-off
+command that integration does not have. ``make views`` therefore writes one SDC per mode that stands alone. It
+reads the project's file on the final database with the extracted parasitics, as the flow does, and then runs it
+once more command by command, writing each command out with its values resolved. The result has the same clocks,
+uncertainty, derates, case analysis, drivers, loads and exceptions as the project's file, and every comment stays
+where it was, so each exception keeps its written reason. It sources nothing and calls no procedure, and it states
+its units (``set_units -time ps -capacitance fF``).
+
+Each budget names its reference register by ``-reference_pin``, a clock pin of the final netlist.
+``at_mean_arrival`` picks the register afresh in each session, and sign-off times one corner a session, so it gives a
+different register at SS, TT and FF. One SDC can name only one, so we take the register whose early and late clock
+arrivals lie nearest those of the three. Each file lists the three, the register that it names, and that register's
+clock arrival at every corner next to the mean of the clock's registers. The figures below come from ``make views``
+on the current layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - Off the per-corner registers (ps)
+     - Early/late arrival at SS, TT, FF (ps)
+   * - ``core_clk``
+     - ``g_engine[3].u_engine.rd_line[4]$_DFFE_PP_/CLK``
+     - 0.57
+     - 230.9/273.0, 171.1/201.1, 138.1/161.6
+   * - ``apb_clk``
+     - ``u_apb.cfg_addr[7]$_DFFE_PP_/CLK``
+     - 0.14
+     - 57.6/67.9, 43.6/51.2, 35.7/41.6
+
+Integration must keep the following when it uses the files:
+
+- The reference pins are flat names of the final netlist. In chip-level timing they take the block's instance path
+  in front, and the registers must keep their names through any change to the netlist.
+- Function mode holds ``scan_en`` at 0. Both clocks are propagated, since the files describe a built tree.
+- The reset bounds and the bounds between ``core_clk`` and ``apb_clk``, with their hold checks cut, hold only for
+  the reset synchronizers and the APB handshake that *Nardoo-MCB constraints* describes. They must not be widened
+  into false paths.
+- The budgets assume a ``BUFx4_ASAP7_75t_L`` on every input and 4 fF on every output. The top's own drivers and
+  loads must be no worse, and its side of each interface must be balanced to the reference register's arrival.
+
+``make check-handoff-sdc`` holds the hand-off files to the project's. It times each file on the final database with
+the SPEF, every mode at SS and FF in a session of its own as sign-off does, and fails when a worst setup or hold
+slack differs by more than 0.5 ps, when a port's own slack differs by more than 1 ps, when a port is timed under one
+file and not the other, when the timer gives any message while it reads either file, or when a figure is missing.
+Port slacks are compared without clock reconvergence credit. The credit depends on how much of the clock tree the
+reference register shares with each port register, so another reference register moves a port's slack by several
+picoseconds while the budgets stay the same. ``make check-handoff-sdc`` on the current layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ps), project / hand-off
+     - Worst hold (ps), project / hand-off
+   * - ``func``
+     - SS
+     - 14.7 / 14.7
+     - 24.1 / 24.1
+   * - ``func``
+     - FF
+     - 175.8 / 175.9
+     - 10.0 / 10.0
+   * - ``shift``
+     - SS
+     - 5805.8 / 5805.9
+     - 24.1 / 24.1
+   * - ``shift``
+     - FF
+     - 5892.4 / 5892.4
+     - 10.0 / 10.0
+
+The largest port difference was 0.34 ps. ``make check-handoff-sdc-bad`` deletes the setup budget of the carrier
+inputs from a copy of the function-mode file (``tests/cases/handoff_sdc_no_input_delay.sed``) and passes only when
+the check fails. It failed on 113 figures, among them the worst setup slack at FF (175.8 ps against 202.5 ps).
+
+Timing model
+------------
+
+Each model is written by the router's timing model command in a session of its own. With several corners loaded,
+the fast model takes the slow corner's clock-to-output and hides hold misses at the top. It is written from a copy of
+the function-mode hand-off SDC without ``set_driving_cell``, because the driving cell would be counted into every arc
+and then again at the top by the real driver. A model holds the checks and arcs of every port against ``clk`` and
+``pclk``, the clock tree's delay to the registers, and the pins' loads and limits.
+
+- The models cover function mode. ``scan_en`` is held at 0 and has no arc, so scan shift is timed at the chip level
+  on the netlist and SPEF with ``nardoo_mcb_shift.sdc``.
+- The SRAM macros have typical-only Liberty views, derated by 10% each way. Every figure of a model that rests on
+  them is an estimate at SS and FF, among them the minimum period of ``clk``, which covers the paths through the
+  macros. Each library's comment says so. The ports are registered next to their pins, so no port arc passes
+  through a macro.
+- The reset inputs carry a setup check against ``clk`` or ``pclk`` in place of the one-cycle bound of the SDC.
+
+``make model-compare`` times each of the SS and FF models in a wrapper netlist generated from the block's port
+declarations. The wrapper's ports take the function-mode budgets of the hand-off SDC, with the reference register's
+arrival at that corner added to each, since the model has no register pin to refer to. The target prints the worst
+slack of each port group beside the block's own. The table gives the model's worst slack less the block's (ps) from
+``make model-compare`` on the current layout, and in brackets the block's clock reconvergence credit where it has
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``s_axis_*`` inputs
+     - +3.5
+     - -4.0
+     - +2.8
+     - -3.0
+   * - ``s_axis_tready``
+     - -21.4 (16.9)
+     - -13.3 (16.9)
+     - -13.2 (9.8)
+     - -7.1 (9.8)
+   * - ``car*_`` inputs
+     - +3.5
+     - -4.0
+     - +2.8
+     - -3.1
+   * - ``car*_`` outputs
+     - -13.9 (9.1)
+     - -5.5 (9.1)
+     - -8.3 (4.8)
+     - -2.0 (4.8)
+   * - APB inputs
+     - 0.0
+     - -0.2
+     - 0.0
+     - -0.1
+   * - APB outputs
+     - -5.8 (5.4)
+     - -5.3 (5.4)
+     - -3.1 (2.9)
+     - -2.8 (2.9)
+
+Two effects account for the differences. At the outputs the block's own timing credits the part of the clock tree
+that the port register shares with the reference register. The model refers to its clock pin and cannot carry that
+credit, so it is pessimistic at the outputs by the credit, up to 16.9 ps on ``s_axis_tready`` at SS. The timer takes
+no credit on the input side. Without the credit the ``core_clk`` groups still differ by 2.7 to 4.8 ps, all in the
+direction of a later clock inside the model: input setup and output hold come out better, input hold and output setup
+worse. The model's ``clk`` pin carries the whole clock net's 13.2 fF as one load, so the ``BUFx4`` that the budgets
+assume drives it more slowly than it drives the block's own net, whose wire resistance hides part of that load.
+``pclk``, a 2.5 fF pin, shows no such difference. The model is therefore optimistic by up to 3.6 ps on input setup
+and output hold of ``core_clk`` ports at SS. Keep that margin on those paths at the top, or time them flat on the
+netlist and SPEF.
+
+Stack set-up script
+-------------------
+
+The block is laid out on the first seven metal layers of ASAP7. ``tech/make_stack.tcl`` builds that set-up from an
+installed ASAP7 platform of OpenROAD-flow-scripts, so integration runs it on its own installation of the kit and
+checks the result the same way:
+
+.. code-block:: sh
+
+   FLOW_HOME=/path/to/OpenROAD-flow-scripts/flow tclsh tech/make_stack.tcl OUT_DIR
+   FLOW_HOME=/path/to/OpenROAD-flow-scripts/flow tclsh tests/check_stack_views.tcl OUT_DIR/asap7
+
+The script writes ``OUT_DIR/asap7``, which can stand in for the kit's platform folder. It links every kit file
+except the four that name the upper layers: the technology LEF, ``setRC.tcl``, ``openRoad/make_tracks.tcl`` and
+``KLayout/asap7.lyt``. The technology LEF loses M8, M9, V7 and V8 (and V9 and Pad, which stack on M9 only), together
+with every via, via rule and non-default rule that names one of them. If a block that stays would still name a
+removed layer, the script stops instead of editing it. ``setRC.tcl`` and ``make_tracks.tcl`` lose their lines for
+those layers, and the KLayout technology gets the LEF files by absolute path. No other rule changes.
+
+``tests/check_stack_views.tcl`` compares the result with the kit. It checks that M1 to M7 and V1 to V6 are present in
+the kit's order with no layer above M7, that every kept layer has the kit's rules, that every via and via rule below
+M8 is kept unchanged, that the text outside the layer and via blocks is unchanged, that the RC and track files are
+the kit's for the kept layers, and that KLayout's layer map and connectivity are the kit's. ``make tech`` runs the
+script and then the test, and stops when the test fails.
 
 Pins
 ----

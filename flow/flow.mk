@@ -194,27 +194,7 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.stamp flow/picture.tcl
 $(LAYOUT_DIR)/5_route_congestion.png: $(LAYOUT_DIR)/5_route.stamp flow/congestion_map.py
 	$(LAYOUT_PYTHON) flow/congestion_map.py $(LAYOUT_DIR)/reports/5_route_demand.tsv $(LAYOUT_DIR)/bands.txt $@
 
-# Hand-off views: abstract, one timing model and SPEF per corner, netlist
-# and constraints. Each corner is written in a session of its own.
-views: $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef $(VIEWS_DIR)/$(LAYOUT_DESIGN)_slow.lib \
-  $(VIEWS_DIR)/$(LAYOUT_DESIGN)_fast.lib $(VIEWS_DIR)/$(LAYOUT_DESIGN).v $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
-
-$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_DIR)/6_final.stamp flow/views_abstract.tcl
-	@mkdir -p $(VIEWS_DIR)
-	$(call layout_stage_env,flow/views_abstract.tcl,views_abstract,VIEWS_DIR='$(VIEWS_DIR)')
-
-$(VIEWS_DIR)/$(LAYOUT_DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.stamp flow/views_model.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	$(call layout_stage_env,flow/views_model.tcl,views_model_$*,VIEWS_DIR='$(VIEWS_DIR)' VIEW_CORNER=$*)
-
-$(VIEWS_DIR)/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/6_final.stamp $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/6_final.v $@
-	cp $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/
-
-$(VIEWS_DIR)/$(LAYOUT_DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+include flow/views.mk
 
 # $(call layout_stage_env,SCRIPT,LOG,VARIABLES): a stage with variables of its own
 define layout_stage_env

@@ -1,0 +1,161 @@
+# Hand-off views of the routed block, and the checks that hold them to it
+#
+# Every view is written from the final stage's files into VIEWS_DIR; the
+# files that only the checks use go to VIEWS_DIR/work, which is not handed
+# off. Each corner and mode is timed in a session of its own. The rules
+# depend on the final files, not on the stage stamps, so that views of a
+# finished layout never start the flow again: run make finish gds first.
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+view_stem := $(VIEWS_DIR)/$(LAYOUT_DESIGN)
+view_final := $(LAYOUT_DIR)/6_final.odb
+SIGNOFF_SDC_PROCS ?= /opt/signoff/sdc.tcl
+
+# $(call views_stage,SCRIPT,LOG,VARIABLES): a layout session logged under VIEWS_DIR
+define views_stage
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set: the top Makefile includes tools/tools.mk"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_WORK)
+	@echo "views: $(2)"
+	@$(layout_env) VIEWS_DIR='$(VIEWS_DIR)' VIEWS_WORK='$(VIEWS_WORK)' $(3) $(layout_pin) $(LAYOUT) -exit $(1) \
+	  > $(VIEWS_DIR)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: views check-handoff-sdc check-handoff-sdc-bad model-compare check-abstract-bad
+
+views: $(view_stem).gds $(view_stem).lef $(foreach corner,$(VIEW_CORNERS),$(view_stem)_$(corner).lib) \
+  $(view_stem).v $(view_stem).spef $(foreach mode,$(VIEW_MODES),$(view_stem)_$(mode).sdc)
+
+$(view_stem).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(view_stem).v: $(LAYOUT_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so the final stage's SPEF serves
+# every corner.
+$(view_stem).spef: $(LAYOUT_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(view_stem).lef: $(view_final) $(LAYOUT_DIR)/bands.txt flow/views_abstract.tcl flow/views.tcl
+	$(call views_stage,flow/views_abstract.tcl,views_abstract)
+
+# Hand-off constraints; the function mode's run also writes the budgets at a
+# wrapper's ports for the timing model's comparison.
+$(view_stem)_func.sdc: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SDC) $(SIGNOFF_SDC_PROCS)
+	$(call views_stage,flow/views_sdc.tcl,views_sdc_func,VIEW_MODE=func VIEW_TOP_DIR='$(VIEWS_WORK)')
+
+$(view_stem)_shift.sdc: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SHIFT_SDC) $(SIGNOFF_SDC_PROCS)
+	$(call views_stage,flow/views_sdc.tcl,views_sdc_shift,VIEW_MODE=shift)
+
+# Timing models, written from the function mode's hand-off constraints
+$(view_stem)_%.lib: $(view_final) flow/views_model.tcl flow/views.tcl $(view_stem)_func.sdc
+	$(call views_stage,flow/views_model.tcl,views_model_$*,VIEW_CORNER=$*)
+
+# Hand-off constraints against the project's: worst setup and hold of each
+# mode and corner within 0.5 ps, and of every port within 1 ps, each widened
+# by the offset that the hand-off SDC records: it names one reference
+# register for every corner, whose clock arrives up to about a picosecond
+# off those that at_mean_arrival picks at each corner alone.
+HANDOFF_CHECK_DIR := $(VIEWS_WORK)/sdc_check
+HANDOFF_CASES := func:slow func:fast shift:slow shift:fast
+HANDOFF_TOLERANCE := 0.5
+HANDOFF_PORT_TOLERANCE := 1.0
+
+# $(call handoff_time,SDC,MODE,CORNER,OUT,LOG)
+define handoff_time
+	$(call views_stage,checks/handoff_sdc.tcl,$(5),CHECK_STEP=time CHECK_SDC='$(1)' CHECK_MODE=$(2) \
+	  CHECK_CORNER=$(3) CHECK_OUT='$(4)')
+endef
+
+# $(call handoff_compare,DIR,CASES,LOG,HANDOFF_SDCS): a shell command, whose status is the check's
+handoff_compare = { $(layout_env) CHECK_STEP=compare CHECK_DIR='$(1)' CHECK_CASES='$(2)' CHECK_HANDOFF_SDCS='$(4)' \
+  CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_PORT_TOLERANCE=$(HANDOFF_PORT_TOLERANCE) \
+  $(layout_pin) $(LAYOUT) -exit checks/handoff_sdc.tcl > $(3) 2>&1; \
+  status=$$?; grep -v '^generated-by:\|^\[INFO' $(3); exit $$status; }
+
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_of = $(if $(filter func,$(1)),$(LAYOUT_SDC),$(LAYOUT_SHIFT_SDC))
+
+$(HANDOFF_CHECK_DIR)/project_%.tsv: $(view_final) checks/handoff_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  $(SIGNOFF_SDC_PROCS)
+	@mkdir -p $(@D)
+	$(call handoff_time,$(call handoff_sdc_of,$(call handoff_mode,$*)),$(call handoff_mode,$*),$(call handoff_corner,$*),$@,sdc_check_project_$*)
+
+$(HANDOFF_CHECK_DIR)/handoff_%.tsv: $(view_final) checks/handoff_sdc.tcl $(view_stem)_func.sdc $(view_stem)_shift.sdc
+	@mkdir -p $(@D)
+	$(call handoff_time,$(view_stem)_$(call handoff_mode,$*).sdc,$(call handoff_mode,$*),$(call handoff_corner,$*),$@,sdc_check_handoff_$*)
+
+handoff_files = $(foreach case,$(2),$(1)/project_$(subst :,_,$(case)).tsv $(1)/handoff_$(subst :,_,$(case)).tsv)
+
+check-handoff-sdc: $(call handoff_files,$(HANDOFF_CHECK_DIR),$(HANDOFF_CASES))
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(call handoff_compare,$(HANDOFF_CHECK_DIR),$(HANDOFF_CASES),$(VIEWS_DIR)/logs/sdc_check.log,$(view_stem)_func.sdc $(view_stem)_shift.sdc)
+
+# The check must fail on a hand-off SDC that lost the carrier inputs' setup
+# budget; the bad copy is made from the good one.
+HANDOFF_BAD_DIR := $(VIEWS_WORK)/sdc_check_bad
+HANDOFF_BAD_SDC := $(HANDOFF_BAD_DIR)/$(LAYOUT_DESIGN)_func.sdc
+HANDOFF_BAD_CASES := func:slow func:fast
+
+$(HANDOFF_BAD_SDC): $(view_stem)_func.sdc tests/cases/handoff_sdc_no_input_delay.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/handoff_sdc_no_input_delay.sed $< > $@
+	@if cmp -s $< $@; then echo "$@: the edit changed nothing"; exit 1; fi
+
+$(HANDOFF_BAD_DIR)/project_%.tsv: $(HANDOFF_CHECK_DIR)/project_%.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BAD_DIR)/handoff_%.tsv: $(view_final) checks/handoff_sdc.tcl $(HANDOFF_BAD_SDC)
+	@mkdir -p $(@D)
+	$(call handoff_time,$(HANDOFF_BAD_SDC),$(call handoff_mode,$*),$(call handoff_corner,$*),$@,sdc_check_bad_$*)
+
+check-handoff-sdc-bad: $(call handoff_files,$(HANDOFF_BAD_DIR),$(HANDOFF_BAD_CASES))
+	@mkdir -p $(VIEWS_DIR)/logs
+	@if ( $(call handoff_compare,$(HANDOFF_BAD_DIR),$(HANDOFF_BAD_CASES),$(VIEWS_DIR)/logs/sdc_check_bad.log,$(HANDOFF_BAD_SDC)) ); then \
+	  echo "check-handoff-sdc passed a hand-off SDC without the carrier input delay"; exit 1; \
+	elif grep -q '^func slow: car[0-9]_req setup .* INF ps with the hand-off' $(VIEWS_DIR)/logs/sdc_check_bad.log; then \
+	  echo "check-handoff-sdc failed the bad hand-off SDC, as it should"; \
+	else echo "check-handoff-sdc failed the bad hand-off SDC for another reason"; exit 1; fi
+
+# The abstract must refuse bands that hold metal of the block; the bad band
+# file is made from the layout's own.
+ABSTRACT_BAD_DIR := $(VIEWS_WORK)/abstract_bad
+
+check-abstract-bad: $(view_final) $(LAYOUT_DIR)/bands.txt tests/cases/abstract_band_on_strap.sed flow/views_abstract.tcl
+	@mkdir -p $(ABSTRACT_BAD_DIR) $(VIEWS_DIR)/logs
+	sed -f tests/cases/abstract_band_on_strap.sed $(LAYOUT_DIR)/bands.txt > $(ABSTRACT_BAD_DIR)/bands.txt
+	@if cmp -s $(LAYOUT_DIR)/bands.txt $(ABSTRACT_BAD_DIR)/bands.txt; then echo "the edit changed no band"; exit 1; fi
+	@if $(layout_env) VIEWS_DIR='$(VIEWS_DIR)' VIEWS_WORK='$(ABSTRACT_BAD_DIR)' VIEW_BANDS='$(ABSTRACT_BAD_DIR)/bands.txt' \
+	  VIEW_ABSTRACT='$(ABSTRACT_BAD_DIR)/$(LAYOUT_DESIGN).lef' $(layout_pin) $(LAYOUT) -exit flow/views_abstract.tcl \
+	  > $(VIEWS_DIR)/logs/views_abstract_bad.log 2>&1; then \
+	  echo "the abstract took a band over the block's straps"; exit 1; \
+	elif grep -q 'M7 metal of the block inside a band' $(VIEWS_DIR)/logs/views_abstract_bad.log; then \
+	  grep -o 'M7 metal of the block inside a band.\{0,80\}' $(VIEWS_DIR)/logs/views_abstract_bad.log; \
+	  echo "the abstract refused the bad bands, as it should"; \
+	else tail -5 $(VIEWS_DIR)/logs/views_abstract_bad.log; echo "the abstract failed for another reason"; exit 1; fi
+
+# Timing model against the block: a wrapper around each corner's model with
+# the hand-off budgets at its ports, port group by port group, at SS and FF
+MODEL_DIR := $(VIEWS_WORK)/model_check
+MODEL_CORNERS := slow fast
+MODEL_INSTANCE := u_block
+
+# $(call model_step,STEP,LOG,VARIABLES)
+model_step = $(call views_stage,flow/views_model_check.tcl,$(2),MODEL_STEP=$(1) MODEL_DIR='$(MODEL_DIR)' \
+  MODEL_NETLIST='$(view_stem).v' HANDOFF_CHECK_DIR='$(HANDOFF_CHECK_DIR)' MODEL_INSTANCE=$(MODEL_INSTANCE) $(3))
+
+$(MODEL_DIR)/model_%.tsv: $(view_stem)_%.lib $(view_stem)_func.sdc $(view_stem).v flow/views_model_check.tcl
+	$(call model_step,time,model_check_$*,VIEW_CORNER=$*)
+
+model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/model_$(corner).tsv \
+  $(HANDOFF_CHECK_DIR)/handoff_func_$(corner).tsv)
+	$(call model_step,table,model_compare)
+	@cat $(MODEL_DIR)/model_compare.txt
