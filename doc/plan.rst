@@ -757,6 +757,8 @@ checks and then the project's own scripts, which cover what the command does not
      - No router marker and no negative slack that the pending list does not name
    * - ``make check-handoff-sdc``
      - Hand-off constraints time the final layout as the project's constraints do
+   * - ``make model-compare``
+     - Boundary slacks through the timing model against the block's own
 
 The design is signed off only when the command ends in SIGNOFF PASS and every own script passes. SIGNOFF OPEN means
 that some check failed with its item on the pending list, and is not signed off. The block is one flat level, so the

@@ -71,6 +71,12 @@ step stack-checks python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_f
   --bands build/nardoo_mcb/layout/bands.txt
 step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
 
+# hand-off views, their constraints against the project's, and the checks on bad views
+step views make views
+step handoff-constraints make check-handoff-sdc
+step handoff-constraints-bad make check-handoff-sdc-bad
+step abstract-bad make check-abstract-bad
+
 # equivalence of the flow's last netlist to the RTL
 step equivalence make equiv
 

@@ -44,6 +44,7 @@ step stack python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gd
 step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
 step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
 step handoff-constraints make check-handoff-sdc
+step timing-model make model-compare
 
 echo
 echo "sign-off command: $verdict"
