@@ -1,8 +1,9 @@
-"""Congestion map of the global route: each 5 um tile coloured by the demand
-on its busiest layer, from blue (empty) through green and yellow to red (full)
-and magenta (over 100%). The reserved M7 bands are outlined in white.
+"""Congestion map of the detailed route: each 5 um tile coloured by the track
+use on its busiest layer (flow/route_usage.py), from blue (empty) through
+green and yellow to red (full) and magenta (over 100%). The reserved M7
+bands are outlined in white.
 
-    python3 flow/congestion_map.py DEMAND.tsv BANDS.txt OUT.png
+    python3 flow/congestion_map.py USAGE.tsv BANDS.txt OUT.png
 """
 
 import struct

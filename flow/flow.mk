@@ -191,8 +191,10 @@ final-pictures: $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/5_route_congestion.png
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.stamp flow/picture.tcl
 	$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1
-$(LAYOUT_DIR)/5_route_congestion.png: $(LAYOUT_DIR)/5_route.stamp flow/congestion_map.py
-	$(LAYOUT_PYTHON) flow/congestion_map.py $(LAYOUT_DIR)/reports/5_route_demand.tsv $(LAYOUT_DIR)/bands.txt $@
+$(LAYOUT_DIR)/reports/5_route_usage.tsv: $(LAYOUT_DIR)/5_route.stamp flow/route_usage.py
+	$(LAYOUT_PYTHON) flow/route_usage.py $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/5_route.def $@
+$(LAYOUT_DIR)/5_route_congestion.png: $(LAYOUT_DIR)/reports/5_route_usage.tsv flow/congestion_map.py
+	$(LAYOUT_PYTHON) flow/congestion_map.py $< $(LAYOUT_DIR)/bands.txt $@
 
 include flow/views.mk
 
