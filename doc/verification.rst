@@ -430,8 +430,8 @@ Running the bench
 Results
 -------
 
-The latest results are from ``make bench`` on the RTL of commit fe16745, with the testbench described on this page.
-All twelve runs passed in 6.3 s of run time, with Verilator on one thread for each run.
+The latest results are from ``make bench`` on the RTL of commit fe16745 (unchanged since), with the testbench of
+commit 4506d5c. All twelve runs passed in 7.3 s of run time, with Verilator on one thread for each run.
 
 .. list-table::
    :header-rows: 1
@@ -443,26 +443,26 @@ All twelve runs passed in 6.3 s of run time, with Verilator on one thread for ea
      - Figures and notes
    * - ``workload``
      - Pass
-     - 0.7 s
+     - 0.9 s
      - ``engine_bytes_per_cycle`` 15.915 (6 windows, 3,348 cycles), ``block_bytes_per_cycle`` 64.424,
        ``ingress_bytes_per_cycle`` 61.506
    * - ``latency``
      - Pass
-     - 0.3 s
+     - 0.4 s
      - ``first_byte_latency_cycles`` 11
    * - ``idle_fill``
      - Pass
-     - 0.2 s
+     - 0.3 s
      -
    * - ``backlog``
      - Pass
-     - 1.0 s
+     - 1.6 s
      - Burst: 1,024 lines taken with no frame requested. One engine: 15.622 (1,500 bytes), 15.595 (65 bytes). All
        engines: 13.140 (1,500 bytes) and 7.300 (65 bytes), both held by the ingress, which was not held back.
        ``backlog_9216_all_engines_bytes_per_cycle`` 16.000
    * - ``small_frames``
      - Pass
-     - 0.4 s
+     - 0.3 s
      - ``small_frames_bytes_per_cycle`` 13.600, held by the ingress. ``frame_start_idle_beats`` 0.000 over 669 frames
    * - ``midline``
      - Pass
@@ -474,11 +474,11 @@ All twelve runs passed in 6.3 s of run time, with Verilator on one thread for ea
      -
    * - ``acm_apb``
      - Pass
-     - 0.7 s
+     - 0.8 s
      - 64 APB accesses back to back and with idle cycles between
    * - ``corners``
      - Pass
-     - 0.3 s
+     - 0.4 s
      - Descriptor queue full after 64 packets, buffer full after 1,022 lines, a packet across 8 carriers
    * - ``core_reset``
      - Pass
