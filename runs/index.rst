@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
 setup. Area is standard-cell area: runs 03 to 05 as the flow's final report gives it, run 06 as sign-off counts it
-(no fill, decap or tap cell).
+(no fill, decap or tap cell), as is run 07.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,12 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 16,157
      - :doc:`06_signoff`
+   * - 07
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +32.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 15,770
+     - :doc:`07_clean_signoff`
