@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
 setup. Area is standard-cell area: runs 03 to 05 as the flow's final report gives it, run 06 as sign-off counts it
-(no fill, decap or tap cell), as is run 07.
+(no fill, decap or tap cell), as are runs 07 and 08.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,12 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 15,770
      - :doc:`07_clean_signoff`
+   * - 08
+     - release 1.0, ``--release``, SIGNOFF PASS
+     - +32.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 15,770
+     - :doc:`08_release_1_0`

@@ -41,6 +41,31 @@ Caveats.
 | Scan | 16 chains, full scan | 16 chains shift end to end | own check, 07 |
 | Clock-pin slew at TT | <= 60 ps | 39.1 ps | 07 |
 
+## Release 1.0
+
+Release 1.0 is commit a6b73bb. From a fresh clone of it with an empty `build/`, `make signoff
+SIGNOFF_ARGS='-j 6 --release'` rebuilt the design and the views and ran the sign-off command with the release bars:
+SIGNOFF PASS with 29 checks passed (the record too, against run 07's figures), nothing open, and every own check
+passing; `make views` then had nothing left to build (run 08, `runs/08_release_1_0.rst`). Its layout and figures are
+those of run 07 above. The commits after a6b73bb add the run record and this section.
+
+Closed in this release: the sign-off from a clean checkout, the frozen outline in the floorplan stage and the locked
+die-area goal, an exact list of the 29 retimed registers, the plain verdict of `make signoff`, the hold buffers halved
+(9,268 to 4,331) by scan chains in clock-leaf order and the macro clock pins' own buffers, an air delay on every
+carrier of the bench's far end, and the hand-off views with their checks. What stays open is under Caveats.
+
+The views handed over, built by `make views` into `build/views/` (*Nardoo-MCB integration notes*, Hand-off views):
+
+| View | File |
+|---|---|
+| GDS | `nardoo_mcb.gds` |
+| LEF abstract, reserved M7 bands free | `nardoo_mcb.lef` |
+| Liberty timing models, SS, TT and FF | `nardoo_mcb_slow.lib`, `nardoo_mcb_typical.lib`, `nardoo_mcb_fast.lib` |
+| Netlist | `nardoo_mcb.v` |
+| SPEF (one set of extraction rules serves every corner) | `nardoo_mcb.spef` |
+| Constraints of each mode, standing alone | `nardoo_mcb_func.sdc`, `nardoo_mcb_shift.sdc` |
+| Stack set-up script | `tech/make_stack.tcl` in the repository |
+
 ## Documents
 
 | Document | Contents |
@@ -53,7 +78,7 @@ Caveats.
 | `doc/protocol_model.rst` | The protocol models and what they found |
 | `doc/constraints.rst` | Derivation of the constraints |
 | `doc/integration.rst` | Notes for the chip integration team: views, pins, power feed, bands, clocks, scan |
-| `runs/index.rst` | The table of runs and a record of each run that decided something |
+| `runs/index.rst` | The table of runs and a record of each run that decided something (run 07: clean-checkout sign-off; run 08: release 1.0) |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Build and test
