@@ -125,7 +125,8 @@ run 07.
   reduced sizes (*Nardoo-MCB protocol model*).
 - About 2,500 of the 4,331 hold buffers sit on the input ports: the 0 ps minimum input delay, counted from a reference
   register whose clock takes the early derate against the capturing register's late one, is the specification's
-  budget and was left (run 07).
+  budget (*Nardoo-MCB constraints*: every minimum delay is 0) and was left (run 07).
 - The hand-off SDC names one reference register for every corner, whose clock arrives up to 1.27 ps off the register
-  that the sign-off helper picks at each corner alone; port slacks differ by as much. The timing model differs from the
-  block by up to 4.8 ps at a port once the clock reconvergence credit is set aside (*Nardoo-MCB integration notes*).
+  that the sign-off command's `at_mean_arrival` picks at each corner alone; port slacks differ by as much. The timing
+  model differs from the block by up to 4.8 ps at a port once the clock reconvergence credit is set aside
+  (*Nardoo-MCB integration notes*).
