@@ -216,4 +216,13 @@ Not run or left open
   12 rules that stock blocks also break are not judged.
 - Paths through the SRAM macros and the macros' power are estimates (typical-only views; power as the specification
   states it).
+- The flow's own clock-slew report at the slow corner (``reports/4_cts_clock_slew.rpt``) shows three pins at 60.4 to
+  60.5 ps against the 60 ps that the tree is built to: the root net's load, which feeds bank 5's macro clock buffers.
+  Run 06 had the same three. Sign-off's limit applies at TT, where the worst clock pin is 39.1 ps.
+- The write clock's higher feed applies to banks 1 and 2 only; the other banks' write inputs keep two or three hold
+  buffers each.
+- The hand-off SDC is written with ``at_mean_arrival``'s own procedures from the sign-off command's SDC file, and the
+  views stage stops with an error if they change. The abstract obstructs M1 to M6 over the whole die, edge pins
+  included, which was not tried with a top-level router. ``make model-compare`` prints its table and has no limit of
+  its own: its differences are explained in *Nardoo-MCB integration notes*, Timing model.
 - The release bars (``signoff run --release``) are run 08.
