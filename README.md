@@ -20,7 +20,7 @@ levels, faults and record having nothing to judge. Every own check passed on the
 targets, scan shift through all 16 chains, four-state reset, equivalence of both netlists to the RTL, GDS stack
 checks, Vt mix, routed gate, hand-off constraints and the timing model comparison. `signoff/pending` holds no row.
 The table gives the specification's targets against the figures of run 07; the commits after 4722e49 change
-documents, pictures, reports and the CI steps, not the design or its layout. Estimates and limits of these figures are listed under
+documents, pictures, reports and the congestion map's script, not the design or its layout. Estimates and limits of these figures are listed under
 Caveats.
 
 | Target | Specification | Measured | Run |
