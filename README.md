@@ -14,13 +14,13 @@ bands shaded. `doc/placement.png` shows the placed design with the wires hidden,
 detailed route's track use by tile.
 
 **Signed off.** Run 07 is `make signoff` as one command from a clean checkout of commit 4722e49, with an empty
-`build/`: it rebuilt the design from the RTL to GDS and the hand-off views, and the sign-off command
-(`signoff run signoff/nardoo_mcb.toml`) ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt,
-levels, faults and record having nothing to judge. Every own check passed on the same layout: floorplan and scan
-targets, scan shift through all 16 chains, four-state reset, equivalence of both netlists to the RTL, GDS stack
-checks, Vt mix, routed gate, hand-off constraints and the timing model comparison. `signoff/pending` holds no row.
-The table gives the specification's targets against the figures of run 07; the commits after 4722e49 change
-documents, pictures, reports and the congestion map's script, not the design or its layout. Estimates and limits of these figures are listed under
+`build/`: it rebuilt the design from the RTL to GDS and the hand-off views, and the sign-off command (`signoff run
+signoff/nardoo_mcb.toml`) ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults
+and record having nothing to judge. Every own check passed on the same layout: floorplan and scan targets, scan shift
+through all 16 chains, four-state reset, equivalence of both netlists to the RTL, GDS stack checks, Vt mix, routed
+gate, hand-off constraints and the timing model comparison. `signoff/pending` holds no row. The table gives the
+specification's targets against the figures of run 07; the commits after 4722e49 change documents, pictures, reports
+and the congestion map's script, not the design or its layout. Estimates and limits of these figures are listed under
 Caveats.
 
 | Target | Specification | Measured | Run |
