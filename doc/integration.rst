@@ -89,6 +89,18 @@ arrivals lie nearest those of the three. Each file lists the three, the register
 clock arrival at every corner next to the mean of the clock's registers. The figures below come from ``make views``
 in run 07.
 
+The script finds these registers with its own timing queries and uses no procedure of the sign-off command beyond
+``at_mean_arrival`` itself. With all three corners loaded, it reads the early and late clock arrival of every
+rising-edge register of the clock at each corner (macros are left out) and takes the midpoint of the two. The
+register nearest the mean of the midpoints at a corner is the one that ``at_mean_arrival`` gives when that corner is
+timed alone. The named register is the one whose early and late arrivals are nearest those three registers at every
+corner, and the largest of those differences is the recorded offset. As a cross-check, the script also calls
+``at_mean_arrival`` with the three corners loaded, which returns the register nearest the mean at every corner at
+once. When our own ranking puts a different register first, the script stops, because the registers or arrivals
+that it counts would then differ from the sign-off command's. ``make check-handoff-reference-bad`` runs a copy of
+the script that ranks the registers farthest from the mean first (``tests/cases/reference_farthest.sed``) and passes
+only when the script stops on that disagreement.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,10 +186,13 @@ and then again at the top by the real driver. A model holds the checks and arcs 
 
 ``make model-compare`` times each of the SS and FF models in a wrapper netlist generated from the block's port
 declarations. The wrapper's ports take the function-mode budgets of the hand-off SDC, with the reference register's
-arrival at that corner added to each, since the model has no register pin to refer to. The target prints the worst
-slack of each port group beside the block's own. The table gives the model's worst slack less the block's (ps) from
-``make model-compare`` in run 07, and in brackets the block's clock reconvergence credit where it has
-one.
+arrival at that corner added to each, since the model has no register pin to refer to. The worst slack of each port
+group is set beside the block's as sign-off times it, with the project's SDC on the final database and SPEF (the same
+timing that ``make check-handoff-sdc`` uses). The block's clock reconvergence credit is set aside, since the model
+cannot carry it. The check fails when a group differs by more than the limit below, when a port is timed on one side
+and not the other, when a figure is missing or when a line of its inputs cannot be read, and it names each group
+that fails and by how much. The table gives the model's worst slack less the block's (ps), without the credit, from
+``make model-compare`` on the layout of run 07. The credit is in brackets where the block has one.
 
 .. list-table::
    :header-rows: 1
@@ -188,46 +203,92 @@ one.
      - FF setup
      - FF hold
    * - ``s_axis_*`` inputs
-     - +3.6
-     - -4.0
-     - +2.8
-     - -3.0
+     - +2.3
+     - -5.0
+     - +3.7
+     - -2.7
    * - ``s_axis_tready``
-     - -13.6 (9.0)
-     - -5.4 (9.0)
-     - -8.2 (4.7)
-     - -2.0 (4.7)
+     - -5.6 (9.0)
+     - +2.3 (9.0)
+     - -3.2 (4.7)
+     - +3.6 (4.7)
    * - ``car*_`` inputs
-     - +3.5
-     - -4.1
-     - +2.8
-     - -3.0
+     - +2.3
+     - -5.1
+     - +3.7
+     - -2.8
    * - ``car*_`` outputs
-     - -26.1 (21.3)
-     - -17.7 (21.3)
-     - -15.7 (12.2)
-     - -9.5 (12.2)
+     - -5.8 (9.0)
+     - +2.3 (9.0)
+     - -3.2 (4.7)
+     - +3.6 (4.7)
    * - APB inputs
-     - 0.0
-     - -0.2
+     - -0.1
+     - -0.1
      - 0.0
      - -0.1
    * - APB outputs
-     - -5.8 (5.4)
-     - -9.8 (9.9)
-     - -3.1 (2.9)
-     - -5.6 (5.7)
+     - -0.4 (5.4)
+     - 0.0 (5.4)
+     - -0.2 (2.9)
+     - 0.0 (2.9)
 
-Two effects account for the differences. At the outputs the block's own timing credits the part of the clock tree
-that the port register shares with the reference register. The model refers to its clock pin and cannot carry that
-credit, so it is pessimistic at the outputs by the credit, up to 21.3 ps on the carrier outputs at SS. The timer takes
-no credit on the input side. Without the credit the ``core_clk`` groups still differ by 2.7 to 4.8 ps, all in the
-direction of a later clock inside the model: input setup and output hold come out better, input hold and output setup
-worse. The model's ``clk`` pin carries the whole clock net's 13.1 fF as one load, so the ``BUFx4`` that the budgets
-assume drives it more slowly than it drives the block's own net, whose wire resistance hides part of that load.
-``pclk``, a 2.5 fF pin, shows no such difference. The model is therefore optimistic by up to 3.6 ps on input setup
-and output hold of ``core_clk`` ports at SS. Keep that margin on those paths at the top, or time them flat on the
-netlist and SPEF.
+At the outputs the block's own timing credits the part of the clock tree that the port register shares with the
+reference register. The model refers to its clock pin and cannot carry that credit, so at the top it is pessimistic
+at the outputs by the bracketed figures. The timer takes no credit on the input side.
+
+Without the credit the ``core_clk`` groups still differ by 2.3 to 5.8 ps, in the direction of a later clock inside the
+model: input setup and output hold come out better, input hold and output setup worse. Two things add up to this. The
+first is the clock pin's load. The budgets assume a ``BUFx4_ASAP7_75t_L`` on every input, ``clk`` included, and the
+timer counts a driving cell as its delay into the port's load less its delay into no load. The model's ``clk`` pin
+carries the whole clock net as one load (13.09 fF at SS). The buffer's SS ``cell_rise`` table at its smallest input
+transition (5 ps) gives 41.26 ps into 13.09 fF and 21.58 ps extrapolated to no load, so the lumped pin adds 19.68 ps,
+or 20.66 ps with the 5% late derate. The wrapper's timing reports
+(``build/views/work/model_check/model_slow_setup.rpt``) show the same figure at ``clk (in)``. In the block the same
+buffer drives the routed net to the root buffer of the tree, and the wire's resistance hides part of that load. The
+timer gives 16.08 ps there (``build/views/work/clock_paths_func.rpt``, written by ``make views``). The second is the
+reference register. The wrapper's budgets count from the hand-off SDC's one register, sign-off's from the register
+that ``at_mean_arrival`` gives at each corner, and every port slack moves by the difference of their clock arrivals.
+``pclk``, a 2.5 fF pin, adds 4.32 ps in the wrapper against 4.25 ps in the block, and the ``apb_clk`` register offset
+is 0.08 ps, so the APB groups show what is left of the comparison once both effects are gone.
+
+The limit of every group at both corners is the sum of three terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+     - Where it comes from
+   * - Clock pin load
+     - 4.6
+     - The buffer's delay into the lumped pin less its delay into the routed net: 20.66 - 16.08 = 4.58 ps late and
+       18.33 - 14.36 = 3.97 ps early at SS, 10.00 - 5.84 = 4.16 ps and 8.88 - 5.26 = 3.62 ps at FF. The edge at the
+       lumped pin is faster than at the block's port (45.8 against 50.6 ps at SS), which makes the model's tree a
+       little faster and works against the driver, so the driver's figure bounds the term.
+   * - Model tables
+     - 0.5
+     - The model's arcs are tables over transition and load, and the wrapper's values fall between their points.
+       The APB groups, where the other two terms stay below 0.1 ps, differ by up to 0.4 ps.
+   * - Reference register offset
+     - 1.27
+     - Read from the hand-off SDC, the largest of its clocks (``core_clk``). The check takes the figure from the
+       file, as ``make check-handoff-sdc`` does.
+   * - Limit
+     - 6.37
+     -
+
+``MODEL_CLOCK_LOAD`` and ``MODEL_TABLE_MARGIN`` in ``flow/views.mk`` hold the first two terms. They follow from this
+layout's clock net, so a layout whose ``clk`` pin or root buffer moves needs them derived again. In run 07's layout the
+largest difference is 5.8 ps (carrier outputs, setup at SS), 0.53 ps inside the limit.
+
+The model is optimistic by up to 3.7 ps on input setup and output hold of ``core_clk`` ports (input setup at FF).
+Keep that margin on those paths at the top, or time them flat on the netlist and SPEF.
+
+``make model-compare-bad`` copies the SS model with the late clock-to-output arc of ``s_axis_tready`` made 10 ps slower
+(``tests/cases/model_late_ready.awk``), times it in the wrapper and passes only when the comparison fails on that
+group. On run 07's layout the model's setup slack there came out 16.09 ps below the block's, 9.72 ps beyond the
+limit.
 
 Stack set-up script
 -------------------

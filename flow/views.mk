@@ -23,7 +23,8 @@ define views_stage
 	  > $(VIEWS_DIR)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: views check-handoff-sdc check-handoff-sdc-bad model-compare check-abstract-bad
+.PHONY: views check-handoff-sdc check-handoff-sdc-bad check-handoff-reference-bad model-compare model-compare-bad \
+  check-abstract-bad
 
 views: $(view_stem).gds $(view_stem).lef $(foreach corner,$(VIEW_CORNERS),$(view_stem)_$(corner).lib) \
   $(view_stem).v $(view_stem).spef $(foreach mode,$(VIEW_MODES),$(view_stem)_$(mode).sdc)
@@ -56,6 +57,26 @@ $(view_stem)_shift.sdc: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT
 # Timing models, written from the function mode's hand-off constraints
 $(view_stem)_%.lib: $(view_final) flow/views_model.tcl flow/views.tcl $(view_stem)_func.sdc
 	$(call views_stage,flow/views_model.tcl,views_model_$*,VIEW_CORNER=$*)
+
+# The hand-off SDC writer must stop when its own reference register query
+# disagrees with at_mean_arrival; the bad copy of the writer ranks the
+# registers farthest from the mean first.
+REFERENCE_BAD_DIR := $(VIEWS_WORK)/reference_bad
+REFERENCE_BAD_LOG := $(VIEWS_DIR)/logs/views_sdc_reference_bad.log
+
+check-handoff-reference-bad: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SDC) \
+  tests/cases/reference_farthest.sed
+	@mkdir -p $(REFERENCE_BAD_DIR) $(VIEWS_DIR)/logs
+	sed -f tests/cases/reference_farthest.sed flow/views_sdc.tcl > $(REFERENCE_BAD_DIR)/views_sdc.tcl
+	cp flow/views.tcl $(REFERENCE_BAD_DIR)/views.tcl
+	@if cmp -s flow/views_sdc.tcl $(REFERENCE_BAD_DIR)/views_sdc.tcl; then echo "the edit changed nothing"; exit 1; fi
+	@if $(layout_env) VIEWS_DIR='$(REFERENCE_BAD_DIR)' VIEWS_WORK='$(REFERENCE_BAD_DIR)' VIEW_MODE=func \
+	  $(layout_pin) $(LAYOUT) -exit $(REFERENCE_BAD_DIR)/views_sdc.tcl > $(REFERENCE_BAD_LOG) 2>&1; then \
+	  echo "the hand-off SDC writer took a reference register that at_mean_arrival does not give"; exit 1; \
+	elif grep -q 'which is not the register that we find nearest the mean' $(REFERENCE_BAD_LOG); then \
+	  grep -o 'at_mean_arrival [a-z_]* gives .*' $(REFERENCE_BAD_LOG); \
+	  echo "the hand-off SDC writer refused the bad query, as it should"; \
+	else tail -5 $(REFERENCE_BAD_LOG); echo "the hand-off SDC writer failed for another reason"; exit 1; fi
 
 # Hand-off constraints against the project's: worst setup and hold of each
 # mode and corner within 0.5 ps, and of every port within 1 ps, each widened
@@ -142,20 +163,54 @@ check-abstract-bad: $(view_final) $(LAYOUT_DIR)/bands.txt tests/cases/abstract_b
 	  echo "the abstract refused the bad bands, as it should"; \
 	else tail -5 $(VIEWS_DIR)/logs/views_abstract_bad.log; echo "the abstract failed for another reason"; exit 1; fi
 
-# Timing model against the block: a wrapper around each corner's model with
-# the hand-off budgets at its ports, port group by port group, at SS and FF
+# Timing model against the block as sign-off times it: a wrapper around each
+# corner's model with the hand-off budgets at its ports, port group by port
+# group at SS and FF. Every group must agree within the delay that the
+# model's lumped clock pin adds at its driver, a margin for the model's
+# tables, and the reference register offset that the hand-off SDC records.
 MODEL_DIR := $(VIEWS_WORK)/model_check
 MODEL_CORNERS := slow fast
 MODEL_INSTANCE := u_block
+MODEL_CLOCK_LOAD := 4.6
+MODEL_TABLE_MARGIN := 0.5
 
-# $(call model_step,STEP,LOG,VARIABLES)
-model_step = $(call views_stage,flow/views_model_check.tcl,$(2),MODEL_STEP=$(1) MODEL_DIR='$(MODEL_DIR)' \
-  MODEL_NETLIST='$(view_stem).v' HANDOFF_CHECK_DIR='$(HANDOFF_CHECK_DIR)' MODEL_INSTANCE=$(MODEL_INSTANCE) $(3))
+# $(call model_time,DIR,CORNER,LIBERTY,LOG)
+model_time = $(call views_stage,flow/views_model_check.tcl,$(4),MODEL_STEP=time MODEL_DIR='$(1)' VIEW_CORNER=$(2) \
+  MODEL_LIB='$(3)' MODEL_NETLIST='$(view_stem).v' MODEL_INSTANCE=$(MODEL_INSTANCE))
+
+# $(call model_table,DIR,CORNERS,LOG): a shell command, whose status is the check's
+model_table = { $(layout_env) MODEL_STEP=table MODEL_DIR='$(1)' MODEL_CORNERS='$(2)' \
+  HANDOFF_CHECK_DIR='$(HANDOFF_CHECK_DIR)' MODEL_HANDOFF_SDC='$(view_stem)_func.sdc' \
+  MODEL_CLOCK_LOAD=$(MODEL_CLOCK_LOAD) MODEL_TABLE_MARGIN=$(MODEL_TABLE_MARGIN) \
+  $(layout_pin) $(LAYOUT) -exit flow/views_model_check.tcl > $(3) 2>&1; \
+  status=$$?; grep -v '^generated-by:\|^\[INFO' $(3); exit $$status; }
 
 $(MODEL_DIR)/model_%.tsv: $(view_stem)_%.lib $(view_stem)_func.sdc $(view_stem).v flow/views_model_check.tcl
-	$(call model_step,time,model_check_$*,VIEW_CORNER=$*)
+	$(call model_time,$(MODEL_DIR),$*,$(view_stem)_$*.lib,model_check_$*)
 
 model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/model_$(corner).tsv \
-  $(HANDOFF_CHECK_DIR)/handoff_func_$(corner).tsv)
-	$(call model_step,table,model_compare)
-	@cat $(MODEL_DIR)/model_compare.txt
+  $(HANDOFF_CHECK_DIR)/project_func_$(corner).tsv) $(view_stem)_func.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(call model_table,$(MODEL_DIR),$(MODEL_CORNERS),$(VIEWS_DIR)/logs/model_compare.log)
+
+# The comparison must fail on a slow model whose s_axis_tready leaves the
+# clock 10 ps later; the bad copy is made from the good one.
+MODEL_BAD_DIR := $(VIEWS_WORK)/model_check_bad
+MODEL_BAD_LIB := $(MODEL_BAD_DIR)/$(LAYOUT_DESIGN)_slow.lib
+
+$(MODEL_BAD_LIB): $(view_stem)_slow.lib tests/cases/model_late_ready.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/model_late_ready.awk $< > $@
+	@if cmp -s $< $@; then echo "$@: the edit changed nothing"; exit 1; fi
+
+$(MODEL_BAD_DIR)/model_slow.tsv: $(MODEL_BAD_LIB) $(view_stem)_func.sdc $(view_stem).v flow/views_model_check.tcl
+	$(call model_time,$(MODEL_BAD_DIR),slow,$(MODEL_BAD_LIB),model_check_bad_slow)
+
+model-compare-bad: $(MODEL_BAD_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/project_func_slow.tsv $(view_stem)_func.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	@if ( $(call model_table,$(MODEL_BAD_DIR),slow,$(VIEWS_DIR)/logs/model_compare_bad.log) ); then \
+	  echo "model-compare passed a model whose s_axis_tready is 10 ps late"; exit 1; \
+	elif grep -q "^model-compare: s_axis_tready setup at slow: the model's slack is .* below the block's" \
+	  $(VIEWS_DIR)/logs/model_compare_bad.log; then \
+	  echo "model-compare failed the bad model, as it should"; \
+	else echo "model-compare failed the bad model for another reason"; exit 1; fi

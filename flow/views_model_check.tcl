@@ -1,8 +1,8 @@
 # Timing model against the block: boundary slack by port group
 #
 # The model is timed in a wrapper that holds only the block's cell, with the
-# hand-off budgets moved to the wrapper's ports, and set beside the block's
-# own port slacks from the hand-off check.
+# hand-off budgets moved to the wrapper's ports, and set beside the port
+# slacks of the block as it is signed off, with the project's constraints.
 
 proc fail {message} {
   puts "model-compare: FAIL: $message"
@@ -60,7 +60,7 @@ if {$::env(MODEL_STEP) eq "time"} {
   foreach lib $::env(LIBS_[string toupper $corner]) {
     read_liberty $lib
   }
-  read_liberty [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
+  read_liberty $::env(MODEL_LIB)
   read_verilog $wrapper
   link_design ${design}_top
 
@@ -101,20 +101,25 @@ set groups {
   "APB outputs" {prdata* pready pslverr}
 }
 
-# {port {setup hold}} from one of the files; the block's files carry the
-# slack with and without reconvergence credit
-proc port_slack {path kind} {
+# {port {setup hold}} of one kind of line; the block's files carry the slack
+# with and without reconvergence credit
+proc figures {path kind} {
   set found {}
   foreach line [read_lines $path] {
     set fields [split $line "\t"]
     if {[lindex $fields 0] eq $kind} {
-      dict set found [lindex $fields 1] [lrange $fields 2 3]
+      set values [lrange $fields 2 3]
+      set unread [lsearch -all -not -regexp $values {^(INF|-?[0-9.]+(e[-+]?[0-9]+)?)$}]
+      if {[llength $fields] != 4 || [llength $unread] > 0} {
+        fail "$path: unread line '$line'"
+      }
+      dict set found [lindex $fields 1] $values
     } elseif {[lindex $fields 0] ni {mode worst port port_credit}} {
       fail "$path: unread line '$line'"
     }
   }
   if {[dict size $found] == 0} {
-    fail "$path holds no $kind slack"
+    fail "$path holds no $kind figure"
   }
   return $found
 }
@@ -140,13 +145,42 @@ proc group_worst {slacks patterns side} {
   return [list $worst $count]
 }
 
+# Limit: the clock pin's load and the model's tables, and the offset between
+# the hand-off SDC's reference register and the ones that sign-off takes
+set offset ""
+foreach line [read_lines $::env(MODEL_HANDOFF_SDC)] {
+  if {[regexp {whose clock arrives within ([0-9.]+) ps of theirs} $line -> gap]} {
+    set offset [expr {$offset eq "" ? $gap : max($offset, $gap)}]
+  }
+}
+if {$offset eq ""} {
+  fail "$::env(MODEL_HANDOFF_SDC) records no reference register offset"
+}
+foreach {name variable} {clock_load MODEL_CLOCK_LOAD margin MODEL_TABLE_MARGIN} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    fail "$variable is not a number of ps"
+  }
+  set $name $::env($variable)
+}
+set limit [expr {$clock_load + $margin + $offset}]
+
+set failures {}
 set rows {}
 set header [format "%-16s %-6s %-5s %8s %7s %8s %7s %7s %6s" group corner check block credit model diff rest ports]
-foreach corner {slow fast} {
-  set block [port_slack [file join $::env(HANDOFF_CHECK_DIR) handoff_func_$corner.tsv] port_credit]
-  set plain [port_slack [file join $::env(HANDOFF_CHECK_DIR) handoff_func_$corner.tsv] port]
-  set model [port_slack [file join $work model_$corner.tsv] port]
-  foreach {label patterns} $groups {
+if {[llength $::env(MODEL_CORNERS)] == 0} {
+  fail "no corner to compare"
+}
+foreach corner $::env(MODEL_CORNERS) {
+  set project [file join $::env(HANDOFF_CHECK_DIR) project_func_$corner.tsv]
+  if {[lindex [read_lines $project] 0] ne "mode\tfunc\t$corner"} {
+    fail "$project does not hold the function mode at $corner"
+  }
+  set block [figures $project port_credit]
+  set plain [figures $project port]
+  set model_file [file join $work model_$corner.tsv]
+  set model [figures $model_file port]
+
+  foreach {label patterns} $::groups {
     foreach side {0 1} check {setup hold} {
       lassign [group_worst $block $patterns $side] block_worst count
       lassign [group_worst $plain $patterns $side] plain_worst
@@ -155,15 +189,29 @@ foreach corner {slow fast} {
         fail "$label $check at $corner: $count ports timed in the block, $model_count through the model"
       }
       set credit [expr {$block_worst - $plain_worst}]
+      set rest [expr {$model_worst - $plain_worst}]
       lappend rows [format "%-16s %-6s %-5s %8.1f %7.1f %8.1f %7.1f %7.1f %6d" $label $corner $check \
-        $block_worst $credit $model_worst [expr {$model_worst - $block_worst}] \
-        [expr {$model_worst - $block_worst + $credit}] $count]
+        $block_worst $credit $model_worst [expr {$model_worst - $block_worst}] $rest $count]
+      if {abs($rest) > $limit} {
+        lappend failures [format "%s %s at %s: the model's slack is %.2f ps %s the block's, %.2f ps beyond the limit" \
+          $label $check $corner [expr {abs($rest)}] [expr {$rest < 0 ? "below" : "above"}] [expr {abs($rest) - $limit}]]
+      }
     }
   }
 }
-set table [list "Worst port slack (ps) in function mode: the block with the hand-off SDC (block), the part" \
-  "of it that is clock reconvergence credit (credit), the timing model in a wrapper with the same" \
+
+set table [list "Worst port slack (ps) in function mode: the block with the project's SDC (block), the part" \
+  "of it that is clock reconvergence credit (credit), the timing model in a wrapper with the hand-off" \
   "budgets (model), model less block (diff), and that difference without the credit (rest)" \
-  $header {*}$rows]
+  $header {*}$rows "" \
+  [format "Limit: %.2f ps = %.2f ps clock pin load + %.2f ps table margin + %.2f ps reference register offset" \
+    $limit $clock_load $margin $offset]]
 write_lines [file join $work model_compare.txt] $table
 puts [join $table "\n"]
+foreach failure $failures {
+  puts "model-compare: $failure"
+}
+if {[llength $failures] > 0} {
+  fail "[llength $failures] figures beyond their limits"
+}
+puts "model-compare: PASS"

@@ -22,7 +22,7 @@ set corner_labels {slow SS typical TT fast FF}
 # Clock arrival at a pin, {early late} in ps, from the timer's own report
 proc clock_arrival {pin clock corner} {
   sta::redirect_string_begin
-  report_arrival -scene $corner -digits 4 $pin
+  report_arrival -scene $corner -digits 6 $pin
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising $clock arrival at [get_full_name $pin] at $corner:\n$text"
@@ -85,55 +85,87 @@ recorder alias source skip_source
 
 # One reference pin for every corner
 #
-# at_mean_arrival picks the register clock pin nearest the mean arrival
-# afresh in each session, and sign-off times one corner a session, so its pin
-# differs from corner to corner, and two pins with the same mean can differ by
-# half a picosecond early or late. An SDC names one pin: the register whose
-# early and late arrivals lie nearest those of the pin that at_mean_arrival
-# gives at each corner alone. The arrivals go into the file too, for a top
-# that times the block through its timing model.
-proc reference_pin {clock} {
-  if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "at_mean_arrival's ::clock_arrival::sinks is missing in this tool"
+# The budgets count from the register nearest the mean clock arrival, taken
+# midway between early and late over the rising-edge registers of the clock,
+# macros left out. Sign-off times one corner a session, so its pin differs
+# from corner to corner, and two pins with the same mean can differ by half a
+# picosecond early or late. An SDC names one pin: the register whose early
+# and late arrivals lie nearest those of the three per-corner pins. The
+# arrivals go into the file too, for a top that times the block through its
+# timing model.
+proc midpoint {times} {
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# {name {corner {early late}}} of every register of the clock
+proc register_arrivals {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach {corner label} $::corner_labels {
+      dict set found $name $corner [clock_arrival $pin $clock $corner]
+    }
   }
-  set sinks [::clock_arrival::sinks $clock]
-  if {[dict size $sinks] == 0} {
+  return $found
+}
+
+# {score name} of the lowest score, the first name on a tie, as
+# at_mean_arrival ranks registers
+proc lowest {scores} {
+  return [lindex [lsort -real -index 0 [lsort -index 1 [lmap {name score} $scores {list $score $name}]]] 0]
+}
+
+proc reference_pin {clock} {
+  set arrivals [register_arrivals $clock]
+  if {[dict size $arrivals] == 0} {
     error "no register of $clock has a propagated clock on this layout"
   }
 
-  # at_mean_arrival's pin of each corner alone, and the pins near the mean at all
-  set offsets {}
+  # Mean arrival, and the register nearest it, at each corner
   foreach {corner label} $::corner_labels {
-    set pins [dict get $sinks $corner]
-    set mean [::clock_arrival::mean $pins]
-    set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins {
-      list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]]]
-    set own [lindex $ranked 0 2]
-    dict set own_pins $corner [list [get_full_name $own] {*}[clock_arrival $own $clock $corner]]
-    foreach row $ranked {
-      dict lappend offsets [lindex $row 2] [lindex $row 0]
+    set sum 0.0
+    dict for {name times} $arrivals {
+      set sum [expr {$sum + [midpoint [dict get $times $corner]]}]
     }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    dict set means $corner $mean
+    set own [lindex [lowest [dict map {name times} $arrivals {
+      expr {abs([midpoint [dict get $times $corner]] - $mean)}
+    }]] 1]
+    dict set own_pins $corner [list $own {*}[dict get $arrivals $own $corner]]
   }
-  set candidates [lrange [lsort -real -index 0 [lmap {pin values} $offsets {
-    list [tcl::mathfunc::max {*}$values] $pin}]] 0 199]
 
-  set best ""
-  foreach row $candidates {
-    set pin [lindex $row 1]
-    set gap 0.0
-    set times {}
-    foreach {corner label} $::corner_labels {
-      lassign [dict get $own_pins $corner] name early late
-      lassign [clock_arrival $pin $clock $corner] pin_early pin_late
-      dict set times $corner [list $pin_early $pin_late]
-      set gap [expr {max($gap, abs($pin_early - $early), abs($pin_late - $late))}]
-    }
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $pin $times]
-    }
+  # Our query must pick what at_mean_arrival picks with all three corners
+  # loaded, the register nearest the mean at every corner; otherwise the
+  # registers or arrivals that we count are not the sign-off command's.
+  set spread [dict map {name times} $arrivals {
+    tcl::mathfunc::max {*}[lmap {corner label} $::corner_labels {
+      expr {abs([midpoint [dict get $times $corner]] - [dict get $means $corner])}
+    }]
+  }]
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "at_mean_arrival $clock gives no reference pin: $words"
   }
-  lassign $best gap pin times
-  set name [get_full_name $pin]
+  set theirs [get_full_name [lindex $words $at+1]]
+  lassign [lowest $spread] ours
+  if {![dict exists $spread $theirs] || abs([dict get $spread $theirs] - $ours) > 0.001} {
+    error "at_mean_arrival $clock gives $theirs, which is not the register that we find nearest the mean\
+      ([format %.4f $ours] ps at worst)"
+  }
+
+  # The one register for every corner
+  lassign [lowest [dict map {name times} $arrivals {
+    tcl::mathfunc::max {*}[concat {*}[lmap {corner label} $::corner_labels {
+      lassign [dict get $own_pins $corner] own early late
+      lassign [dict get $times $corner] pin_early pin_late
+      list [expr {abs($pin_early - $early)}] [expr {abs($pin_late - $late)}]
+    }]]
+  }]] gap name
 
   lappend ::output "# $clock: at_mean_arrival gives these pins at SS, TT and FF, each timed alone:"
   foreach {corner label} $::corner_labels {
@@ -141,10 +173,10 @@ proc reference_pin {clock} {
   }
   lappend ::output [format "# and this file names %s, whose clock arrives within %.2f ps of theirs," $name $gap]
   lappend ::output "# early and late. Clock arrival there, early/late, and the mean of the registers (ps):"
+  set times [dict get $arrivals $name]
   foreach {corner label} $::corner_labels {
     lassign [dict get $times $corner] early late
-    lappend ::output [format "#   %s %.1f/%.1f, mean %.1f" $label $early $late \
-      [::clock_arrival::mean [dict get $sinks $corner]]]
+    lappend ::output [format "#   %s %.1f/%.1f, mean %.1f" $label $early $late [dict get $means $corner]]
   }
   dict set ::arrivals $clock $times
   return [list -clock $clock -reference_pin [query get_pins $name]]
@@ -245,4 +277,16 @@ if {[info exists ::env(VIEW_TOP_DIR)]} {
       "# around the timing model at [dict get $corner_labels $corner], with the reference register's arrival added" \
       {*}$lines]
   }
+
+  # Clock paths from the clock ports, for the driving cell's delay into the
+  # routed clock net that the timing model's clock pin carries as one load
+  set report [file join $::env(VIEW_TOP_DIR) clock_paths_$mode.rpt]
+  file delete $report
+  foreach clock [all_clocks] {
+    foreach corner {slow fast} {
+      report_checks -path_delay max -scenes $corner -from $clock -to $clock -format full_clock_expanded \
+        -fields {slew capacitance} -digits 2 >> $report
+    }
+  }
+  puts "Written: $report"
 }
