@@ -413,6 +413,20 @@ clock-leaf order by the clock tree stage. Their order and lengths are part of th
 (``4_cts_scan_chains.txt`` beside the final database) lists every chain's flip-flops from ``scan_in`` to
 ``scan_out``.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry 100 groups of spare cells for metal-only changes, spread so that every point of
+the standard-cell area outside the bank channels has a group within 18 um (plan, Spare cells). Their instances are
+named ``spare_NNN_KIND_I``: ``NNN`` is the group, ``KIND`` one of ``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``,
+``aoi22``, ``ao22``, ``buf``, ``dff`` and ``tie``. The ``spares.txt`` file beside the layout gives each group's
+centre. Every gate input is tied low by the group's own ``TIELOx1`` cells on the nets ``spare_NNN_tie_net_0`` and
+``_1``, and every output is open. The two ``DFFHQNx1`` flip-flops of a group have their data pin tied low and their
+clock pin on the leaf net of the nearest register, so they run on ``clk`` (behind that register's clock gate, where it
+has one). A change uses a spare by moving its input pins from the tie net to the wanted nets and connecting its
+output, which takes metal and vias only. The spare cells are not part of the design's instance count. They are 1,700
+cells (1,500 without the ties) and 185 um2.
+
 Cells and estimates
 -------------------
 

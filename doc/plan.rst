@@ -640,16 +640,28 @@ off the net first, because the builder would give them a tree of their own that 
 registers. Each is then hung on the register tree through two buffers that stand for its last two levels: the first
 beside the driver of the leaf nearest the macro, the second in the channel beside the pin. A register file's read and
 write clocks get a second buffer each. The write clock's is fed from a first buffer of its own, up to two levels
-further up the tree, where that stays at least three buffers below the port (banks 1 and 2 in the final layout), and
-otherwise from the read clock's first buffer. The write inputs come from flip-flops through an inverter and the macro
-model asks 50 ps of hold on them, while the read address has the least setup slack of the macro paths (about 45 ps at
-the slow corner), so only the write clock is moved.
+further up the tree, where that stays at least three buffers below the port, and otherwise from the read clock's first
+buffer. That first buffer stands halfway between its feed's driver and the channel, because the wire from a driver two
+levels up is too long for one buffer within the slew limit. The write inputs come from flip-flops through an inverter
+and the macro model asks 50 ps of hold on them, while the read address has the least setup slack of the macro paths
+(about 45 ps at the slow corner), so only the write clock is moved. A macro whose nearest leaf hangs right below the
+root buffer is fed one level lower, from the leaf's own input, so that no macro buffer loads the clock port's net: its
+slew is set by the port's driver. For the same reason each clock port gets a ``BUFx16f`` beside its pin once the tree
+is built, which drives the long wire to the root buffer and adds the same delay to every register of its clock.
+
+The macros' first buffers and the spare flip-flops join nets that the builder sized without them, and hold buffers and
+legalization move the loads again. The driver of every clock net with a pin over 57 ps at the slow corner is therefore
+sized up a step (``BUFx2`` to ``BUFx24``), until none is over, once after the macros join the tree and again after the
+hold repair. The 3 ps kept in hand cover the routed wires, which come out slower than the placement estimate. The final
+stage reads the slew at every pin of the trees at the slow and the fast corner on the extracted layout, in each mode
+(``6_final_clock_slew.rpt``), and the route gate fails on any pin over 60 ps. The typical corner's check, which sign-off
+judges, follows in ``6_final_typical.rpt``.
 
 Scan and clock gating
 ---------------------
 
-All flip-flops except the four asynchronously cleared stages of the two reset synchronizers are scan flip-flops
-(``SDFH``). Their output is QN only. Each stage inverts, and the scan shift simulation expects that polarity. There are
+All flip-flops except the four asynchronously cleared stages of the two reset synchronizers and the spare flip-flops
+(see Spare cells) are scan flip-flops (``SDFH``). Their output is QN only. Each stage inverts, and the scan shift simulation expects that polarity. There are
 16 chains, 15 on ``core_clk`` and one on ``apb_clk``. No chain mixes clocks, and no lockup latch is needed. The chains
 are stitched by location after the first global placement, balanced in length, and do not end on the first stage of a
 synchronizer. Once the clock tree is built, each chain keeps its flip-flops and both ends, and its flip-flops are put
@@ -660,6 +672,72 @@ Clock gates are ``mcb_clock_gate`` instances (``ICGx2`` with ``SE`` on ``scan_en
 switch each engine off while it has no frame and nothing in its pipeline, and each ingress and buffer register stage
 while it has no valid data. Synthesis may infer finer gates. The enable of each gate is forced high during the reset of
 its domain.
+
+Spare cells
+-----------
+
+The product saves two masks, so a fix after tape-out must change metal only. The base layers therefore carry spare
+cells from release 1.1 on, in groups spread over the standard-cell area. ``flow/spares.tcl`` places them in the
+placement stage, after global placement, and they are legalized with the rest of the design.
+
+Each group holds 15 LVT cells of the drive strengths that the flow uses (no ``xp`` sizes) and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a metal-only change
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any function of a few inputs, a gated enable or a forced value
+   * - ``INVx2``
+     - 3
+     - Polarity, and the select inverter of a 2:1 mux
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - A term added to an existing condition in one cell
+   * - ``AO22x1``
+     - 1
+     - With an inverter, a 2:1 mux (the library has no mux cell)
+   * - ``BUFx2``
+     - 2
+     - A long or slow net, or a hold delay
+   * - ``DFFHQNx1``
+     - 2
+     - A state bit or a retimed signal
+   * - ``TIELOx1``
+     - 2
+     - The group's own ties
+
+A group takes 1.85 um2. The groups stand on a grid of 9 x 7 cells over the core, each 23.8 x 23.0 um, one group at a
+cell's centre. From there the farthest point of the cell lies half a diagonal away, 16.5 um. Where a cell holds 40 or
+more registers of the units in which a late fix is likeliest (the scheduler, the register block and APB completer, and
+the engines' control state: plan, queue, fetch, frame list, entry flags, requests, grants and output counters), it gets
+four groups instead, one at the centre of each quarter, 8.3 um from any point of the quarter. An average cell holds
+about 320 registers, so 40 is one register in eight. A centre that falls in a macro moves to the nearest free spot
+within half a cell. Where there is none, as in the middle of a bank row, the cell gets no group, and the middle band's
+groups reach the row's edge.
+
+Spares are kept out of the bank channels, whose rows belong to the banks' address and read registers and their hold
+buffers. A change there uses a group at the channel's mouth, up to about 35 um from the far end of the channel, and the
+reach figure leaves the channels out.
+
+Every input is tied low by one of the group's two tie cells (14 and 15 inputs each), so no input floats and every
+output settles, and every output is left open. The gates and ties are dont_touch, so that no repair resizes or removes
+them. The flip-flops are not, because the tree builder refuses a dont_touch sink. A spare flip-flop's data pin is tied
+low and its clock pin is on ``core_clk``. A register with no clock would be an unclocked endpoint, which sign-off's
+constraint check counts, while a clocked one with a constant data pin is timed like any other. A fix that uses the
+flip-flop then needs no new clock wiring, which is the hardest net to add in metal. The clock tree is built over the
+design's registers alone, and each spare flip-flop then joins the leaf net that holds the register nearest to it, so
+that the tree has the shape that it had without spares. The 200 spare flip-flops are no scan flip-flops and join no
+chain, so scan shift, equivalence and the four-state check see no difference.
+
+The floorplan check holds the placed spares to this plan: the contents of every group, inputs on their own ties,
+outputs open, flip-flop clocks on the core clock, none on a scan chain or in a channel, the group count of each region,
+their area against the synthesized cells, and every point of the cell area within 18 um of a group.
+``make check-floorplan-spares-bad`` shows it failing on a placed design without the west groups and with one spare
+input moved onto its output.
 
 Protocol model
 --------------
@@ -742,7 +820,7 @@ checks and then the project's own scripts, which cover what the command does not
    * - Own script
      - Target
    * - ``make check-floorplan``
-     - Utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers
+     - Utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, spare cells
    * - ``make scan-sim``
      - Scan shift through all 16 chains of the final netlist
    * - ``make xprop``
@@ -754,11 +832,13 @@ checks and then the project's own scripts, which cover what the command does not
    * - ``scripts/check_vt_mix.py``
      - SLVT at most 25% of cells
    * - ``scripts/check_route.py``
-     - No router marker and no negative slack that the pending list does not name
+     - No router marker, no clock tree pin over 60 ps at SS or FF, and no negative slack that the pending list does not
+       name
    * - ``make check-handoff-sdc``
      - Hand-off constraints time the final layout as the project's constraints do
    * - ``make model-compare``
-     - Boundary slacks through the timing model against the block's own
+     - Boundary slacks through the timing model against the block's own, within the limit that the integration notes
+       derive
 
 The design is signed off only when the command ends in SIGNOFF PASS and every own script passes. SIGNOFF OPEN means
 that some check failed with its item on the pending list, and is not signed off. The block is one flat level, so the

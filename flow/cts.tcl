@@ -42,6 +42,21 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $macro_clocks] macro clock pins held off the tree"
 
+# Spare flip-flops
+#
+# The tree is built over the design's registers alone, as the release
+# before the spares had it, so the spare flip-flops leave the clock net now
+# and join the leaf net nearest to each once the tree is built.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $spare_clocks] spare flip-flop clock pins held off the tree"
+
 # Trees
 #
 # Sign-off allows 60 ps at the clock pins at the typical corner; the tree is
@@ -167,6 +182,9 @@ set macro_buffers_on {}
 set most_per_net 2
 set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 
+# A leaf right below the root buffer would put the macro's first buffer on
+# the clock port's own net, whose slew the port's driver sets and no sizing
+# mends: that macro is fed one level lower, from the leaf's own input.
 proc leaf_feed {leaf_input} {
   set driver [[$leaf_input getNet] getFirstOutput]
   if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
@@ -175,6 +193,9 @@ proc leaf_feed {leaf_input} {
   set inst [$driver getInst]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[[$iterm getNet] getBTermCount] > 0} {
+        return [list [$leaf_input getInst] [$leaf_input getNet]]
+      }
       return [list $inst [$iterm getNet]]
     }
   }
@@ -312,14 +333,18 @@ dict for {macro pairs} $pins_of {
   if {[llength $write_pairs] == 0} {
     continue
   }
+  # The write pair's first buffer stands halfway between the feed's driver
+  # and the channel, because the wire from a driver two levels up is too long
+  # for one buffer to drive within the slew limit.
   lassign [upstream_feed $feed $driver 2] write_feed write_driver levels
+  set spot [channel_spot [lindex $write_pairs 0 0]]
   if {$levels > 0} {
+    lassign [$write_driver getLocation] driver_x driver_y
     set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_write_trunk $trunk_buffer $write_feed \
-      {*}[$write_driver getLocation]]
+      [expr {($driver_x + [lindex $spot 0]) / 2}] [expr {($driver_y + [lindex $spot 1]) / 2}]]
     lappend macro_leaves $trunk
   }
-  set buffer [new_clock_buffer clkbuf_macro_${macro_buffers}_write $macro_buffer [[$trunk findITerm Y] getNet] \
-    {*}[channel_spot [lindex $write_pairs 0 0]]]
+  set buffer [new_clock_buffer clkbuf_macro_${macro_buffers}_write $macro_buffer [[$trunk findITerm Y] getNet] {*}$spot]
   foreach pair $write_pairs {
     [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
   }
@@ -327,6 +352,80 @@ dict for {macro pairs} $pins_of {
   puts [format "Clock tree: %s write clock on %s from %s, %d levels above its read clock's feed" $macro \
     [$buffer getName] [[[$trunk findITerm A] getNet] getName] $levels]
 }
+
+# Spare flip-flops on a leaf net of their clock: the net of the register
+# nearest to each, behind that register's clock gate where it has one, so
+# that the net grows by a short branch and the spare runs on the clock of
+# the logic around it. A leaf net takes one group's pair at most, because a
+# net that picks up several groups stretches across all of them.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set spares_per_leaf 2
+set spare_leaves {}
+set sinks_of {}
+set port_of {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set net [$clock getNet]
+  if {![dict exists $port_of [$net getName]]} {
+    dict set port_of [$net getName] [clock_port_of $net]
+  }
+  dict lappend sinks_of [dict get $port_of [$net getName]] [list {*}[$inst getLocation] $net]
+}
+foreach pair $spare_clocks {
+  lassign $pair iterm root
+  set port [clock_port_of $root]
+  if {![dict exists $sinks_of $port]} {
+    error "no register on the clock of [$root getName] for [[$iterm getInst] getName]"
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach sink [dict get $sinks_of $port] {
+    lassign $sink sink_x sink_y net
+    if {[dict exists $spare_leaves [$net getName]] && [dict get $spare_leaves [$net getName]] >= $spares_per_leaf} {
+      continue
+    }
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net left for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  dict incr spare_leaves [$best getName]
+}
+puts [format "Clock tree: %d spare flip-flops on %d leaf nets" [llength $spare_clocks] [dict size $spare_leaves]]
 
 # Repairs would size these buffers, take them out or move the second ones
 # out of the channels, which fill with hold buffers: they keep their cells,
@@ -346,9 +445,82 @@ source [file join [file dirname [info script]] restitch.tcl]
 # Sign-off reads hold on the flat design 4 to 6 ps worse than a block alone,
 # and extraction moves it a few more, so hold is repaired to 10 ps.
 read_estimated_timing -placement $::env(SDC_FUNC)
+
+# Clock nets over the slew target
+#
+# The macros' first buffers join nets that the tree builder sized without
+# them, such as the root buffer's net, and hold buffers and legalization
+# move the loads again. The driver of every clock net with a pin over the
+# target at the slow corner is sized up a step, until no pin is over or the
+# driver is the largest buffer. The sizing keeps 3 ps in hand for the routed
+# wires, and runs again after the repairs.
+set clock_buffer_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffer_sizes BUFx${size}_ASAP7_75t_L
+}
+proc size_clock_drivers {target} {
+  set block [ord::get_db_block]
+  set_max_transition $target -clock_path [all_clocks]
+  for {set round 0} {$round < [llength $::clock_buffer_sizes]} {incr round} {
+    set resized {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || ![sta::is_clock $pin]} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {[$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set size [lsearch $::clock_buffer_sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1 || [dict exists $resized [$driver getName]]} {
+        continue
+      }
+      set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      replace_cell [get_cells [$driver getName]] $larger
+      $driver setDoNotTouch $held
+      dict set resized [$driver getName] $larger
+    }
+    if {[dict size $resized] == 0} {
+      break
+    }
+    puts "Clock tree: drivers sized up for a slew of $target ps: $resized"
+    estimate_parasitics -placement
+  }
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+}
+# Clock port buffers
+#
+# The port's driver would drive the long wire from the pin to the root
+# buffer, and the root buffer's input then sits at the slew target. A clock
+# buffer beside the pin takes that wire and adds the same delay to every
+# register of the clock.
+set dbu [$block getDbUnitsPerMicron]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [centre [$bterm getBBox]] x y
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_port_[get_full_name $port] -net_name clknet_port_[get_full_name $port]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+size_clock_drivers [expr {$clock_slew - 3}]
+
 report_clock_skew > [file join $report_dir 4_cts_skew.rpt]
 set hold_margin 10
 repair_timing -hold_margin $hold_margin
+detailed_placement
+size_clock_drivers [expr {$clock_slew - 3}]
 detailed_placement
 check_placement
 

@@ -61,10 +61,49 @@ write_verilog [layout_path 6_final.v]
 set spef [layout_path 6_final.spef]
 extract_to_spef $spef
 
+# Clock tree pins against the tree's slew target at each corner, with the
+# worst pin: every pin over half the target is listed, clock pins kept
+set clock_slew 60
+set slew_report [open [file join $report_dir 6_final_clock_slew.rpt] w]
+proc clock_tree_slews {corner} {
+  set_max_transition [expr {$::clock_slew / 2}] -clock_path [all_clocks]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" ? $name ni $sources : ![sta::is_clock $pin]} {
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {$slew > $::clock_slew} {
+      incr over
+    }
+  }
+  return [list $worst $worst_pin $over]
+}
+
 set slack {}
 foreach mode {func shift} {
   read_routed_timing $spef $::env(SDC_[string toupper $mode]) 0
   lappend slack {*}[corner_slack 6_final $mode]
+  foreach corner {slow fast} {
+    lassign [clock_tree_slews $corner] worst worst_pin over
+    puts $slew_report [format "%s %s: worst clock tree pin %.1f ps at %s, %d pins over %d ps" \
+      $mode $corner $worst $worst_pin $over $clock_slew]
+  }
   foreach corner {slow fast} {
     foreach side {max min} {
       set name [expr {$side eq "max" ? "setup" : "hold"}]
@@ -73,6 +112,9 @@ foreach mode {func shift} {
     }
   }
 }
+
+close $slew_report
+puts [exec cat [file join $report_dir 6_final_clock_slew.rpt]]
 
 report_design_area
 

@@ -72,10 +72,10 @@ floorplan_inputs = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/views.t
   $(LAYOUT_TRACKS_TCL)
 pdn_inputs = flow/pdn.tcl flow/views.tcl
 scan_inputs = flow/scan.tcl flow/scan_cells.tcl flow/views.tcl
-place_inputs = flow/place.tcl flow/stitch.tcl flow/place_reports.tcl flow/views.tcl \
+place_inputs = flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/place_reports.tcl flow/views.tcl \
   $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 
-.PHONY: floorplan pdn scan place check-floorplan check-floorplan-bad picture layout-clean layout-force
+.PHONY: floorplan pdn scan place check-floorplan check-floorplan-bad check-floorplan-spares-bad picture layout-clean layout-force
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.stamp
 pdn: $(LAYOUT_DIR)/2_pdn.stamp
@@ -115,6 +115,19 @@ check-floorplan-bad:
 	  --tech-lef tests/cases/floorplan_bad/tech.lef --flow tests/cases/floorplan_bad; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed the bad floorplan, as it should"; fi
+
+# The spare checks must fail on a placed design whose west groups are gone
+# and one of whose spare inputs was moved onto its output
+SPARES_BAD_DEF := $(LAYOUT_DIR)/spares_bad/3_place.def
+check-floorplan-spares-bad: $(LAYOUT_DIR)/3_place.stamp tests/cases/spares_bad.py
+	@mkdir -p $(dir $(SPARES_BAD_DEF))
+	$(LAYOUT_PYTHON) tests/cases/spares_bad.py $(LAYOUT_DIR)/3_place.def $(SPARES_BAD_DEF)
+	@$(LAYOUT_PYTHON) scripts/check_floorplan.py --layout $(LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) --flow flow \
+	  --def $(SPARES_BAD_DEF) > $(dir $(SPARES_BAD_DEF))/check.log; status=$$?; grep 'spare' $(dir $(SPARES_BAD_DEF))/check.log; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan passed the spoiled spares"; exit 1; fi; \
+	for check in 'spare inputs tied' 'spare outputs open' 'spare groups per region' 'within 18 um of a spare group'; do \
+	  grep -q "^FAIL  .*$$check" $(dir $(SPARES_BAD_DEF))/check.log || { echo "the spare check '$$check' passed the spoiled spares"; exit 1; }; \
+	done; echo "check_floorplan failed the spoiled spares, as it should"
 
 picture: $(LAYOUT_DIR)/3_place.png
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.stamp flow/picture_placed.tcl

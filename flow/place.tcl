@@ -53,6 +53,8 @@ foreach blockage [$block getBlockages] {
 }
 puts "Placement: $channel_blockages channel blockages made soft"
 
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] stitch.tcl]
 
 # Port buffers

@@ -17,6 +17,26 @@ MACRO_HEIGHT = 33.6
 CHANNEL = (8.5, 9.5)
 BANK_ROW_WIDTH = (100.0, 106.0)
 CHAINS = 16
+
+# Spare groups: the cells of one group, each with its input and output pins,
+# and the plan's figures (doc/plan.rst, Spare cells)
+SPARE_GROUP = {
+    "nand2": ("NAND2x1_ASAP7_75t_L", 2, ("A", "B"), ("Y",)),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 2, ("A", "B"), ("Y",)),
+    "inv": ("INVx2_ASAP7_75t_L", 3, ("A",), ("Y",)),
+    "aoi21": ("AOI21x1_ASAP7_75t_L", 1, ("A1", "A2", "B"), ("Y",)),
+    "oai21": ("OAI21x1_ASAP7_75t_L", 1, ("A1", "A2", "B"), ("Y",)),
+    "aoi22": ("AOI22x1_ASAP7_75t_L", 1, ("A1", "A2", "B1", "B2"), ("Y",)),
+    "ao22": ("AO22x1_ASAP7_75t_L", 1, ("A1", "A2", "B1", "B2"), ("Y",)),
+    "buf": ("BUFx2_ASAP7_75t_L", 2, ("A",), ("Y",)),
+    "dff": ("DFFHQNx1_ASAP7_75t_L", 2, ("D",), ("QN",)),
+    "tie": ("TIELOx1_ASAP7_75t_L", 2, (), ()),
+}
+SPARE_GROUPS = {"west_ingress": (8, 14), "bank_north": (0, 0), "bank_south": (0, 0),
+                "middle_band": (36, 48), "east_engines": (40, 52)}
+SPARE_AREA_PCT = (1.0, 2.0)
+SPARE_REACH = 18.0
+MACRO_HALO = 1.08
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 FORBIDDEN_LAYERS = ("M8", "M9", "V7", "V8")
 
@@ -189,6 +209,9 @@ def main():
           f"{len(scan_flops)} scan flops, {len(off_chain)} off chain, {len(repeated)} repeated, {len(unknown)} not scan flops")
     check("chains stitched in the netlist", *chain_links(text, chains, cells))
 
+    # spare cells
+    spare_checks(text, dbu, settings, cells, chains, macros, args.tech_lef)
+
     # routing layers
     lef_layers = set(re.findall(r"^LAYER (\S+)", args.tech_lef.read_text(), re.M))
     extra = [layer for layer in FORBIDDEN_LAYERS if layer in lef_layers]
@@ -205,6 +228,135 @@ def main():
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+def spare_checks(text, dbu, settings, cells, chains, macros, tech_lef):
+    """Spare groups against the plan: contents, ties, open outputs, clock, scan, regions and reach."""
+    components = section(text, "COMPONENTS") or ""
+    position = {}
+    for statement in statements(components):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if match:
+            position[match.group(1)] = (int(match.group(3)) / dbu, int(match.group(4)) / dbu)
+    groups = collections.defaultdict(dict)
+    for name in cells:
+        match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
+        if match:
+            groups[match.group(1)][name] = match.group(2)
+    if not groups:
+        check("spare groups", False, "no spare cell in the design")
+        return
+
+    # contents
+    wrong = []
+    for group, members in sorted(groups.items()):
+        for kind, (master, count, _, _) in SPARE_GROUP.items():
+            have = [name for name, k in members.items() if k == kind]
+            if len(have) != count or any(cells[name] != master for name in have):
+                wrong.append(f"group {group} {kind}")
+        extra = [name for name, kind in members.items() if kind not in SPARE_GROUP]
+        wrong.extend(extra)
+    check("spare groups hold the planned cells", not wrong, f"{len(groups)} groups" + (", wrong: " + ", ".join(wrong[:5]) if wrong else ""))
+
+    # connections: inputs on the group's own tie cells, outputs open, clocks on the core clock
+    nets = section(text, "NETS") or ""
+    net_of = {}
+    members_of = {}
+    for statement in statements(nets):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        members_of[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        for inst, pin in members_of[name]:
+            net_of[(inst, pin)] = name
+    clock_net = net_of.get(("PIN", "clk"))
+    untied = []
+    driven = []
+    unclocked = []
+    for group, members in groups.items():
+        for name, kind in members.items():
+            _, _, inputs, outputs = SPARE_GROUP.get(kind, (None, 0, (), ()))
+            for pin in inputs:
+                drivers = [inst for inst, p in members_of.get(net_of.get((name, pin)), []) if p == "L"]
+                if len(drivers) != 1 or groups[group].get(drivers[0]) != "tie":
+                    untied.append(f"{name}/{pin}")
+            for pin in outputs:
+                if (name, pin) in net_of:
+                    driven.append(f"{name}/{pin}")
+            if kind == "dff" and (clock_net is None or net_of.get((name, "CLK")) != clock_net):
+                unclocked.append(f"{name}/CLK")
+    check("spare inputs tied low by their group's tie cells", not untied, ", ".join(untied[:5]))
+    check("spare outputs open", not driven, ", ".join(driven[:5]))
+    check("spare flip-flops clocked by the core clock port", not unclocked, ", ".join(unclocked[:5]))
+    on_chain = {name for _, flops in chains for name in flops}
+    spares = {name for members in groups.values() for name in members}
+    check("no spare on a scan chain", not (spares & on_chain), ", ".join(sorted(spares & on_chain)[:5]))
+
+    # area against the design's standard cells
+    sizes = {}
+    lef_text = ""
+    for lef in sorted(tech_lef.parent.glob("asap7sc7p5t_*_L_*.lef")):
+        lef_text += lef.read_text()
+    for macro, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", lef_text, re.S | re.M):
+        sizes[macro] = float(width) * float(height)
+    spare_area = sum(sizes.get(cells[name], 0.0) for name in spares)
+    cell_area = float(settings["cell_area_um2"][0][0])
+    share = 100 * spare_area / cell_area
+    check("spare area share of the synthesized cell area", SPARE_AREA_PCT[0] <= share <= SPARE_AREA_PCT[1],
+          f"{spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2")
+
+    # regions and channels
+    regions = {r[0]: [float(v) for v in r[1:5]] for r in settings["region"]}
+    centres = {}
+    for group, members in groups.items():
+        points = [position[name] for name in members if name in position]
+        centres[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    count = collections.Counter()
+    in_channel = []
+    for group, (x, y) in centres.items():
+        for region, (x1, y1, x2, y2) in regions.items():
+            if x1 <= x < x2 and y1 <= y < y2:
+                if region.startswith("channel_"):
+                    in_channel.append(group)
+                else:
+                    count[region] += 1
+    outside = [f"{region} {count[region]} (plan {low} to {high})" for region, (low, high) in SPARE_GROUPS.items()
+               if not low <= count[region] <= high]
+    check("spare groups per region as planned", not outside,
+          ", ".join(f"{region} {count[region]}" for region in SPARE_GROUPS) + ("; off plan: " + ", ".join(outside) if outside else ""))
+    check("no spare group in a bank channel", not in_channel, ", ".join(in_channel[:5]))
+
+    # reach: every point of the standard-cell area, bank channels aside, within the
+    # plan's distance of a group centre, on a 1 um raster
+    core = [float(v) for v in settings["core"][0]]
+    blocked = [(x - MACRO_HALO, y - MACRO_HALO, x + w + MACRO_HALO, y + h + MACRO_HALO)
+               for x, y, w, h in macro_boxes(macros, tech_lef)]
+    blocked += [tuple(box) for region, box in regions.items() if region.startswith("channel_")]
+    worst = 0.0
+    worst_point = None
+    points = list(centres.values())
+    y = core[1] + 0.5
+    while y < core[3]:
+        x = core[0] + 0.5
+        while x < core[2]:
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blocked):
+                distance = min((px - x) ** 2 + (py - y) ** 2 for px, py in points) ** 0.5
+                if distance > worst:
+                    worst, worst_point = distance, (x, y)
+            x += 1.0
+        y += 1.0
+    check(f"every point of the cell area within {SPARE_REACH:.0f} um of a spare group", worst <= SPARE_REACH,
+          f"farthest {worst:.1f} um at ({worst_point[0]:.1f}, {worst_point[1]:.1f})" if worst_point else "no point sampled")
+
+
+def macro_boxes(macros, tech_lef):
+    """x, y, width and height of each macro, from the size in its LEF beside the technology LEF."""
+    boxes = []
+    for name, master, x, y, orient in macros:
+        lef = tech_lef.parent / f"{master}.lef"
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef.read_text()) if lef.is_file() else None
+        if size is None:
+            raise SystemExit(f"no size for {master} in {lef}")
+        boxes.append((x, y, float(size.group(1)), float(size.group(2))))
+    return boxes
 
 
 def wire_spans(body, layer):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed-flow gate for CI: slack, router markers and wiring faults against signoff/pending."""
+"""Routed-flow gate for CI: slack, clock tree slew, router markers and wiring faults against signoff/pending."""
 
 import argparse
 import fnmatch
@@ -57,6 +57,22 @@ def read_drc_summary(path):
             "router_violations": int(match.group(3))}
 
 
+def read_clock_slew(path):
+    """Clock tree pins over the tree's slew target, for every mode and corner."""
+    rows = {}
+    for line in path.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = re.match(r"(\w+) (\w+): worst clock tree pin ([\d.]+) ps at (\S*), (\d+) pins over (\d+) ps$", line)
+        if not match:
+            raise ValueError(f"{path}: cannot read line: {line}")
+        mode, corner, worst, pin, over, limit = match.groups()
+        rows[(mode, corner)] = (float(worst), pin, int(over), int(limit))
+    if not rows:
+        raise ValueError(f"{path}: no clock slew rows")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="the flow's reports folder")
@@ -88,6 +104,16 @@ def main():
             key = f"{args.design}:slack:{check}/{row['mode']}/{corner}"
             judge(f"{check}/{row['mode']}/{corner}", worst >= 0.0, key,
                   f"worst {worst:+.1f} ps, TNS {float(row[f'{check}_tns_ps']):.1f} ps")
+
+    modes = sorted({row["mode"] for row in read_slack(reports / f"{args.stage}_slack.tsv")})
+    slews = read_clock_slew(reports / f"{args.stage}_clock_slew.rpt")
+    for mode in modes:
+        for corner_name, corner in CORNERS.items():
+            if (mode, corner_name) not in slews:
+                raise ValueError(f"no clock slew row for {mode} {corner_name}")
+            worst, pin, over, limit = slews[(mode, corner_name)]
+            judge(f"clock_tree_slew/{mode}/{corner}", over == 0, f"clock_tree_slew/{mode}/{corner}",
+                  f"{over} pins over {limit} ps, worst {worst:.1f} ps at {pin}")
 
     summary = read_drc_summary(reports / f"{args.stage}_slack.tsv")
     judge("router_violations", summary["router_violations"] == 0, f"{args.design}:routing:rules/x/x",
