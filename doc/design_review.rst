@@ -178,9 +178,10 @@ the sign-off. The table says where each case is covered, and the results are kep
        carrier after a core reset. The far end drops what it holds from that carrier and restarts at 0.
      - core_reset and apb_reset: every carrier's first frame after a reset starts with the mark and numbering starts
        again at 0. In core_reset the far end keeps its epochs across the reset and every carrier has its own air
-       delay, so old frames arrive after other carriers' marks on five or more carriers at each reset, and the far
-       end drops them. Not covered: an old and a new fragment with the same number; the message model covers one
-       reset at any point.
+       delay, dealt by the seed, so old frames arrive after other carriers' marks on five or more carriers at each
+       reset, and the far end drops them. The last reset comes just after the sequence number wraps, and the run
+       fails unless an old fragment arrives after the new epoch has taken its number (26 at the default seed, 7 of
+       them with the very same number). The message model covers one reset at any point.
    * - S4
      - A core reset in mid-packet sends the packet's tail as a whole packet. The block has taken four beats of a
        10-beat packet when the core is reset. A traffic manager that is not reset sees only back-pressure and goes on

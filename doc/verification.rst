@@ -129,16 +129,19 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
      -
      -
    * - ``core_reset``
-     - Three core resets alone, at the minimum length and at random points in mid-traffic, with 1,024-beat modem
-       buffers. An ``ID`` read starts in the first ``pclk`` cycle after each reset, and a request and a credit arrive
-       before ``car<i>_ready`` rises. ACM sizes survive and valid flags do not, every carrier starts with the restart
-       mark, and the rate afterwards must be at least 90% of the rate before. Every carrier has its own air delay, from
-       150 to 3,800 cycles, and the far end keeps epochs. The first frames after a reset start about 2,200 cycles after
-       it. Carrier 1's mark then opens the new epoch, and carriers 3, 5 and 7 deliver their old frames before it.
-       Old frames of carriers 0, 2, 4 and 6 can still arrive after it, and are dropped. After each reset, old frames
-       must arrive late on at least five carriers and after the new epoch on at least three. Every packet taken after
-       a reset must be rebuilt. A reset waits until every carrier's mark has reached the far end, as the interface
-       requires.
+     - Three core resets alone, at the minimum length and in mid-traffic, with 1,024-beat modem buffers. An ``ID``
+       read starts in the first ``pclk`` cycle after each reset, and a request and a credit arrive before
+       ``car<i>_ready`` rises. ACM sizes survive and valid flags do not, every carrier starts with the restart mark,
+       and the rate afterwards must be at least 90% of the rate before. Every carrier has its own air delay, and the
+       far end keeps epochs. The eight delays (150, 500, 900, 1,700, 2,900, 3,000, 3,300 and 3,800 cycles) are dealt
+       to the carriers by the seed. The first frames after a reset start about 2,200 cycles after it, so the new
+       epoch is mostly opened by the carrier with 150 cycles, and the four carriers with 2,900 cycles or more still
+       bring old frames after it, which are dropped. After each reset, old frames must arrive late on at least five
+       carriers and after the new epoch on at least three. The first two resets come at random points. The last comes
+       a few dozen fragments after the sequence number has wrapped (``TX_FRAGMENTS`` is polled), so the old fragments
+       on the slow carriers carry low numbers, and at least one of them must arrive after the new epoch has taken that
+       number or a higher one. Every packet taken after a reset must be rebuilt. A reset waits until every carrier's
+       mark has reached the far end, as the interface requires.
      - R6 (part), R7, S3 (part), S4
      -
    * - ``apb_reset``
@@ -158,9 +161,13 @@ now ``paced`` (credit), ``acm_apb`` (acm), ``idle_fill`` (misc) and the three re
 Every run prints ``FIGURE cycles``, its length in core cycles. Rows R12, R13, R15 and R16 are checked by synthesis,
 layout, timing and IR drop, not by this bench. The four-state part of R6 and the timing part of R10 need a four-state
 simulation and sign-off timing. Outside ``core_reset`` the far end is reset with the block. In ``core_reset`` the slow
-carriers of S3 that still bring old frames after a reset are modelled by an air delay on every carrier. The late
-fragments carry sequence numbers above 2,000, which the new epoch has not reached when they arrive, so the run never
-meets one number in both epochs. The far end drops them by epoch alone, whatever their number.
+carriers of S3 that still bring old frames after a reset are modelled by an air delay on every carrier. After the
+first two resets the late fragments carry sequence numbers above 2,000, which the new epoch has not reached when they
+arrive. After the last reset they carry numbers just past the wrap, which the new epoch reaches within a few hundred
+cycles of its first frames. That is the case of S3, where a far end that went by the numbers would join old and new
+bytes. The far end drops them by epoch alone, whatever their number. To count them, the bench's far end notes the
+numbers that it takes in each epoch. Because the delays are dealt by the seed, a run with another ``+seed`` sees
+another carrier open the new epoch.
 
 Protocol model cases
 --------------------
@@ -206,7 +213,8 @@ existing run. The other four were added to ``backlog``, ``small_frames`` and ``c
        and every other carrier must still get its paced share.
    * - ``reset_after_restart``
      - ``core_reset``
-     - Added: an air delay on every carrier and a far end that keeps epochs (see Reference model).
+     - Added: an air delay on every carrier and a far end that keeps epochs (see Reference model), and a last reset
+       just after the sequence number wraps.
    * - ``outstanding_table_full``
      - ``backlog``
      - Added: four windows in which every fragment tag is in use, described below.
@@ -344,6 +352,65 @@ Each fault was put into a copy of the RTL, and the bench was built on the copy a
      - ``64-beat frames and 64-byte packets: 12.287 bytes a cycle for each of 5 engines, ingress held back in 9.6% of
        cycles``
 
+Unit tests
+----------
+
+Each file in ``tests/unit`` holds one testbench module of the same name, which drives one unit, or a few units
+together, through their ports. ``make unit`` runs all of them and ends with a count of passed and failed tests. A test
+passes when it exits normally and prints ``UNIT PASS`` (``SELFTEST PASS`` for the model's self-test) and no error.
+Most run on the project's simulator, in four states. The ingress and register tests were written for Verilator and
+run there, because the simulator refuses the ingress test, which writes its scoreboard from more than one process, and
+in four states the register test reads x from ACM entries that were never written, where it expects 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Test
+     - Units and checks
+     - Simulator
+     - Time
+   * - ``mcb_counter_tb``
+     - Event counter, below
+     - project's
+     - 0.0 s
+   * - ``mcb_frag_alloc_tb``
+     - Fragment allocator and descriptor queue, with four engine models
+     - project's
+     - 0.1 s
+   * - ``mcb_ingress_tb``
+     - Ingress, descriptor queue, buffer and read crossbar
+     - Verilator
+     - 23.3 s
+   * - ``mcb_pack_engine_tb``
+     - Packing engine against allocator, buffer and scheduler models, with a frame parser
+     - project's
+     - 0.5 s
+   * - ``mcb_ref_selftest``
+     - The far-end model on hand-made frames
+     - project's
+     - 0.0 s
+   * - ``mcb_regs_tb``
+     - APB completer, register file and ACM table on two clocks
+     - Verilator
+     - 16.2 s
+   * - ``mcb_scheduler_tb``
+     - Scheduler, ACM table and output crossbar with stand-in engines
+     - project's
+     - 0.3 s
+
+The times are those of ``make unit THREADS=2`` from an empty ``build/unit`` on the RTL of release 1.0, all seven
+passing. The two Verilator times include the build.
+
+The event counter is 32 bits wide and wraps, and its upper half counts on a registered carry flag. The bench cannot
+reach the upper half (mutant 9 below), so the unit test counts 131,172 events at random from reset, through two carries.
+Then it starts from preset values just below a carry. The upper halves are 2^k - 1 for k = 0 to 15, so that the
+increment carries into every bit once, 20 random values, and 0xFFFF for the wrap at 2^32. The counter has no load
+port, so the test forces the preset value onto the count register for one edge without an event. It compares the
+count with its model in every cycle, with events back to back across a carry and with a carry that waits at 0xFFFF
+for its event. A reset must clear the count and the carry flag, also when an event and a full lower half meet it in
+the same cycle. On the RTL it counts 132,552 events with 41 carries and passes.
+
 Mutants
 -------
 
@@ -374,9 +441,12 @@ was then put by hand into a copy of the RTL, and the bench was built on the copy
        against 15.982, ``engine_bytes_per_cycle`` 15.917 against 15.915).
    * - 9
      - Upper half of ``CAR_INVALID[7]``: bit 1 of the increment inverted
-     - Out of reach. The upper half first counts at the 65,536th event. Each event needs a new request on an invalid or
-       out-of-range entry, and that request must be served (a frame of at least 64 beats) before the next one is taken,
-       with two ACM writes between events. That is over 4 million core cycles, far past the bench's time budget.
+     - Out of the bench's reach. The upper half first counts at the 65,536th event. Each event needs a new request on
+       an invalid or out-of-range entry, and that request must be served (a frame of at least 64 beats) before the
+       next one is taken, with two ACM writes between events. That is over 4 million core cycles, far past the bench's
+       time budget. Caught by the counter's unit test (see Unit tests), which ``make unit-mutant`` runs on a copy of
+       the RTL with the mutant put in by ``tests/cases/mutant_9_counter.sed``. The test fails at the first carry
+       into the upper half: ``ERROR: after 65536 events: count 0x00030000, expected 0x00010000``.
    * - 23
      - Fragment allocator: the busy flag of tag 15 clears one cycle after it is set
      - Caught by ``backlog`` since the windows with every tag in use were added (see Protocol model cases), in all four
@@ -413,12 +483,17 @@ same 50 mutants):
      - 18 of 20 (90.0%)
      - 19 of 20 (95.0%)
 
-Mutants 0, 4, 9, 23 and 98 survived that check. Mutants 0 and 98 cannot change an output, and mutant 9 is out of reach.
+Mutants 0, 4, 9, 23 and 98 survived that check. Mutants 0 and 98 cannot change an output, and mutant 9 is out of the
+bench's reach.
 Mutant 4 changes only the grant order of read ports. Mutant 23 was put by hand into a copy of the RTL (bit 15 of
 ``busy & ~done_mask`` held at 0) after the windows with every tag in use were added. There ``backlog`` fails with four
 far-end errors, one for each window, and the other eleven runs pass. On the unchanged RTL all twelve pass. The mutant
 check of the whole sign-off run (run 06 in the run records) then caught it too: there 27 of 30 over all modules and 19 of
 20 in control logic were caught, and mutants 0, 4, 9 and 98 survived.
+
+The sign-off mutant check runs this bench only, not the unit tests, so the counter's unit test does not change its
+score. Mutant 9 stays a survivor there, with 0, 4 and 98 for the reasons above, and ``make unit-mutant`` is the check
+that it is caught.
 
 Running the bench
 -----------------
@@ -427,11 +502,17 @@ Running the bench
 ``build/bench/test_NAME.log``. A single run is repeated with
 ``build/bench/nardoo_mcb_tb +test=NAME +period_ns=0.711112``, and ``+seed=N`` gives other random choices.
 
+``make bench-bad`` builds two edited copies of the bench from ``tests/cases``, on which ``core_reset`` must fail. With
+``bench_one_air_delay.sed`` only carrier 0 has an air delay, and too few carriers bring old frames after a reset. With
+``bench_no_sequence_wrap.sed`` the last reset comes at a random point, and no old fragment arrives after the new epoch
+has reached its number. ``make unit`` and ``make unit-mutant`` run the unit tests and the counter's test on mutant 9.
+
 Results
 -------
 
-The latest results are from ``make bench`` on the RTL of commit fe16745 (unchanged since), with the testbench of
-commit 4506d5c. All twelve runs passed in 7.3 s of run time, with Verilator on one thread for each run.
+The latest results are from ``make bench`` on the RTL of release 1.0 (unchanged since commit fe16745), with the
+testbench that deals the air delays by the seed and resets just after the sequence number wraps. All twelve runs passed
+in 6.7 s of run time, with Verilator on one thread for each run.
 
 .. list-table::
    :header-rows: 1
@@ -448,15 +529,15 @@ commit 4506d5c. All twelve runs passed in 7.3 s of run time, with Verilator on o
        ``ingress_bytes_per_cycle`` 61.506
    * - ``latency``
      - Pass
-     - 0.4 s
+     - 0.3 s
      - ``first_byte_latency_cycles`` 11
    * - ``idle_fill``
      - Pass
-     - 0.3 s
+     - 0.2 s
      -
    * - ``backlog``
      - Pass
-     - 1.6 s
+     - 1.1 s
      - Burst: 1,024 lines taken with no frame requested. One engine: 15.622 (1,500 bytes), 15.595 (65 bytes). All
        engines: 13.140 (1,500 bytes) and 7.300 (65 bytes), both held by the ingress, which was not held back.
        ``backlog_9216_all_engines_bytes_per_cycle`` 16.000
@@ -474,18 +555,22 @@ commit 4506d5c. All twelve runs passed in 7.3 s of run time, with Verilator on o
      -
    * - ``acm_apb``
      - Pass
-     - 0.8 s
+     - 0.7 s
      - 64 APB accesses back to back and with idle cycles between
    * - ``corners``
      - Pass
-     - 0.4 s
+     - 0.3 s
      - Descriptor queue full after 64 packets, buffer full after 1,022 lines, a packet across 8 carriers
    * - ``core_reset``
      - Pass
-     - 0.6 s
-     - Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``. Old fragments dropped at the far end: 327, 655
-       and 921 after the three resets (counted from the start). Old frames arrived late on 7, 8 and 7 carriers, and
-       after the new epoch on carriers 0, 2, 4 and 6 each time
+     - 0.9 s
+     - Air delays of carriers 0 to 7 at seed 1: 3,300, 2,900, 3,800, 3,000, 900, 500, 1,700 and 150 cycles. The new
+       epoch was opened by carrier 7, 5 and 7, 2,414, 2,760 and 2,423 cycles after the three resets. Old frames
+       arrived late on all eight carriers each time, and after the new epoch on carriers 0 to 3, the four slowest.
+       Old fragments dropped at the far end: 323, 417 and 629 after the three resets (counted from the start). The
+       last reset came after 16,421 fragments (number 37 when read), and 26 old fragments arrived after the new epoch
+       had reached their number, 7 of them after it had taken the same number. The first was number 1 on carrier 3,
+       with the new epoch at 103. Reads in the first cycle after a reset: 1 OKAY, 3 ``pslverr``
    * - ``apb_reset``
      - Pass
      - 0.6 s
@@ -498,4 +583,85 @@ commit 4506d5c. All twelve runs passed in 7.3 s of run time, with Verilator on o
 No run failed. The other ten runs each made one read in the first cycle after power-up, and each got the ID with
 OKAY. Against the results before the cases of the protocol model were added, ``backlog_65_one_engine_bytes_per_cycle``
 moved from 15.606 to 15.595 and ``backlog_9216_all_engines_bytes_per_cycle`` from 15.982 to 16.000, because the burst
-at the start of ``backlog`` shifts the later windows. Every other figure is unchanged.
+at the start of ``backlog`` shifts the later windows. Every other figure is unchanged. Against the bench with fixed
+air delays only ``core_reset`` changed, and it now runs 52,321 cycles instead of 40,159 for the wrap before its last
+reset.
+
+Other seeds deal the delays differently. ``core_reset`` passed at seeds 1 to 40 (by hand, ``+seed=N``), and the
+carrier that opened the new epoch after the three resets was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Carrier with 150 cycles
+     - Opened the new epoch after resets 0, 1 and 2
+     - Old fragments after the new epoch reached their number, last reset
+   * - 1
+     - 7
+     - 7, 5, 7
+     - 26
+   * - 2
+     - 7
+     - 7, 7, 7
+     - 30
+   * - 3
+     - 5
+     - 5, 5, 5
+     - 46
+   * - 4
+     - 7
+     - 7, 7, 7
+     - 54
+   * - 5
+     - 3
+     - 3, 3, 3
+     - 100
+   * - 6
+     - 4
+     - 4, 4, 4
+     - 69
+   * - 7
+     - 6
+     - 6, 6, 6
+     - 41
+   * - 8
+     - 7
+     - 7, 7, 7
+     - 28
+   * - 9
+     - 4
+     - 4, 4, 4
+     - 45
+   * - 10
+     - 3
+     - 3, 3, 3
+     - 69
+   * - 11
+     - 0
+     - 0, 0, 0
+     - 50
+   * - 18
+     - 6
+     - 2, 6, 6
+     - 55
+   * - 21
+     - 5
+     - 5, 5, 2
+     - 36
+   * - 23
+     - 2
+     - 2, 2, 2
+     - 50
+   * - 24
+     - 1
+     - 1, 1, 1
+     - 28
+   * - 40
+     - 7
+     - 7, 7, 7
+     - 5
+
+Each carrier opened the new epoch at some seed. It is the carrier with 150 cycles unless that carrier's first frame
+after the reset starts late, as when it waits for one of the five engines. The last reset brought 5 to 100 old
+fragments after the new epoch had reached their number, 5 at seed 40 and 26 at the default seed.
