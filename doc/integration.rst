@@ -34,9 +34,9 @@ that only the checks use go to ``build/views/work/``, which is not part of the h
    * - LEF abstract
      - ``nardoo_mcb.lef``
      - ``make views`` (``flow/views_abstract.tcl``)
-     - Placement and routing of the chip. It holds the size and pins, an obstruction over the whole die on M1 to M6,
-       and on M7 an obstruction everywhere except in the seven reserved bands and on the VDD and VSS straps, which are
-       the supply pins.
+     - Placement and routing of the chip. It holds the size and pins, an obstruction over the whole die on M1 to M6
+       less a corridor into every signal pin, and on M7 an obstruction everywhere except in the seven reserved bands
+       and on the VDD and VSS straps, which are the supply pins.
    * - Liberty timing model
      - ``nardoo_mcb_slow.lib``, ``nardoo_mcb_typical.lib``, ``nardoo_mcb_fast.lib``
      - ``make views`` (``flow/views_model.tcl``)
@@ -69,6 +69,217 @@ shape of the block in it (signal wires, straps and supply pins) against the band
 edge counts as outside. ``make check-abstract-bad`` runs the script with the first band widened over the straps of
 the first column (``tests/cases/abstract_band_on_strap.sed`` applied to the layout's ``bands.txt``) and passes only
 when the script stops on metal in a band.
+
+Pin access in the abstract
+--------------------------
+
+Every signal pin of the abstract lies in a corridor cut out of the obstruction on its own layer. The corridor is the
+pin's width plus the layer's minimum spacing on either side, and it runs from the die edge to 0.048 um past the end
+of the pin. Everywhere else M1 to M6 stay blocked, and M7 is as described above. The top reaches a pin along the
+pin's own track on the pin's layer, coming in from outside the block. The layers above and below stay blocked over
+the pin, so the top cannot drop a via onto it. For example, ``s_axis_tdata[0]`` is an M4 pin from x = 0 to
+0.118 um at y = 52.320 to 52.344 um, and its corridor spans x = 0 to 0.166 um and y = 52.296 to 52.368 um.
+
+The obstruction rects on M4, M5 and M6 carry a design-rule width equal to the layer's minimum width
+(``DESIGNRULEWIDTH``). Without it a router measures the spacing to a large obstruction rect with the wide-metal
+rule of the layer's spacing table, 0.072 um, and a corridor of one minimum spacing is then too narrow (see the
+router check below). The design-rule width is true because the block has no wider metal on these layers within
+0.238 um of the die edge, which the abstract script checks.
+
+The widths, spacings, areas, pitches, via landings and the keep-out below are read from the seven-layer technology
+LEF, and the other rows follow from them. ``make floorplan`` computes the same figures and writes the spacing, pin
+length and corridor depth of each layer to ``pin_corridors.txt`` beside the layout, where the abstract script reads
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (um)
+     - M4
+     - M5
+     - M6
+   * - Pins
+     - West and east, horizontal
+     - South, vertical
+     - West and east, horizontal
+   * - Width W, spacing S
+     - 0.024, 0.024
+     - 0.024, 0.024
+     - 0.032, 0.032
+   * - Length for the minimum area (AREA / W)
+     - 0.084
+     - 0.084
+     - 0.069
+   * - Crossing tracks and via landing along the pin
+     - M3 0.036 and 0.040, M5 0.048 and 0.046
+     - M4 0.048 and 0.046, M6 0.064 and 0.054
+     - M5 0.048 and 0.046, M7 0.064 and 0.054
+   * - Length for a via on any track (pitch plus landing)
+     - 0.094
+     - 0.118
+     - 0.118
+   * - Pin length
+     - 0.118
+     - 0.118
+     - 0.118
+   * - End-of-line keep-out ahead of the pin's end
+     - 0.048
+     - 0.048
+     - 0.048
+   * - Corridor width, W + 2S
+     - 0.072
+     - 0.072
+     - 0.096
+   * - Corridor depth from the die edge
+     - 0.166
+     - 0.166
+     - 0.166
+
+A pin must hold the layer's minimum area and an access point. We take an access point to be a default via of the
+layer above or below, centred on one of that layer's tracks, whose landing lies inside the pin. The tracks fall at
+any offset from the die edge, so the pin needs one track pitch plus the landing to be sure of one such via. On M5
+and M6 this gives 0.118 um, set by the 0.054 um landing of VIA56 and VIA67 on the 0.064 um tracks of M6 and M7. The
+pin placer takes one length for horizontal and one for vertical pins, so the M4 pins, which need 0.094 um, share the
+0.118 um of the M6 pins. The corridor goes on past the pin's end by the forward extension of the layer's end-of-line
+keep-out (``LEF58_EOLKEEPOUT``), 0.048 um, which is larger than the spacing. A router that checks the pin's end as a
+line end then finds it clear of the obstruction. The pins were 0.084 um (M4, M5) and 0.069 um (M6) long in
+release 1.0, the minimum area alone.
+
+The corridors must be true, so the block keeps every other net out of them. The floorplan stage lengthens the pins
+and lines both sides of every corridor with a routing obstruction of the layer's minimum width, one spacing off the
+pin and as long as the corridor is deep. The pin's own net leaves along its track or by a via. Pins two tracks
+apart share the obstruction between them, so ``make floorplan`` makes 2,249 of them for the 1,809 pins. An
+obstruction must not touch the pin, because the router counts that as a short. A first try that filled the spacing
+beside each pin left 37,894 violations after detailed route (``make finish``), nearly all of them at the west and
+east edges, where the pins' nets climbed to M7 to get away from their own pins.
+
+Before the abstract is written, the script checks the final database and stops if any of the following is found:
+
+- a pin shorter than its layer's pin length,
+- a missing side obstruction, or any obstruction inside a corridor,
+- a wire, via, supply wire, pin or cell of another net inside a corridor,
+- a shape on M4 to M6 wider than the minimum width within 0.238 um of the die edge (the corridor depth plus the
+  0.072 um wide-metal spacing).
+
+``make check-abstract-corridors-bad`` runs the script on the final database with one fault of each kind added in
+the session (``tests/cases/abstract_corridor_intruders.tcl``) and passes only when the script names all five. With
+the corridors the layout still routes with no violation (``make finish``, ``6_final_slack.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (``make finish``)
+     - Router violations
+     - Setup WNS SS / FF (ps)
+     - Hold WNS SS / FF (ps)
+   * - Release 1.0
+     - 0
+     - 22.2 / 175.6
+     - 26.1 / 9.6
+   * - With pin corridors
+     - 0
+     - 24.6 / 180.2
+     - 21.7 / 6.7
+
+Router check of the abstract
+----------------------------
+
+``make check-abstract-route`` routes the abstract in a scratch top. It reads the technology LEF, the cell LEFs and
+the abstract, and nothing else of the block. The block sits in a die 2.304 um larger on every side, four times
+0.576 um, the common period of the M1 to M7 tracks, so that the block's pins stay on the top's tracks. Each signal
+pin is joined by a net to a top port of the same shape on the top's edge, on the same layer and track. The router
+then runs pin access, global route and detailed route on the 1,809 nets. The check fails when a pin gets no access
+point, when a net is not routed from port to pin, when a violation is left, or when a pin is unreachable for a
+router that takes the obstruction as drawn. A crash or a missing report fails it too, since it passes only on its
+closing PASS line.
+
+The last test is there because the router is lenient with pins under an obstruction. It forgives a wire over the
+block's obstruction where the wire also lies on the block's pin, and it measures no spacing from an obstruction edge
+that the pin shares. Every pin of the 1.0 abstract therefore gets an access point and a clean straight route, in
+this router and in OpenROAD's own. A chip router that takes the obstruction as drawn cannot reach such a pin. The
+check counts a pin as unreachable when the top's wire to it crosses the obstruction or when the obstruction comes
+within the layer's spacing of the pin.
+
+``make check-abstract-route-bad`` turns the current abstract back into the form of release 1.0, with the whole die
+blocked on M1 to M6 and the pins cut back to their old lengths (``tests/cases/abstract_1_0.py``), and passes only
+when the check fails on unreachable pins. From the final layout the script gives a file identical, byte for byte,
+to the abstract that the release's abstract script writes from the release layout.
+
+The table gives the check on the abstracts that we tried. The hand-cut abstracts are copies of the 1.0 abstract
+whose obstruction on M4 to M6 was cut by hand around the pins of 1.0. Their rows come from the check's script run
+by hand on each copy, the others from the make targets. Times are wall clock at 4 threads, for the whole session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Pins without access
+     - Wires across the obstruction
+     - Pins within a spacing of it
+     - Violations
+     - Result
+     - Time (s)
+   * - Release 1.0, as its abstract script writes it
+     - 0
+     - 1,809
+     - 1,809
+     - 0
+     - Fail
+     - 0.3
+   * - Hand-cut, W + 2S, no design-rule width
+     - 668
+     -
+     -
+     -
+     - Fail at pin access (DRT-0073)
+     - 0.1
+   * - Hand-cut, W + 2 x 0.072
+     - 0
+     - 0
+     - 0
+     - 0
+     - Pass
+     - 0.3
+   * - Hand-cut, W + 2S with the design-rule width
+     - 0
+     - 0
+     - 0
+     - 0
+     - Pass
+     - 0.3
+   * - Hand-cut as above, corridor ending at the pin's end
+     - 0
+     - 0
+     - 1,809
+     - 0
+     - Fail
+     - 0.5
+   * - Hand-cut, corridor of the pin's width alone
+     - 0
+     - 0
+     - 1,809
+     - 0
+     - Fail
+     - 0.6
+   * - Current (``make check-abstract-route``)
+     - 0
+     - 0
+     - 0
+     - 0
+     - Pass
+     - 1.1
+   * - 1.0 form of the current (``make check-abstract-route-bad``)
+     - 0
+     - 1,809
+     - 1,809
+     - 0
+     - Fail, as it should
+     - 1.1
+
+So the router needs the corridor's width and nothing more. A straight approach needs no depth past the pin, and
+the 0.048 um past its end is there for the end-of-line rule. The same script run in OpenROAD's own router gave the
+same verdicts on the current abstract and on its 1.0 form, in 22 s and 14 s. Note that the check routes only
+straight runs in line with the pins. It does not try the top's own congestion along the block's edges.
 
 Hand-off constraints
 --------------------
@@ -319,7 +530,8 @@ Pins
 ----
 
 The full port list is in *Nardoo-MCB plan*, section Ports, and the port budgets with their reasons in *Nardoo-MCB
-constraints*. Pins keep 3 um clear of the die corners.
+constraints*. Pins keep 3 um clear of the die corners. Every pin is 0.118 um long and lies in a corridor of the
+abstract (see Pin access in the abstract).
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +672,7 @@ What the top must provide
    * - Power
      - M7 feed points on the block's VDD and VSS straps at a 30 um pitch
    * - Routing
-     - Top wires over the block on M7 in the reserved bands only
+     - Top wires over the block on M7 in the reserved bands only, and into each signal pin along the pin's track
+       inside its corridor
    * - Scan
      - ``scan_en`` held at 0 in function mode

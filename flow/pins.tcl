@@ -65,4 +65,159 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Pin length
+#
+# A pin holds the layer's minimum area and, wherever the tracks of the layers
+# above and below fall, one of their default vias centred on a track.
+set pin_layers {M4 M5 M6}
+proc via_landing {tech layer neighbour} {
+  foreach via [$tech getVias] {
+    if {![$via isDefault]} {
+      continue
+    }
+    set ends [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    if {[lsort $ends] ne [lsort [list [$layer getName] [$neighbour getName]]]} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        return [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box getDX] : [$box getDY]}]
+      }
+    }
+  }
+  error "no default via between [$layer getName] and [$neighbour getName]"
+}
+
+set pin_length {}
+foreach name $pin_layers {
+  set layer [$tech findLayer $name]
+  set length [expr {int(ceil(double([$layer getArea]) / [$layer getWidth]))}]
+  foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+    set neighbour [$tech findRoutingLayer $level]
+    set length [expr {max($length, [$neighbour getPitch] + [via_landing $tech $layer $neighbour])}]
+  }
+  dict set pin_length $name $length
+}
+
+# place_pins takes one length for each direction
+set horizontal_length 0
+set vertical_length 0
+foreach name $pin_layers {
+  if {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"} {
+    set horizontal_length [expr {max($horizontal_length, [dict get $pin_length $name])}]
+  } else {
+    set vertical_length [expr {max($vertical_length, [dict get $pin_length $name])}]
+  }
+}
+set_pin_length -hor_length [expr {$horizontal_length * $um}] -ver_length [expr {$vertical_length * $um}]
+
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $corner
+
+# Pin corridors
+#
+# The abstract opens each pin's layer one spacing wide on either side of the
+# pin, from the die edge to the pin's end plus the end-of-line keep-out.
+# Minimum-width routing obstructions line both sides of every corridor, one
+# spacing off the pin, so that no other net of the block enters it. An
+# obstruction that touched the pin would short it. The keep-out is read from
+# the technology LEF, since the database does not hold it.
+set handle [open $::env(TECH_LEF)]
+set tech_lef [read $handle]
+close $handle
+
+set corridor_rules {}
+foreach name $pin_layers {
+  set layer [$tech findLayer $name]
+  set spacing [$layer getSpacing]
+  set end_gap $spacing
+  if {[regexp "\nLAYER $name\n(.*?)\nEND $name\n" $tech_lef -> body] &&
+      [regexp {EOLKEEPOUT\s+\S+\s+EXTENSION\s+\S+\s+\S+\s+([0-9.]+)} $body -> forward]} {
+    set end_gap [expr {max($end_gap, round($forward * $dbu))}]
+  }
+  set length [expr {[$layer getDirection] eq "HORIZONTAL" ? $horizontal_length : $vertical_length}]
+  dict set corridor_rules $name [list $spacing $length [expr {$length + $end_gap}]]
+}
+
+set die_right [$die xMax]
+set die_top [$die yMax]
+set corridors {}
+set sides {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set name [[$box getTechLayer] getName]
+      if {![dict exists $corridor_rules $name]} {
+        continue
+      }
+      lassign [dict get $corridor_rules $name] spacing length reach
+      set width [[$box getTechLayer] getWidth]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$x1 == 0 || $x2 == $die_right} {
+        set from [expr {$x1 == 0 ? 0 : $die_right - $reach}]
+        set to [expr {$from + $reach}]
+        lappend corridors [list $name $from [expr {$y1 - $spacing}] $to [expr {$y2 + $spacing}]]
+        lappend sides [list $name $from [expr {$y1 - $spacing - $width}] $to [expr {$y1 - $spacing}]] \
+          [list $name $from [expr {$y2 + $spacing}] $to [expr {$y2 + $spacing + $width}]]
+      } else {
+        set from [expr {$y1 == 0 ? 0 : $die_top - $reach}]
+        set to [expr {$from + $reach}]
+        lappend corridors [list $name [expr {$x1 - $spacing}] $from [expr {$x2 + $spacing}] $to]
+        lappend sides [list $name [expr {$x1 - $spacing - $width}] $from [expr {$x1 - $spacing}] $to] \
+          [list $name [expr {$x2 + $spacing}] $from [expr {$x2 + $spacing + $width}] $to]
+      }
+    }
+  }
+}
+
+# Pins two tracks apart share the side between them, which is made once.
+# Pins one track apart leave no room for a side, so a side that overlaps
+# another corridor is left out.
+proc buckets_of {box} {
+  lassign $box name x1 y1 x2 y2
+  set keys {}
+  for {set x [expr {$x1 / $::dbu}]} {$x <= $x2 / $::dbu} {incr x} {
+    for {set y [expr {$y1 / $::dbu}]} {$y <= $y2 / $::dbu} {incr y} {
+      lappend keys "$name $x $y"
+    }
+  }
+  return $keys
+}
+set buckets {}
+foreach corridor $corridors {
+  foreach key [buckets_of $corridor] {
+    dict lappend buckets $key $corridor
+  }
+}
+set made 0
+set left_out 0
+foreach side [lsort -unique $sides] {
+  lassign $side name x1 y1 x2 y2
+  set clear 1
+  foreach key [buckets_of $side] {
+    if {![dict exists $buckets $key]} {
+      continue
+    }
+    foreach corridor [dict get $buckets $key] {
+      lassign $corridor - cx1 cy1 cx2 cy2
+      if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+        set clear 0
+      }
+    }
+  }
+  if {$clear} {
+    odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+    incr made
+  } else {
+    incr left_out
+  }
+}
+
+# Figures for the abstract and its check
+set handle [open [layout_path pin_corridors.txt] w]
+puts $handle "# layer spacing_um pin_length_um reach_um"
+dict for {name rule} $corridor_rules {
+  puts $handle [format "corridor %s %.3f %.3f %.3f" $name {*}[lmap value $rule {expr {$value * $um}}]]
+}
+close $handle
+puts [format "Pins: %d corridors, %d side obstructions (%d left out beside a neighbour), pin length %.3f um" \
+  [llength $corridors] $made $left_out [expr {max($horizontal_length, $vertical_length) * $um}]]

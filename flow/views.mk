@@ -214,3 +214,58 @@ model-compare-bad: $(MODEL_BAD_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/project_
 	  $(VIEWS_DIR)/logs/model_compare_bad.log; then \
 	  echo "model-compare failed the bad model, as it should"; \
 	else echo "model-compare failed the bad model for another reason"; exit 1; fi
+
+# The abstract cuts its pin corridors to the floorplan's figures.
+$(view_stem).lef: $(LAYOUT_DIR)/pin_corridors.txt
+
+# Router check of the abstract: a scratch top with the abstract alone and a
+# port in line with every signal pin. It passes only with every pin reached
+# clear of the block's obstruction and no violation.
+ABSTRACT_ROUTE_DIR := $(VIEWS_WORK)/abstract_route
+ABSTRACT_ROUTE_BAD_DIR := $(VIEWS_WORK)/abstract_route_bad
+
+# $(call abstract_route,LEF,DIR,LOG): a shell command, whose status is the check's
+abstract_route = { mkdir -p $(2) $(VIEWS_DIR)/logs; \
+  $(layout_env) CHECK_ABSTRACT='$(1)' CHECK_DIR='$(2)' $(layout_pin) $(LAYOUT) -exit checks/abstract_route.tcl \
+  > $(3) 2>&1 && grep -q '^check-abstract-route: PASS' $(3); }
+
+.PHONY: check-abstract-route check-abstract-route-bad check-abstract-corridors-bad
+
+check-abstract-route: $(view_stem).lef checks/abstract_route.tcl
+	@if $(call abstract_route,$<,$(ABSTRACT_ROUTE_DIR),$(VIEWS_DIR)/logs/abstract_route.log); then \
+	  grep '^Abstract route: [0-9]* pins,' $(VIEWS_DIR)/logs/abstract_route.log; \
+	else tail -5 $(VIEWS_DIR)/logs/abstract_route.log; exit 1; fi
+
+# The check must fail on the abstract of release 1.0, whose pins lie under
+# the obstruction; the bad abstract is made from the good one.
+$(ABSTRACT_ROUTE_BAD_DIR)/$(LAYOUT_DESIGN).lef: $(view_stem).lef tests/cases/abstract_1_0.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) tests/cases/abstract_1_0.py $< $@
+
+check-abstract-route-bad: $(ABSTRACT_ROUTE_BAD_DIR)/$(LAYOUT_DESIGN).lef checks/abstract_route.tcl
+	@if $(call abstract_route,$<,$(ABSTRACT_ROUTE_BAD_DIR),$(VIEWS_DIR)/logs/abstract_route_bad.log); then \
+	  echo "check-abstract-route passed the abstract of release 1.0"; exit 1; \
+	elif grep -q '^check-abstract-route: FAIL: unreachable pins' $(VIEWS_DIR)/logs/abstract_route_bad.log; then \
+	  grep '^Abstract route: [0-9]* pins,' $(VIEWS_DIR)/logs/abstract_route_bad.log; \
+	  echo "check-abstract-route failed the abstract of release 1.0, as it should"; \
+	else tail -5 $(VIEWS_DIR)/logs/abstract_route_bad.log; \
+	  echo "check-abstract-route failed the abstract of release 1.0 for another reason"; exit 1; fi
+
+# The abstract must refuse a final database with metal or obstructions in the
+# pin corridors; the faults are added in the session by an edit script.
+ABSTRACT_CORRIDOR_CASE := tests/cases/abstract_corridor_intruders.tcl
+ABSTRACT_CORRIDOR_FAULTS := pins shorter than|side obstructions missing|other obstructions in a corridor|shapes of another net in a corridor|wider than the minimum width
+
+check-abstract-corridors-bad: $(view_final) $(LAYOUT_DIR)/bands.txt $(LAYOUT_DIR)/pin_corridors.txt \
+  $(ABSTRACT_CORRIDOR_CASE) flow/views_abstract.tcl
+	@mkdir -p $(ABSTRACT_BAD_DIR) $(VIEWS_DIR)/logs
+	@if $(layout_env) VIEWS_DIR='$(VIEWS_DIR)' VIEWS_WORK='$(ABSTRACT_BAD_DIR)' VIEW_DB_EDIT='$(ABSTRACT_CORRIDOR_CASE)' \
+	  VIEW_ABSTRACT='$(ABSTRACT_BAD_DIR)/$(LAYOUT_DESIGN)_corridors.lef' $(layout_pin) $(LAYOUT) -exit flow/views_abstract.tcl \
+	  > $(VIEWS_DIR)/logs/views_abstract_corridors_bad.log 2>&1; then \
+	  echo "the abstract took a database with faults in the pin corridors"; exit 1; fi
+	@found=$$(grep -o -E '$(ABSTRACT_CORRIDOR_FAULTS)' $(VIEWS_DIR)/logs/views_abstract_corridors_bad.log | sort -u | wc -l); \
+	if [ "$$found" -eq 5 ]; then \
+	  grep -o 'pin corridors: .*' $(VIEWS_DIR)/logs/views_abstract_corridors_bad.log | cut -c1-300; \
+	  echo "the abstract refused all five corridor faults, as it should"; \
+	else tail -5 $(VIEWS_DIR)/logs/views_abstract_corridors_bad.log; \
+	  echo "the abstract named $$found of the five corridor faults"; exit 1; fi
