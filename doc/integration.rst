@@ -231,7 +231,7 @@ by hand on each copy, the others from the make targets. Times are wall clock at 
      -
      -
      -
-     - Fail at pin access (DRT-0073)
+     - Fail at pin access
      - 0.1
    * - Hand-cut, W + 2 x 0.072
      - 0
@@ -403,7 +403,7 @@ timing that ``make check-handoff-sdc`` uses). The block's clock reconvergence cr
 cannot carry it. The check fails when a group differs by more than the limit below, when a port is timed on one side
 and not the other, when a figure is missing or when a line of its inputs cannot be read, and it names each group
 that fails and by how much. The table gives the model's worst slack less the block's (ps), without the credit, from
-``make model-compare`` on the layout of run 07. The credit is in brackets where the block has one.
+``make model-compare`` on the layout of run 09. The credit is in brackets where the block has one.
 
 .. list-table::
    :header-rows: 1
@@ -414,54 +414,49 @@ that fails and by how much. The table gives the model's worst slack less the blo
      - FF setup
      - FF hold
    * - ``s_axis_*`` inputs
-     - +2.3
-     - -5.0
-     - +3.7
-     - -2.7
+     - +1.0
+     - +0.6
+     - +0.2
+     - -1.0
    * - ``s_axis_tready``
-     - -5.6 (9.0)
-     - +2.3 (9.0)
-     - -3.2 (4.7)
-     - +3.6 (4.7)
+     - +0.3 (17.6)
+     - +0.8 (17.6)
+     - -1.2 (5.9)
+     - -0.1 (5.9)
    * - ``car*_`` inputs
-     - +2.3
-     - -5.1
-     - +3.7
-     - -2.8
+     - +0.9
+     - +0.6
+     - +0.2
+     - -1.0
    * - ``car*_`` outputs
-     - -5.8 (9.0)
-     - +2.3 (9.0)
-     - -3.2 (4.7)
-     - +3.6 (4.7)
+     - 0.0 (9.8)
+     - +1.0 (9.8)
+     - -1.2 (16.2)
+     - +0.2 (5.9)
    * - APB inputs
-     - -0.1
-     - -0.1
+     - +0.1
+     - -0.2
      - 0.0
      - -0.1
    * - APB outputs
-     - -0.4 (5.4)
-     - 0.0 (5.4)
-     - -0.2 (2.9)
-     - 0.0 (2.9)
+     - -0.4 (9.9)
+     - +0.1 (7.4)
+     - -0.2 (5.1)
+     - +0.1 (4.0)
 
 At the outputs the block's own timing credits the part of the clock tree that the port register shares with the
 reference register. The model refers to its clock pin and cannot carry that credit, so at the top it is pessimistic
 at the outputs by the bracketed figures. The timer takes no credit on the input side.
 
-Without the credit the ``core_clk`` groups still differ by 2.3 to 5.8 ps, in the direction of a later clock inside the
-model: input setup and output hold come out better, input hold and output setup worse. Two things add up to this. The
-first is the clock pin's load. The budgets assume a ``BUFx4_ASAP7_75t_L`` on every input, ``clk`` included, and the
-timer counts a driving cell as its delay into the port's load less its delay into no load. The model's ``clk`` pin
-carries the whole clock net as one load (13.09 fF at SS). The buffer's SS ``cell_rise`` table at its smallest input
-transition (5 ps) gives 41.26 ps into 13.09 fF and 21.58 ps extrapolated to no load, so the lumped pin adds 19.68 ps,
-or 20.66 ps with the 5% late derate. The wrapper's timing reports
-(``build/views/work/model_check/model_slow_setup.rpt``) show the same figure at ``clk (in)``. In the block the same
-buffer drives the routed net to the root buffer of the tree, and the wire's resistance hides part of that load. The
-timer gives 16.08 ps there (``build/views/work/clock_paths_func.rpt``, written by ``make views``). The second is the
-reference register. The wrapper's budgets count from the hand-off SDC's one register, sign-off's from the register
-that ``at_mean_arrival`` gives at each corner, and every port slack moves by the difference of their clock arrivals.
-``pclk``, a 2.5 fF pin, adds 4.32 ps in the wrapper against 4.25 ps in the block, and the ``apb_clk`` register offset
-is 0.08 ps, so the APB groups show what is left of the comparison once both effects are gone.
+Without the credit the groups differ by 1.2 ps at most. Two things could move them apart. The first is the clock pin's
+load. The budgets assume a ``BUFx4_ASAP7_75t_L`` on every input, ``clk`` included, and the timer counts a driving cell
+as its delay into the port's load less its delay into no load. The model's ``clk`` pin carries the port's net as one
+load, and in the block the same buffer drives that net as routed. Since release 1.1 a clock buffer stands beside the
+``clk`` pin (plan, Clock tree), so that net is 2.92 fF of short wire and one buffer input, and the lumped pin and the
+routed net give nearly the same delay. In release 1.0 the pin carried the whole wire to the root buffer (13.09 fF), and
+the lumped pin came out 4.6 ps late. The second is the reference register. The wrapper's budgets count from the
+hand-off SDC's one register, sign-off's from the register that ``at_mean_arrival`` gives at each corner, and every
+port slack moves by the difference of their clock arrivals.
 
 The limit of every group at both corners is the sum of three terms.
 
@@ -472,33 +467,34 @@ The limit of every group at both corners is the sum of three terms.
      - ps
      - Where it comes from
    * - Clock pin load
-     - 4.6
-     - The buffer's delay into the lumped pin less its delay into the routed net: 20.66 - 16.08 = 4.58 ps late and
-       18.33 - 14.36 = 3.97 ps early at SS, 10.00 - 5.84 = 4.16 ps and 8.88 - 5.26 = 3.62 ps at FF. The edge at the
-       lumped pin is faster than at the block's port (45.8 against 50.6 ps at SS), which makes the model's tree a
-       little faster and works against the driver, so the driver's figure bounds the term.
+     - 0.6
+     - The driver's delay at ``clk (in)`` in the wrapper less that in the block: 5.00 - 4.85 = 0.15 ps late and
+       3.58 - 3.50 = 0.08 ps early at SS, and 2.60 - 2.06 = 0.54 ps at FF
+       (``build/views/work/model_check/model_slow_setup.rpt`` and the fast one, against
+       ``build/views/work/clock_paths_func.rpt``, written by ``make views``), rounded up.
    * - Model tables
      - 0.5
      - The model's arcs are tables over transition and load, and the wrapper's values fall between their points.
        The APB groups, where the other two terms stay below 0.1 ps, differ by up to 0.4 ps.
    * - Reference register offset
-     - 1.27
+     - 0.87
      - Read from the hand-off SDC, the largest of its clocks (``core_clk``). The check takes the figure from the
        file, as ``make check-handoff-sdc`` does.
    * - Limit
-     - 6.37
+     - 1.97
      -
 
 ``MODEL_CLOCK_LOAD`` and ``MODEL_TABLE_MARGIN`` in ``flow/views.mk`` hold the first two terms. They follow from this
-layout's clock net, so a layout whose ``clk`` pin or root buffer moves needs them derived again. In run 07's layout the
-largest difference is 5.8 ps (carrier outputs, setup at SS), 0.53 ps inside the limit.
+layout's clock net, so a layout whose ``clk`` pin, port buffer or root buffer changes needs them derived again. In run
+09's layout the largest difference is 1.2 ps (carrier outputs and ``s_axis_tready``, setup at FF), 0.77 ps inside the
+limit.
 
-The model is optimistic by up to 3.7 ps on input setup and output hold of ``core_clk`` ports (input setup at FF).
-Keep that margin on those paths at the top, or time them flat on the netlist and SPEF.
+The model is optimistic by up to 1.0 ps on input setup and output hold of ``core_clk`` ports. Keep that margin on
+those paths at the top, or time them flat on the netlist and SPEF.
 
 ``make model-compare-bad`` copies the SS model with the late clock-to-output arc of ``s_axis_tready`` made 10 ps slower
 (``tests/cases/model_late_ready.awk``), times it in the wrapper and passes only when the comparison fails on that
-group. On run 07's layout the model's setup slack there came out 16.09 ps below the block's, 9.72 ps beyond the
+group. On run 09's layout the model's setup slack there came out 10.24 ps below the block's, 8.27 ps beyond the
 limit.
 
 Stack set-up script

@@ -75,8 +75,11 @@ clock_tree_synthesis -max_slew $clock_slew -max_skew 30
 # beside the macro's clock pins. The long wire between them carries one buffer
 # input, and the macro's clock pins hang on a short one, which keeps both
 # within the slew limit. Leaves with an even number of inversions from the
-# root and a buffer for their driver qualify, and a net feeds two macros at
-# most. A macro's clock pin (25 fF) loads the second buffer as much as 50
+# root and a buffer for their driver qualify. Near the bank rows most
+# registers sit behind clock gates, so few leaves qualify, and a net feeds
+# up to eight macros: the first buffers all stand beside its driver, and
+# the sizing below keeps its slew, where a leaf far away would leave a wire
+# too long for any buffer. A macro's clock pin (25 fF) loads the second buffer as much as 50
 # flops, so it is larger than any leaf buffer.
 #
 # A register file's write clock (wclk) and read clock (rclk) get a second
@@ -179,8 +182,9 @@ foreach pair $macro_clocks {
 }
 set leaves_of {}
 set macro_buffers_on {}
-set most_per_net 2
+set most_per_net 8
 set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set long_wire [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # A leaf right below the root buffer would put the macro's first buffer on
 # the clock port's own net, whose slew the port's driver sets and no sizing
@@ -317,10 +321,16 @@ dict for {macro pairs} $pins_of {
       lappend read_pairs $pair
     }
   }
-  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed \
-    {*}[$driver getLocation]]
-  set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] \
-    {*}[channel_spot [lindex $read_pairs 0 0]]]
+  # Where the nearest free leaf is far, the first buffer goes halfway, so that
+  # neither wire is longer than a buffer drives within the slew limit.
+  set spot [channel_spot [lindex $read_pairs 0 0]]
+  lassign [$driver getLocation] trunk_x trunk_y
+  if {abs($trunk_x - [lindex $spot 0]) + abs($trunk_y - [lindex $spot 1]) > $long_wire} {
+    set trunk_x [expr {($trunk_x + [lindex $spot 0]) / 2}]
+    set trunk_y [expr {($trunk_y + [lindex $spot 1]) / 2}]
+  }
+  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed $trunk_x $trunk_y]
+  set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] {*}$spot]
   foreach pair $read_pairs {
     [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
   }

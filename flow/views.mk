@@ -171,7 +171,7 @@ check-abstract-bad: $(view_final) $(LAYOUT_DIR)/bands.txt tests/cases/abstract_b
 MODEL_DIR := $(VIEWS_WORK)/model_check
 MODEL_CORNERS := slow fast
 MODEL_INSTANCE := u_block
-MODEL_CLOCK_LOAD := 4.6
+MODEL_CLOCK_LOAD := 0.6
 MODEL_TABLE_MARGIN := 0.5
 
 # $(call model_time,DIR,CORNER,LIBERTY,LOG)
