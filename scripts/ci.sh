@@ -54,6 +54,8 @@ step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/r
   --pending tests/cases/route_gate_bad/pending
 step check-floorplan-bad make check-floorplan-bad
 step bench-bad make bench-bad
+step unit make unit
+step unit-mutant make unit-mutant
 
 # function: lock, design and the testbench on the RTL
 step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
@@ -62,6 +64,7 @@ step signoff-function signoff_step build/signoff/ci_function --only lock,design,
 step synth make synth
 step place make place
 step check-floorplan make check-floorplan
+step check-floorplan-spares-bad make check-floorplan-spares-bad
 step signoff-early signoff_step build/signoff/ci_early --early build/nardoo_mcb/layout/3_place.def
 
 # the rest of the flow through detailed routing, then the gates on the routed design
@@ -75,7 +78,13 @@ step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
 step views make views
 step handoff-constraints make check-handoff-sdc
 step handoff-constraints-bad make check-handoff-sdc-bad
+step handoff-reference-bad make check-handoff-reference-bad
+step timing-model make model-compare
+step timing-model-bad make model-compare-bad
 step abstract-bad make check-abstract-bad
+step abstract-route make check-abstract-route
+step abstract-route-bad make check-abstract-route-bad
+step abstract-corridors-bad make check-abstract-corridors-bad
 
 # equivalence of the flow's last netlist to the RTL
 step equivalence make equiv
