@@ -624,7 +624,7 @@ clock-leaf order by the clock tree stage. Their order and lengths are part of th
 Spare cells
 -----------
 
-From release 1.1 the base layers carry 100 groups of spare cells for metal-only changes, spread so that every point of
+From release 1.1 the base layers carry 96 groups of spare cells for metal-only changes, spread so that every point of
 the standard-cell area outside the bank channels has a group within 18 um (plan, Spare cells). Their instances are
 named ``spare_NNN_KIND_I``: ``NNN`` is the group, ``KIND`` one of ``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``,
 ``aoi22``, ``ao22``, ``buf``, ``dff`` and ``tie``. The ``spares.txt`` file beside the layout gives each group's
@@ -632,8 +632,8 @@ centre. Every gate input is tied low by the group's own ``TIELOx1`` cells on the
 ``_1``, and every output is open. The two ``DFFHQNx1`` flip-flops of a group have their data pin tied low and their
 clock pin on the leaf net of the nearest register, so they run on ``clk`` (behind that register's clock gate, where it
 has one). A change uses a spare by moving its input pins from the tie net to the wanted nets and connecting its
-output, which takes metal and vias only. The spare cells are not part of the design's instance count. They are 1,700
-cells (1,500 without the ties) and 185 um2.
+output, which takes metal and vias only. The spare cells are not part of the design's instance count. They are 1,632
+cells (1,440 without the ties) and 177.8 um2 (run 09).
 
 Cells and estimates
 -------------------

@@ -717,7 +717,31 @@ the engines' control state: plan, queue, fetch, frame list, entry flags, request
 four groups instead, one at the centre of each quarter, 8.3 um from any point of the quarter. An average cell holds
 about 320 registers, so 40 is one register in eight. A centre that falls in a macro moves to the nearest free spot
 within half a cell. Where there is none, as in the middle of a bank row, the cell gets no group, and the middle band's
-groups reach the row's edge.
+groups reach the row's edge. The grid depends on the placement only through the dense cells, so the check allows each
+region one dense cell more or fewer and a centre that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups in run 09
+     - Allowed by the floorplan check
+   * - West strip
+     - 10
+     - 8 to 14
+   * - Middle band
+     - 40
+     - 36 to 48
+   * - East
+     - 46
+     - 40 to 52
+   * - Bank rows, channels
+     - 0
+     - 0
+
+In run 09, 16 of the 63 cells were dense and 15 centres fell inside macros with no free spot near, which gives 96
+groups: 1,632 cells (1,440 without the ties) and 177.8 um2, 1.2% of the synthesized cell area (14,453 um2). The
+farthest point of the cell area from a group lay 16.3 um away.
 
 Spares are kept out of the bank channels, whose rows belong to the banks' address and read registers and their hold
 buffers. A change there uses a group at the channel's mouth, up to about 35 um from the far end of the channel, and the
@@ -729,9 +753,11 @@ them. The flip-flops are not, because the tree builder refuses a dont_touch sink
 low and its clock pin is on ``core_clk``. A register with no clock would be an unclocked endpoint, which sign-off's
 constraint check counts, while a clocked one with a constant data pin is timed like any other. A fix that uses the
 flip-flop then needs no new clock wiring, which is the hardest net to add in metal. The clock tree is built over the
-design's registers alone, and each spare flip-flop then joins the leaf net that holds the register nearest to it, so
-that the tree has the shape that it had without spares. The 200 spare flip-flops are no scan flip-flops and join no
-chain, so scan shift, equivalence and the four-state check see no difference.
+design's registers alone, and each spare flip-flop then joins the leaf net of the register nearest to it, behind that
+register's clock gate where it has one, so that the tree keeps its shape and the spare runs on the clock of the logic
+around it. A leaf net takes one group's pair at most, because a net that picked up several groups stretched across
+all of them and missed the slew limit. The 192 spare flip-flops are no scan flip-flops and join no chain, so scan
+shift, equivalence and the four-state check see no difference.
 
 The floorplan check holds the placed spares to this plan: the contents of every group, inputs on their own ties,
 outputs open, flip-flop clocks on the core clock, none on a scan chain or in a channel, the group count of each region,
