@@ -11,16 +11,16 @@ nardoo_mcb,bench_first_byte_latency_cycles,11
 nardoo_mcb,bench_frame_start_idle_beats,0
 nardoo_mcb,bench_ingress_bytes_per_cycle,61.506
 nardoo_mcb,bench_small_frames_bytes_per_cycle,13.6
-nardoo_mcb,cell_area_um2,15769.7
+nardoo_mcb,cell_area_um2,15939.8
 nardoo_mcb,core_area_um2,34463.3
 nardoo_mcb,die_area_um2,36102.3
 nardoo_mcb,excepted_endpoints,340
 nardoo_mcb,exceptions,14
-nardoo_mcb,hold_slack_ns,0.009279
+nardoo_mcb,hold_slack_ns,0.006716
 nardoo_mcb,max_delays_ns,10.7111
 nardoo_mcb,period_ns,0.711112
-nardoo_mcb,power_mw,84.1917
-nardoo_mcb,setup_slack_ns,0.032945
+nardoo_mcb,power_mw,84.2891
+nardoo_mcb,setup_slack_ns,0.044956
 nardoo_mcb,synth_cells,85843
 nardoo_mcb,timed_endpoints,84406
-nardoo_mcb,wire_length_um,945228
+nardoo_mcb,wire_length_um,932845
