@@ -176,10 +176,14 @@ the corridors the layout still routes with no violation (``make finish``, ``6_fi
      - 0
      - 22.2 / 175.6
      - 26.1 / 9.6
-   * - With pin corridors
+   * - Release 1.0 with the pin corridors alone
      - 0
      - 24.6 / 180.2
      - 21.7 / 6.7
+   * - Release 1.1 (run 09: corridors, spare cells, clock tree changes)
+     - 0
+     - 34.4 / 181.5
+     - 22.9 / 7.1
 
 Router check of the abstract
 ----------------------------
@@ -298,7 +302,7 @@ Each budget names its reference register by ``-reference_pin``, a clock pin of t
 different register at SS, TT and FF. One SDC can name only one, so we take the register whose early and late clock
 arrivals lie nearest those of the three. Each file lists the three, the register that it names, and that register's
 clock arrival at every corner next to the mean of the clock's registers. The figures below come from ``make views``
-in run 07.
+on the layout of run 09.
 
 The script finds these registers with its own timing queries and uses no procedure of the sign-off command beyond
 ``at_mean_arrival`` itself. With all three corners loaded, it reads the early and late clock arrival of every
@@ -320,13 +324,17 @@ only when the script stops on that disagreement.
      - Off the per-corner registers (ps)
      - Early/late arrival at SS, TT, FF (ps)
    * - ``core_clk``
-     - ``u_out_xbar.g_port[2].port_data[12]$_DFF_P_/CLK``
-     - 1.27
-     - 233.0/271.9, 172.7/200.8, 139.2/161.6
+     - ``spare_079_dff_1/CLK``
+     - 0.87
+     - 233.1/274.9, 176.6/207.4, 146.0/170.6
    * - ``apb_clk``
-     - ``u_apb.cfg_addr[2]$_DFFE_PP_/CLK``
-     - 0.08
-     - 57.7/67.7, 43.7/51.0, 35.7/41.4
+     - ``u_apb.prdata[25]$_DFFE_PP_/CLK``
+     - 0.00
+     - 71.7/84.1, 53.3/62.3, 43.1/50.0
+
+In release 1.1 the ``core_clk`` register is a spare flip-flop, which sits on a leaf net like any register (plan,
+Spare cells). A metal-only change that uses it keeps its clock pin on that net and so keeps the reference. A change
+that moves its clock pin must write the hand-off files again.
 
 Integration must keep the following when it uses the files:
 
@@ -346,7 +354,7 @@ reference register's offset, which the file records), when a port is timed under
 file and not the other, when the timer gives any message while it reads either file, or when a figure is missing.
 Port slacks are compared without clock reconvergence credit. The credit depends on how much of the clock tree the
 reference register shares with each port register, so another reference register moves a port's slack by several
-picoseconds while the budgets stay the same. ``make check-handoff-sdc`` in run 07 gave:
+picoseconds while the budgets stay the same. ``make check-handoff-sdc`` on the layout of run 09 gave:
 
 .. list-table::
    :header-rows: 1
@@ -357,26 +365,26 @@ picoseconds while the budgets stay the same. ``make check-handoff-sdc`` in run 0
      - Worst hold (ps), project / hand-off
    * - ``func``
      - SS
-     - 22.2 / 22.2
-     - 26.1 / 26.1
+     - 34.4 / 34.4
+     - 22.9 / 22.9
    * - ``func``
      - FF
-     - 175.9 / 176.8
-     - 9.6 / 9.6
+     - 181.5 / 181.5
+     - 7.1 / 7.1
    * - ``shift``
      - SS
-     - 5805.5 / 5805.6
-     - 26.1 / 26.1
+     - 5830.4 / 5830.4
+     - 22.9 / 22.9
    * - ``shift``
      - FF
-     - 5892.2 / 5892.2
-     - 9.6 / 9.6
+     - 5903.9 / 5903.9
+     - 7.1 / 7.1
 
-The largest port difference was 1.28 ps, within the 2.27 ps that the 1.27 ps offset allows.
+The largest port difference was 0.87 ps, within the 1.87 ps that the 0.87 ps offset allows.
 ``make check-handoff-sdc-bad`` deletes the setup budget of the carrier
 inputs from a copy of the function-mode file (``tests/cases/handoff_sdc_no_input_delay.sed``) and passes only when
-the check fails. On the layout of run 07 it failed on 113 figures, among them the worst setup slack at FF (175.9 ps
-against 211.7 ps).
+the check fails. On the layout of run 09 it failed on 113 figures, among them the worst setup slack at FF (181.5 ps
+against 208.5 ps).
 
 Timing model
 ------------
@@ -569,10 +577,10 @@ with 4.242 um left at each side. Each column has one VDD strap 4.5 um east of it
 its end, 0.544 um wide and running the full height. The top must land its M7 feed points on these straps at a 30 um
 pitch along each of them. The static IR-drop limit of the block is 21 mV (3% of 0.7 V) on each rail, counted from those
 feed points. The drop in the top's grid up to the feed points comes on top of it, and the chip's budget must allow for
-both. The block draws 84.2 mW in the sustained workload (sign-off power, run 07), including 1.2 mW for each of the
+both. The block draws 84.3 mW in the sustained workload (sign-off power, run 09), including 1.2 mW for each of the
 16 buffer macros and 0.8 mW for the ACM table, so each rail carries about 120 mA, 3.4 mA a feed point on average. The
-static drop in run 07 was 9.9 mV (1.42%) on VDD and 14.5 mV (2.06%) on VSS, at the ingress clock buffers near the
-south-west corner for VSS and at a macro clock buffer by the north bank row for VDD.
+static drop in run 09 was 10.1 mV (1.44%) on VDD and 14.9 mV (2.13%) on VSS, both at ingress clock buffers near the
+west edge.
 
 One third of the M7 tracks over the block are reserved for the modem-to-SerDes buses that cross it. Each column has one
 band in its middle, running the full height, and the bands together take one third of the die width (10.37 to 10.43 um
@@ -638,7 +646,7 @@ cells (1,440 without the ties) and 177.8 um2 (run 09).
 Cells and estimates
 -------------------
 
-The block uses the kit's LVT and SLVT cells only. In run 07, 3,914 of its 99,255 cells (3.9%) were SLVT, against the
+The block uses the kit's LVT and SLVT cells only. In run 09, 5,037 of its 100,500 cells (5.0%) were SLVT, against the
 specification's limit of 25%. The SRAM macros have typical-only timing views, derated 10% instead of 5%, so every path
 through them, in the block and in its timing models, is an estimate. Their power is the specification's figure (1.2 mW
 for each buffer macro, 0.8 mW for the ACM table) rather than the kit's placeholder tables, so the block's power and

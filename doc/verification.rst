@@ -502,6 +502,11 @@ Running the bench
 ``build/bench/test_NAME.log``. A single run is repeated with
 ``build/bench/nardoo_mcb_tb +test=NAME +period_ns=0.711112``, and ``+seed=N`` gives other random choices.
 
+Sign-off also builds the bench against the synthesized and the final netlists, with Verilator splitting long functions.
+There a ``fork ... join`` in the long initial block can be cut in two, and the build then fails to compile (it did on
+the first sign-off run of release 1.1, run 09's record). Each reset that runs beside an APB access is therefore started
+with ``join_none`` and waited for on the flag ``reset_done``, and the bench has no ``fork ... join`` left.
+
 ``make bench-bad`` builds two edited copies of the bench from ``tests/cases``, on which ``core_reset`` must fail. With
 ``bench_one_air_delay.sed`` only carrier 0 has an air delay, and too few carriers bring old frames after a reset. With
 ``bench_no_sequence_wrap.sed`` the last reset comes at a random point, and no old fragment arrives after the new epoch
@@ -511,8 +516,11 @@ Results
 -------
 
 The latest results are from ``make bench`` on the RTL of release 1.0 (unchanged since commit fe16745), with the
-testbench that deals the air delays by the seed and resets just after the sequence number wraps. All twelve runs passed
-in 6.7 s of run time, with Verilator on one thread for each run.
+testbench that deals the air delays by the seed and resets just after the sequence number wraps (commit a35d6d1). All
+twelve runs passed in 6.7 s of run time, with Verilator on one thread for each run. The testbench of commit bea0f93
+starts each reset that runs beside an access with ``join_none`` (see Running the bench) and gives the same figures,
+except that the cycles from a core reset to the new epoch count from just before the reset's random offset (2,415
+and 2,761 in place of 2,414 and 2,760).
 
 .. list-table::
    :header-rows: 1
