@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
 setup. Area is standard-cell area: runs 03 to 05 as the flow's final report gives it, run 06 as sign-off counts it
-(no fill, decap or tap cell), as are runs 07 and 08.
+(no fill, decap or tap cell), as are runs 07 to 10. From run 09 on it includes the 177.8 um2 of spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,21 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 15,770
      - :doc:`08_release_1_0`
+   * - 09
+     - ``make signoff`` with ``--record``, release 1.1 layout, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,940
+     - :doc:`09_release_1_1`
+   * - 10
+     - release 1.1, ``--release``, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,940
+     - :doc:`09_release_1_1`
