@@ -26,6 +26,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help tech synth counts early ci signoff doc-picture FORCE
