@@ -4,7 +4,7 @@ Nardoo-MCB design review
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding
 below was shown with a failing case, and the plan was fixed before the specification was written. A second pass over the
-fixed plan found four more cases, S1 to S4.
+fixed plan found four more cases, S1 to S4. Release 1.2, a metal-only change of release 1.1, adds E1.
 
 Run names in the last column are runs of the testbench (``+test=NAME``), with their figures from the latest bench run
 (*Nardoo-MCB verification*). The others are stages of the flow or checks of
@@ -191,3 +191,16 @@ the sign-off. The table says where each case is covered, and the results are kep
        packet. This is part of the interface specification.
      - core_reset: the traffic manager model is reset with ``rst_n``. *Nardoo-MCB interface*, section Resets, states
        the rule.
+   * - E1
+     - A write to a read-only register ends with OKAY. Software that writes ``RX_PACKETS`` to clear it gets OKAY while
+       the count goes on, and it cannot tell that the write was ignored. ``ID`` reads ``0x4E4D_0100`` in every release
+       up to 1.1, so software cannot tell a metal-only change from the release that it changes.
+     - Minor
+     - From release 1.2 a write to ``ID``, ``CONFIG``, ``RX_PACKETS``, ``TX_FRAGMENTS`` or a carrier's ``CAR_FRAMES``,
+       ``CAR_DROPPED``, ``CAR_INVALID`` or ``CAR_CREDIT`` ends with ``pslverr`` and changes nothing, so every write
+       outside the ACM table does. ``ID`` reads ``0x4E4D_0101``, its low byte being the metal revision.
+     - apb_reset of the release 1.2 bench: a write to each of the 36 read-only registers in mid-traffic, and one in
+       the first cycle after each APB reset, must end with ``pslverr`` (check ``write of read-only ... ended with
+       OKAY``) and leave the register as it was. core_reset and acm_apb do the same after a core reset and when
+       idle. ``mcb_regs_tb`` writes every read-only register and reads it back. ``make eco1-bench-bad`` runs the
+       release 1.2 bench on release 1.1's RTL, where acm_apb and apb_reset must fail with that check.

@@ -239,10 +239,10 @@ The APB completer follows AMBA APB with wait states. Every access that reaches t
 (``pready`` low), because it crosses into the core domain and back. ``prdata`` is valid in the cycle where ``pready`` is
 high on a read. ``pslverr`` is high in that cycle when the access failed.
 
-An access ends with ``pslverr`` when its address is not in the map below, or when the core domain is in reset at any
-time during the access. A write that ends with ``pslverr`` changes nothing, except that one which meets a core reset may
-have stored an ACM size, whose valid flag the reset clears in any case. A write to a read-only register is ignored and ends without an
-error. Reads have no side effects.
+An access ends with ``pslverr`` when its address is not in the map below, when it writes a read-only register (from
+release 1.2), or when the core domain is in reset at any time during the access. A write that ends with ``pslverr``
+changes nothing, except that one which meets a core reset may have stored an ACM size, whose valid flag the reset clears
+in any case. Reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,8 @@ error. Reads have no side effects.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x4E4D_0100``
-     - Block identifier
+     - ``0x4E4D_0101``
+     - Block identifier, bits 7:0 the metal revision (``0x4E4D_0100`` up to release 1.1)
    * - ``0x004``
      - ``CONFIG``
      - RO
@@ -301,6 +301,25 @@ error. Reads have no side effects.
 An ``ACM`` entry reads as the valid flag in bit 31, zeros in bits 30:16 and the size in bits 15:0. A write stores bits
 15:0 of ``pwdata`` and sets the valid flag. A core reset clears every valid flag and keeps the sizes. Counters are
 cleared by the core reset only. The ``CONFIG`` value shows five engines; it follows the top's ``ENGINES``.
+
+A write to a read-only register never changes it, but its response and the ``ID`` value depend on the release.
+Release 1.2 is a metal-only change of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Write to a read-only register
+     - ``ID``
+   * - 1.1 and earlier
+     - Ignored, ends with OKAY
+     - ``0x4E4D_0100``
+   * - 1.2 on
+     - Ignored, ends with ``pslverr``
+     - ``0x4E4D_0101``
+
+From release 1.2 every write outside the ACM table therefore ends with ``pslverr``. The low byte of ``ID`` is the metal
+revision, so software can tell the two releases apart by reading it.
 
 When requests meet
 ------------------

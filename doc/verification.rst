@@ -673,3 +673,72 @@ carrier that opened the new epoch after the three resets was:
 Each carrier opened the new epoch at some seed. It is the carrier with 150 cycles unless that carrier's first frame
 after the reset starts late, as when it waits for one of the five engines. The last reset brought 5 to 100 old
 fragments after the new epoch had reached their number, 5 at seed 40 and 26 at the default seed.
+
+Release 1.2 testbench
+---------------------
+
+From release 1.2 a write to a read-only register ends with ``pslverr``, and ``ID`` reads ``0x4E4D_0101``
+(*Nardoo-MCB interface*, section APB). Release 1.1 must still build from its own sources, so the change to the RTL, to
+this testbench and to the register unit test is kept as one patch, which ``make eco-sources`` applies to a copy under
+``build/eco1/src``. The copy has its own design description, which the sign-off of release 1.2 reads.
+
+The patched bench expects ``pslverr`` on every write to a read-only register and reads the register back afterwards:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Writes to read-only registers
+   * - ``apb_reset``
+     - All 36 in mid-traffic, before the APB reset sweep. Then one in the first ``pclk`` cycle after each of the 16 APB
+       resets and after both resets together, with the ``ID`` read following with no idle cycle. These 17 step by five
+       through the map, so they reach every carrier and all four registers of a carrier.
+   * - ``core_reset``
+     - One in the first ``pclk`` cycle after each core reset, in place of the ``ID`` read, which comes later
+   * - ``acm_apb``
+     - ``ID``, ``CONFIG``, ``RX_PACKETS`` and ``CAR_FRAMES[2]`` while no frame flows, each read back exactly. The grouped
+       accesses write ``ID`` and ``CONFIG`` between the others, back to back and with idle cycles.
+
+A write that ends with OKAY fails the run with ``write of read-only NAME (ADDRESS) ended with OKAY``. The register
+must then read as before the write. ``ID`` and ``CONFIG`` hold their values. A counter may move on its own between the
+read before the write and the read after it, but only forwards and by at most one a core cycle. A credit count may rise
+by one a cycle and fall by one a cycle plus one frame of 2,048 beats, because a carrier's next frame is assigned only
+after the last one has left. The value written is the one read before with bits 31 and 15 flipped, which neither rule
+allows. A copy of the RTL was made that keeps the data of the last such write (all 32 bits, or only bits 15:0) and
+returns it on reads of that register. There ``apb_reset`` fails at the first register (``ID (0x000) reads 0xce4d8101
+after a write of 0xce4d8101``), and ``acm_apb`` fails as well.
+
+After a core reset the write ends with ``pslverr`` on either release, because the core domain is still in reset when it
+arrives. The ``ID`` read and the read-back run beside the wait before the rate window, so ``core_reset`` keeps the
+traffic of release 1.1's bench. Its log is the same apart from the count of these writes, and it passes at seeds 1 to
+40 as before. Power-up keeps its ``ID`` read, and the other nine runs print the same lines as with release 1.1's bench.
+``apb_reset`` grows from 38,038 to 55,636 cycles, and the twelve runs together from 520,693 to 538,291.
+
+``make eco1-bench`` runs the twelve runs of the copy's design description on the patched RTL and bench, in
+``build/eco1/bench``, with the verdict of ``make bench``. ``make eco1-unit`` runs the copy's unit tests with the verdict
+of ``make unit``. The register unit test writes every read-only register, expects ``pslverr`` and reads the value
+back. On release 1.1's RTL it fails at the ``ID`` read and at each of these writes (``write 00000000:
+pslverr 0``). ``make eco1-bench-bad`` builds the patched bench on release 1.1's RTL, and passes only when ``acm_apb`` and
+``apb_reset`` both fail with a read-only write that ended with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Result
+   * - ``make eco1-bench``
+     - 12 passed, 0 failed, 7.9 s of run time against 6.9 s for release 1.1's bench. The machine was shared, so each
+       run's time varies by a few tenths of a second.
+   * - ``make eco1-unit``
+     - 7 passed, 0 failed
+   * - ``make eco1-bench-bad``
+     - Both runs failed, each first with ``write of read-only ID (0x000) ended with OKAY``. Every run also fails its
+       ``ID`` reads there, because release 1.1's ``ID`` differs in bit 0.
+   * - Sign-off function of release 1.2
+     - Coverage 99.8% of lines and 99.4% of branches. Mutants caught: 27 of 30 over all modules, 19 of 20 in control
+       logic, with survivors 0, 4, 9 and 98 as for release 1.1
+
+No mutant of the default draw falls in the changed logic. A copy of the patched RTL without the write term of the
+error (release 1.1's rule with the new ``ID``) fails ``acm_apb`` and ``apb_reset``, as release 1.1's RTL does.
