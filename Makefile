@@ -26,6 +26,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include checks/checks.mk
+-include scripts/scripts.mk
 -include eco/eco.mk
 
 .DEFAULT_GOAL := help

@@ -759,11 +759,61 @@ around it. A leaf net takes one group's pair at most, because a net that picked 
 all of them and missed the slew limit. The 192 spare flip-flops are no scan flip-flops and join no chain, so scan
 shift, equivalence and the four-state check see no difference.
 
+Which leaf a spare flip-flop joined decides what a fix can do with it. One on an ungated leaf runs on every edge of
+``core_clk``, while one behind a clock gate is clocked only while the gate's enable is high (an engine's gate opens
+only while the engine has a frame or work in its pipeline) and holds its value otherwise. A fix that needs a
+free-running state bit, such as a sticky flag or a counter that must keep going while the unit around it sleeps, can
+therefore use only the first kind. ``make spare-clocks`` follows each spare flip-flop's clock net up through the
+tree's buffers and gates to the ``clk`` port and counts them by region. On release 1.1's final layout (run 09, which
+run 10 rebuilt exactly, ``6_final.def`` with a sha256 starting ``14aa1d56``) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - On an ungated leaf
+     - Behind a clock gate
+     - Total
+   * - West strip
+     - 12
+     - 8
+     - 20
+   * - Middle band
+     - 11
+     - 69
+     - 80
+   * - East
+     - 36
+     - 56
+     - 92
+   * - All
+     - 59
+     - 133
+     - 192
+
+The gated ones sit behind 21 gates, 97 of them behind the five engines' gates. In the middle band only 11 of the 80
+run freely, so a fix there that needs a free-running bit may have to reach a group farther away. The report names,
+for every flip-flop, its leaf net, its gate and the registers that reach the gate's enable through at most two cells
+of logic, where there are any (``reports/spare_clocks.tsv`` beside the layout). It stops with an error, and prints no table, on a clock pin that is
+on no net or a driver that is not a clock buffer, inverter, clock gate or the ``clk`` port. ``make spare-clocks-bad``
+shows this on a copy of the layout with one spare flip-flop's clock pin open.
+
 The floorplan check holds the placed spares to this plan: the contents of every group, inputs on their own ties,
-outputs open, flip-flop clocks on the core clock, none on a scan chain or in a channel, the group count of each region,
-their area against the synthesized cells, and every point of the cell area within 18 um of a group.
+outputs open, flip-flop clocks on the tree of the core clock, none on a scan chain or in a channel, the group count of
+each region, their area against the synthesized cells, and every point of the cell area within 18 um of a group.
 ``make check-floorplan-spares-bad`` shows it failing on a placed design without the west groups and with one spare
-input moved onto its output.
+input moved onto its output. ``make check-floorplan-final`` runs the same check on the routed layout, with the scan
+chains in the order that the clock tree stage gave them. After timing repair 55 scan links of release 1.1 pass
+through two or four inverters, so the check follows a link through buffers and any even number of inverters.
+
+After a metal-only change, ``USED_SPARES`` (the check's ``--used-spares``) names the spare gates and flip-flops that
+the change connected, one instance a line ('#' lines are comments). Each listed cell must keep the master and place
+that it had in the layout before the change (the layout folder's ``6_final.def`` unless ``--base-def`` names another), and at least one of its inputs or outputs must be on a net other than a tie net. Inputs that the
+fix does not use may stay tied. Every spare that is not listed is held to the rules above, and the group checks still
+cover every group. The check also prints how many spare gates and flip-flops are used and how many are left in each
+region. ``make check-floorplan-used-spares-bad`` takes a copy of the routed layout in which one spare inverter drives
+an input of a spare NAND. The list of those two passes, and the check fails once the list also names a register or a
+spare whose inputs are all still tied.
 
 Protocol model
 --------------

@@ -34,11 +34,15 @@ SPARE_GROUP = {
 }
 SPARE_GROUPS = {"west_ingress": (8, 14), "bank_north": (0, 0), "bank_south": (0, 0),
                 "middle_band": (36, 48), "east_engines": (40, 52)}
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
 SPARE_AREA_PCT = (1.0, 2.0)
 SPARE_REACH = 18.0
 MACRO_HALO = 1.08
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 FORBIDDEN_LAYERS = ("M8", "M9", "V7", "V8")
+CLOCK_PORT = "clk"
+REPEATERS = ((re.compile(r"BUF"), "buffer", "A", "Y"), (re.compile(r"(CK)?INV"), "inverter", "A", "Y"),
+             (re.compile(r"ICG"), "gate", "CLK", "GCLK"))
 
 results = []
 
@@ -70,16 +74,138 @@ def overlaps(a1, a2, b1, b2):
     return min(a2, b2) - max(a1, b1) > 1e-6
 
 
+def read_components(text):
+    """Master, place (database units) and orientation of every placed instance."""
+    components = {}
+    for statement in statements(section(text, "COMPONENTS") or ""):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components[name] = (master, int(x), int(y), orient)
+    return components
+
+
+class ClockError(Exception):
+    pass
+
+
+class Netlist:
+    """Connections of a DEF, with each net's driver taken from the pin directions in the cells' LEF."""
+
+    def __init__(self, text, cells):
+        self.cells = cells
+        self.net_of = {}
+        self.members = {}
+        for statement in statements(section(text, "NETS") or ""):
+            name = re.match(r"-\s+(\S+)", statement).group(1)
+            self.members[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            for inst, pin in self.members[name]:
+                self.net_of[(inst, pin)] = name
+        self.input_ports = set()
+        for statement in statements(section(text, "PINS") or ""):
+            match = re.match(r"-\s+(\S+).*?\+ DIRECTION INPUT\b", statement, re.S)
+            if match:
+                self.input_ports.add(match.group(1))
+        self.outputs = None
+        self.drivers = {}
+
+    def read_pin_directions(self, lef_folder):
+        self.outputs = {}
+        for lef in sorted(lef_folder.glob("*.lef")):
+            master = pin = None
+            for line in lef.read_text().splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master, pin = words[1], None
+                    self.outputs[master] = set()
+                elif words[:1] == ["PIN"] and master:
+                    pin = words[1]
+                elif words[:2] == ["DIRECTION", "OUTPUT"] and pin:
+                    self.outputs[master].add(pin)
+
+    def driver(self, net):
+        if net not in self.drivers:
+            found = []
+            for inst, pin in self.members.get(net, []):
+                if inst == "PIN":
+                    if pin in self.input_ports:
+                        found.append((inst, pin))
+                    continue
+                master = self.cells.get(inst)
+                if master is None:
+                    raise ClockError(f"{net} has {inst} on it, which is no placed instance")
+                if master not in self.outputs:
+                    raise ClockError(f"{net} has {inst} on it, whose master {master} is in no LEF")
+                if pin in self.outputs[master]:
+                    found.append((inst, pin))
+            if len(found) != 1:
+                raise ClockError(f"{net} has {len(found)} drivers")
+            self.drivers[net] = found[0]
+        return self.drivers[net]
+
+    def trace_clock(self, net):
+        """The port at the root of a clock net, the clock gates on the way (nearest first), inverters and levels."""
+        gates = []
+        inversions = 0
+        for levels in range(64):
+            if net is None:
+                raise ClockError("a clock pin on the way is on no net")
+            inst, pin = self.driver(net)
+            if inst == "PIN":
+                return pin, gates, inversions, levels
+            master = self.cells[inst]
+            kind, input_pin, output_pin = next(((kind, input_pin, output_pin) for pattern, kind, input_pin, output_pin
+                                                in REPEATERS if pattern.match(master)), (None, None, None))
+            if pin != output_pin:
+                raise ClockError(f"{net} is driven by {inst}/{pin} ({master}), not a clock buffer, inverter or gate")
+            if kind == "gate":
+                gates.append(inst)
+            inversions += kind == "inverter"
+            net = self.net_of.get((inst, input_pin))
+        raise ClockError(f"no port within 64 levels above {net}")
+
+
+def spare_groups(cells):
+    """Spare cells by group, each with its kind."""
+    groups = collections.defaultdict(dict)
+    for name in cells:
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            groups[match.group(1)][name] = match.group(2)
+    return groups
+
+
+def group_regions(groups, components, dbu, settings):
+    """Centre (um) and floorplan region of each spare group, a bank channel before the bank row around it."""
+    regions = {r[0]: [float(v) for v in r[1:5]] for r in settings["region"]}
+    placed = {}
+    for group, members in groups.items():
+        points = [(components[name][1] / dbu, components[name][2] / dbu) for name in members]
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        inside = [region for region, (x1, y1, x2, y2) in regions.items() if x1 <= x < x2 and y1 <= y < y2]
+        channels = [region for region in inside if region.startswith("channel_")]
+        placed[group] = ((x, y), (channels + inside + [None])[0])
+    return placed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", required=True, type=pathlib.Path, help="layout folder with 3_place.def and the flow's settings")
     parser.add_argument("--tech-lef", required=True, type=pathlib.Path)
     parser.add_argument("--flow", required=True, type=pathlib.Path, help="folder of the flow scripts")
-    parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="placed DEF, default LAYOUT/3_place.def")
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="placed or routed DEF, default LAYOUT/3_place.def")
+    parser.add_argument("--chains", type=pathlib.Path, help="scan chains in the DEF's order, default LAYOUT/scan_chains.txt "
+                        "(the clock tree stage writes LAYOUT/4_cts_scan_chains.txt)")
+    parser.add_argument("--used-spares", type=pathlib.Path, help="spare cells that a metal-only change connected, one a line")
+    parser.add_argument("--base-def", type=pathlib.Path, help="layout before the change, default LAYOUT/6_final.def")
     args = parser.parse_args()
 
     def_path = args.def_file or args.layout / "3_place.def"
-    needed = [def_path, args.layout / "floorplan.txt", args.layout / "bands.txt", args.layout / "scan_chains.txt", args.tech_lef]
+    chains_path = args.chains or args.layout / "scan_chains.txt"
+    needed = [def_path, args.layout / "floorplan.txt", args.layout / "bands.txt", chains_path, args.tech_lef]
+    if args.used_spares:
+        needed += [args.used_spares, args.base_def or args.layout / "6_final.def"]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         check("inputs", False, "missing " + ", ".join(missing))
@@ -104,17 +230,10 @@ def main():
           f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}")
 
     # macros
-    components = section(text, "COMPONENTS") or ""
-    macros = []
-    cells = {}
-    for statement in statements(components):
-        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
-        if not match:
-            continue
-        name, master, x, y, orient = match.groups()
-        cells[name] = master
-        if master in (BANK_MACRO, ACM_MACRO):
-            macros.append((name, master, int(x) / dbu, int(y) / dbu, orient))
+    components = read_components(text)
+    cells = {name: place[0] for name, place in components.items()}
+    macros = [(name, master, x / dbu, y / dbu, orient) for name, (master, x, y, orient) in components.items()
+              if master in (BANK_MACRO, ACM_MACRO)]
     banks = [m for m in macros if m[1] == BANK_MACRO]
     check("macro count", len(banks) == 16 and sum(m[1] == ACM_MACRO for m in macros) == 1,
           f"{len(banks)} buffer macros, {len(macros) - len(banks)} ACM")
@@ -192,7 +311,7 @@ def main():
 
     # scan chains
     chains = []
-    for line in (args.layout / "scan_chains.txt").read_text().splitlines():
+    for line in chains_path.read_text().splitlines():
         if line.startswith("chain "):
             chains.append((line.split(), []))
         elif line.startswith("  ") and chains:
@@ -207,10 +326,13 @@ def main():
     unknown = set(on_chain) - scan_flops
     check("every scan flop on exactly one chain", scan_flops and not repeated and not off_chain and not unknown,
           f"{len(scan_flops)} scan flops, {len(off_chain)} off chain, {len(repeated)} repeated, {len(unknown)} not scan flops")
-    check("chains stitched in the netlist", *chain_links(text, chains, cells))
+    netlist = Netlist(text, cells)
+    check("chains stitched in the netlist", *chain_links(netlist, chains))
 
     # spare cells
-    spare_checks(text, dbu, settings, cells, chains, macros, args.tech_lef)
+    used_spares = read_used_spares(args.used_spares) if args.used_spares else None
+    spare_checks(components, dbu, settings, netlist, chains, macros, args.tech_lef, used_spares,
+                 args.base_def or args.layout / "6_final.def")
 
     # routing layers
     lef_layers = set(re.findall(r"^LAYER (\S+)", args.tech_lef.read_text(), re.M))
@@ -230,19 +352,20 @@ def main():
     return 1 if failed else 0
 
 
-def spare_checks(text, dbu, settings, cells, chains, macros, tech_lef):
+def read_used_spares(path):
+    """Instance names of the spare cells that a change connected: the first word of each line, '#' lines aside."""
+    names = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    return names
+
+
+def spare_checks(components, dbu, settings, netlist, chains, macros, tech_lef, used_spares, base_def):
     """Spare groups against the plan: contents, ties, open outputs, clock, scan, regions and reach."""
-    components = section(text, "COMPONENTS") or ""
-    position = {}
-    for statement in statements(components):
-        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
-        if match:
-            position[match.group(1)] = (int(match.group(3)) / dbu, int(match.group(4)) / dbu)
-    groups = collections.defaultdict(dict)
-    for name in cells:
-        match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
-        if match:
-            groups[match.group(1)][name] = match.group(2)
+    cells = {name: place[0] for name, place in components.items()}
+    groups = spare_groups(cells)
     if not groups:
         check("spare groups", False, "no spare cell in the design")
         return
@@ -258,37 +381,41 @@ def spare_checks(text, dbu, settings, cells, chains, macros, tech_lef):
         wrong.extend(extra)
     check("spare groups hold the planned cells", not wrong, f"{len(groups)} groups" + (", wrong: " + ", ".join(wrong[:5]) if wrong else ""))
 
-    # connections: inputs on the group's own tie cells, outputs open, clocks on the core clock
-    nets = section(text, "NETS") or ""
-    net_of = {}
-    members_of = {}
-    for statement in statements(nets):
-        name = re.match(r"-\s+(\S+)", statement).group(1)
-        members_of[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-        for inst, pin in members_of[name]:
-            net_of[(inst, pin)] = name
-    clock_net = net_of.get(("PIN", "clk"))
+    # Cells on the used list are judged by their own rule further down.
+    used = set(used_spares or [])
+    group_of = {name: group for group, members in groups.items() for name in members}
+
+    # connections: inputs on the group's own tie cells, outputs open, clocks on the core clock's tree
+    netlist.read_pin_directions(tech_lef.parent)
     untied = []
     driven = []
     unclocked = []
     for group, members in groups.items():
         for name, kind in members.items():
+            if name in used:
+                continue
             _, _, inputs, outputs = SPARE_GROUP.get(kind, (None, 0, (), ()))
             for pin in inputs:
-                drivers = [inst for inst, p in members_of.get(net_of.get((name, pin)), []) if p == "L"]
+                drivers = [inst for inst, p in netlist.members.get(netlist.net_of.get((name, pin)), []) if p == "L"]
                 if len(drivers) != 1 or groups[group].get(drivers[0]) != "tie":
                     untied.append(f"{name}/{pin}")
             for pin in outputs:
-                if (name, pin) in net_of:
+                if (name, pin) in netlist.net_of:
                     driven.append(f"{name}/{pin}")
-            if kind == "dff" and (clock_net is None or net_of.get((name, "CLK")) != clock_net):
-                unclocked.append(f"{name}/CLK")
+            if kind == "dff":
+                problem = spare_clock_problem(netlist, name)
+                if problem:
+                    unclocked.append(f"{name}/CLK {problem}")
     check("spare inputs tied low by their group's tie cells", not untied, ", ".join(untied[:5]))
     check("spare outputs open", not driven, ", ".join(driven[:5]))
     check("spare flip-flops clocked by the core clock port", not unclocked, ", ".join(unclocked[:5]))
     on_chain = {name for _, flops in chains for name in flops}
-    spares = {name for members in groups.values() for name in members}
+    spares = set(group_of)
     check("no spare on a scan chain", not (spares & on_chain), ", ".join(sorted(spares & on_chain)[:5]))
+
+    # used spares
+    if used_spares is not None:
+        used_checks(used_spares, components, groups, netlist, base_def)
 
     # area against the design's standard cells
     sizes = {}
@@ -304,35 +431,35 @@ def spare_checks(text, dbu, settings, cells, chains, macros, tech_lef):
           f"{spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2")
 
     # regions and channels
-    regions = {r[0]: [float(v) for v in r[1:5]] for r in settings["region"]}
-    centres = {}
-    for group, members in groups.items():
-        points = [position[name] for name in members if name in position]
-        centres[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    count = collections.Counter()
-    in_channel = []
-    for group, (x, y) in centres.items():
-        for region, (x1, y1, x2, y2) in regions.items():
-            if x1 <= x < x2 and y1 <= y < y2:
-                if region.startswith("channel_"):
-                    in_channel.append(group)
-                else:
-                    count[region] += 1
+    placed = group_regions(groups, components, dbu, settings)
+    count = collections.Counter(region for _, region in placed.values())
+    in_channel = [group for group, (_, region) in placed.items() if region and region.startswith("channel_")]
     outside = [f"{region} {count[region]} (plan {low} to {high})" for region, (low, high) in SPARE_GROUPS.items()
                if not low <= count[region] <= high]
+    outside += [f"group {group} in no region" for group, (_, region) in sorted(placed.items()) if region is None]
     check("spare groups per region as planned", not outside,
           ", ".join(f"{region} {count[region]}" for region in SPARE_GROUPS) + ("; off plan: " + ", ".join(outside) if outside else ""))
     check("no spare group in a bank channel", not in_channel, ", ".join(in_channel[:5]))
 
+    # spare gates and flip-flops used and left in each region
+    tally = collections.defaultdict(collections.Counter)
+    for name, group in group_of.items():
+        if groups[group][name] != "tie":
+            tally[placed[group][1]]["used" if name in used else "left"] += 1
+    print("      spare cells (ties aside)   used   left")
+    for region in [r for r in SPARE_GROUPS if r in tally] + sorted(set(tally) - set(SPARE_GROUPS), key=str):
+        print(f"      {str(region):26} {tally[region]['used']:5d} {tally[region]['left']:6d}")
+
     # reach: every point of the standard-cell area, bank channels aside, within the
     # plan's distance of a group centre, on a 1 um raster
+    regions = {r[0]: [float(v) for v in r[1:5]] for r in settings["region"]}
     core = [float(v) for v in settings["core"][0]]
     blocked = [(x - MACRO_HALO, y - MACRO_HALO, x + w + MACRO_HALO, y + h + MACRO_HALO)
                for x, y, w, h in macro_boxes(macros, tech_lef)]
     blocked += [tuple(box) for region, box in regions.items() if region.startswith("channel_")]
     worst = 0.0
     worst_point = None
-    points = list(centres.values())
+    points = [centre for centre, _ in placed.values()]
     y = core[1] + 0.5
     while y < core[3]:
         x = core[0] + 0.5
@@ -345,6 +472,49 @@ def spare_checks(text, dbu, settings, cells, chains, macros, tech_lef):
         y += 1.0
     check(f"every point of the cell area within {SPARE_REACH:.0f} um of a spare group", worst <= SPARE_REACH,
           f"farthest {worst:.1f} um at ({worst_point[0]:.1f}, {worst_point[1]:.1f})" if worst_point else "no point sampled")
+
+
+def spare_clock_problem(netlist, name):
+    """Why a spare flip-flop's clock pin is not on the core clock's tree, or None."""
+    net = netlist.net_of.get((name, "CLK"))
+    if net is None:
+        return "on no net"
+    try:
+        port, _, inversions, _ = netlist.trace_clock(net)
+    except ClockError as error:
+        return str(error)
+    if port != CLOCK_PORT:
+        return f"on the tree of port {port}"
+    if inversions % 2:
+        return "on an inverted clock"
+    return None
+
+
+def used_checks(used_spares, components, groups, netlist, base_def):
+    """A connected spare keeps its master and place, and at least one of its inputs or outputs has left the ties."""
+    kind_of = {name: kind for members in groups.values() for name, kind in members.items()}
+    not_spare = [name for name in used_spares if kind_of.get(name) not in set(SPARE_GROUP) - {"tie"}]
+    check("used spares are spare gates or flip-flops of the design", not not_spare,
+          f"{len(used_spares)} listed" + (", not: " + ", ".join(not_spare[:5]) if not_spare else ""))
+    listed = [name for name in used_spares if name not in not_spare]
+
+    base = read_components(base_def.read_text())
+    moved = []
+    for name in listed:
+        if components[name][0] != SPARE_GROUP[kind_of[name]][0] or base.get(name) != components[name]:
+            was = " ".join(map(str, base[name])) if name in base else "absent"
+            moved.append(f"{name} {' '.join(map(str, components[name]))} (was {was})")
+    check("used spares keep their master and place", bool(base) and not moved,
+          f"against {base_def}" + (", changed: " + ", ".join(moved[:3]) if moved else ""))
+
+    ties = {net for (inst, pin), net in netlist.net_of.items() if pin == "L" and kind_of.get(inst) == "tie"}
+    unwired = []
+    for name in listed:
+        _, _, inputs, outputs = SPARE_GROUP[kind_of[name]]
+        nets = [netlist.net_of.get((name, pin)) for pin in inputs + outputs]
+        if not any(net is not None and net not in ties for net in nets):
+            unwired.append(name)
+    check("used spares connected beyond their ties", not unwired, ", ".join(unwired[:5]))
 
 
 def macro_boxes(macros, tech_lef):
@@ -373,39 +543,30 @@ def wire_spans(body, layer):
     return spans
 
 
-def chain_links(text, chains, cells):
-    """Each SI on the net of the stage before it, through buffers, the first on its scan_in port."""
-    nets = section(text, "NETS") or ""
-    net_of = {}
-    members = {}
-    ports = {}
-    for statement in statements(nets):
-        name = re.match(r"-\s+(\S+)", statement).group(1)
-        members[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-        for inst, pin in members[name]:
-            if inst == "PIN":
-                ports[pin] = name
-            else:
-                net_of[(inst, pin)] = name
-
+def chain_links(netlist, chains):
+    """Each SI on the net of the stage before it, through buffers and an even number of inverters, the first on its
+    scan_in port."""
     def reaches(net, source):
+        inversions = 0
         for _ in range(8):
             if net == source:
-                return True
-            buffers = [inst for inst, pin in members.get(net, []) if pin == "Y" and cells.get(inst, "").startswith("BUF")]
-            if not buffers:
+                return inversions % 2 == 0
+            repeaters = [inst for inst, pin in netlist.members.get(net, []) if pin == "Y"
+                         and re.match(r"BUF|INV", netlist.cells.get(inst, ""))]
+            if not repeaters:
                 return False
-            net = net_of.get((buffers[0], "A"))
+            inversions += netlist.cells[repeaters[0]].startswith("INV")
+            net = netlist.net_of.get((repeaters[0], "A"))
         return False
 
     broken = []
     for head, flops in chains:
-        previous = ports.get(head[3])
+        previous = netlist.net_of.get(("PIN", head[3]))
         for flop in flops:
-            if previous is None or not reaches(net_of.get((flop, "SI")), previous):
+            if previous is None or not reaches(netlist.net_of.get((flop, "SI")), previous):
                 broken.append(f"chain {head[1]} at {flop}")
                 break
-            previous = net_of.get((flop, "QN"))
+            previous = netlist.net_of.get((flop, "QN"))
     return not broken and bool(chains), ", ".join(broken[:3])
 
 

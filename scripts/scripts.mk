@@ -1,0 +1,59 @@
+# Spare cells on the routed layout: the clock of every spare flip-flop, and the floorplan check with the
+# spares that a metal-only change used
+
+FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
+FINAL_CHAINS ?= $(LAYOUT_DIR)/4_cts_scan_chains.txt
+SPARE_CLOCKS_LIST ?= $(LAYOUT_DIR)/reports/spare_clocks.tsv
+USED_SPARES ?=
+
+check_floorplan_final = $(LAYOUT_PYTHON) scripts/check_floorplan.py --layout $(LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) \
+  --flow flow --chains $(FINAL_CHAINS)
+
+.PHONY: spare-clocks spare-clocks-bad check-floorplan-final check-floorplan-used-spares-bad
+
+# Spare flip-flops by region, on an ungated leaf or behind a clock gate
+spare-clocks: $(FINAL_DEF)
+	@mkdir -p $(dir $(SPARE_CLOCKS_LIST))
+	$(LAYOUT_PYTHON) scripts/spare_clocks.py --layout $(LAYOUT_DIR) --def $(FINAL_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
+	  --list $(SPARE_CLOCKS_LIST)
+
+# The report must refuse a layout in which one spare flip-flop's clock pin is open
+SPARE_CLOCKS_BAD_DIR := $(LAYOUT_DIR)/spare_clocks_bad
+spare-clocks-bad: $(FINAL_DEF) tests/cases/spare_clock_open.sed
+	@mkdir -p $(SPARE_CLOCKS_BAD_DIR)
+	sed -f tests/cases/spare_clock_open.sed $(FINAL_DEF) > $(SPARE_CLOCKS_BAD_DIR)/6_final.def
+	@$(LAYOUT_PYTHON) scripts/spare_clocks.py --layout $(LAYOUT_DIR) --def $(SPARE_CLOCKS_BAD_DIR)/6_final.def \
+	  --tech-lef $(LAYOUT_TECH_LEF) --list $(SPARE_CLOCKS_BAD_DIR)/spare_clocks.tsv > $(SPARE_CLOCKS_BAD_DIR)/report.log; \
+	status=$$?; cat $(SPARE_CLOCKS_BAD_DIR)/report.log; rm -f $(SPARE_CLOCKS_BAD_DIR)/6_final.def; \
+	if [ $$status -eq 0 ]; then echo "spare_clocks classified a flip-flop without a clock"; exit 1; fi; \
+	if grep -q '^FAIL  spare_000_dff_0: CLK pin on no net' $(SPARE_CLOCKS_BAD_DIR)/report.log \
+	  && [ ! -e $(SPARE_CLOCKS_BAD_DIR)/spare_clocks.tsv ]; then \
+	  echo "spare_clocks refused the open clock pin, as it should"; \
+	else echo "spare_clocks failed for another reason"; exit 1; fi
+
+# Floorplan, scan and spare rules on the routed layout. USED_SPARES names the
+# spare cells that a metal-only change connected; the layout before the
+# change is LAYOUT_DIR's own 6_final.def.
+check-floorplan-final: $(FINAL_DEF) $(FINAL_CHAINS)
+	$(check_floorplan_final) --def $(FINAL_DEF) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
+# A copy of the routed layout in which one spare inverter drives an input of
+# a spare NAND. Its list of the two must pass, and must fail once it names a
+# register or a spare that is still tied, for that reason alone.
+USED_SPARES_BAD_DIR := $(LAYOUT_DIR)/used_spares_bad
+check-floorplan-used-spares-bad: $(FINAL_DEF) $(FINAL_CHAINS) tests/cases/used_spares.py
+	$(LAYOUT_PYTHON) tests/cases/used_spares.py $(FINAL_DEF) $(USED_SPARES_BAD_DIR)
+	@for list in used not_spare still_tied; do \
+	  $(check_floorplan_final) --def $(USED_SPARES_BAD_DIR)/6_final.def --used-spares $(USED_SPARES_BAD_DIR)/$$list.txt \
+	    > $(USED_SPARES_BAD_DIR)/$$list.log; echo $$? > $(USED_SPARES_BAD_DIR)/$$list.status; \
+	  echo "$$list.txt: exit $$(cat $(USED_SPARES_BAD_DIR)/$$list.status)"; grep -E '^FAIL|used spares' $(USED_SPARES_BAD_DIR)/$$list.log; \
+	done; rm -f $(USED_SPARES_BAD_DIR)/6_final.def
+	@cd $(USED_SPARES_BAD_DIR) && \
+	[ "$$(cat used.status)" -eq 0 ] || { echo "check_floorplan refused the two spares that the change used"; exit 1; }; \
+	[ "$$(cat not_spare.status)" -eq 1 ] && [ "$$(grep -c '^FAIL' not_spare.log)" -eq 1 ] \
+	  && grep '^FAIL  used spares are spare gates or flip-flops' not_spare.log | grep -qF "$$(cat register.txt)" \
+	  || { echo "check_floorplan did not refuse the register alone"; exit 1; }; \
+	[ "$$(cat still_tied.status)" -eq 1 ] && [ "$$(grep -c '^FAIL' still_tied.log)" -eq 1 ] \
+	  && grep -q '^FAIL  used spares connected beyond their ties: spare_010_nor2_0$$' still_tied.log \
+	  || { echo "check_floorplan did not refuse the tied spare alone"; exit 1; }; \
+	echo "check_floorplan refused the register and the tied spare, as it should"
