@@ -40,6 +40,9 @@ equiv_run = (cd $(1) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > s
 # The verdict line of a run
 equiv_verdict = grep -h -o 'Verdict: [A-Z]*' $(1)/run.log | tail -n 1 | cut -c 10-
 
+# The output at which a run found the designs different
+equiv_difference = grep -h -o 'Found difference for PO: [^ ]*' $(1)/run.log | tail -n 1 | cut -c 26-
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
