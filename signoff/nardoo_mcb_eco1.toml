@@ -9,6 +9,33 @@ synth = "build/eco1/synth/nardoo_mcb.v"
 def = "build/eco1/layout/6_final.def"
 gds = "build/eco1/layout/6_final.gds"
 
+# A metal-only change: every cell of release 1.1, fill and ties included, keeps its master, name and place, and so
+# do the ports, pins, outline and clock tree. The change rewires spare cells on M1 to M6 and their vias; M7 and the
+# vias to it stay as release 1.1's.
+[frozen]
+start = "build/nardoo_mcb/layout/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M7", "V6"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 # the seven-layer set-up, built by make tech from the installed kit
 [platform]
 lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef",
