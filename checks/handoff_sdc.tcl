@@ -31,6 +31,13 @@ proc ps {value {scale 1e12}} {
 
 # One SDC at one corner, in a session of its own as sign-off times it: worst
 # slack of the mode, and every port's with and without the credit
+#
+# The figures compared are those without the common path credit. With it, a
+# slack depends on how much clock path the launching register shares with
+# the reference register, and at_mean_arrival may pick another register of
+# the same arrival than the one that the hand-off SDC names: on release 1.2's
+# layout an APB register picked at SS shared less path with prdata[19], and
+# the worst slack with the credit read 2.6 ps lower for that reason alone.
 if {$::env(CHECK_STEP) eq "time"} {
   set corner $::env(CHECK_CORNER)
   set ::timing_corners [list $corner]
@@ -68,6 +75,7 @@ if {$::env(CHECK_STEP) eq "time"} {
       lappend lines "$kind\t$port\t[ps [get_property $object slack_max] 1]\t[ps [get_property $object slack_min] 1]"
     }
   }
+  lappend lines "worst_plain\t[ps [sta::worst_slack_scene $scene max]]\t[ps [sta::worst_slack_scene $scene min]]"
   set handle [open $::env(CHECK_OUT) w]
   puts $handle [join $lines "\n"]
   close $handle
@@ -93,7 +101,8 @@ proc figures {path mode corner} {
         }
       }
       port_credit {}
-      worst {
+      worst {}
+      worst_plain {
         dict set found "worst setup" [lindex $values 0]
         dict set found "worst hold" [lindex $values 1]
       }

@@ -352,9 +352,12 @@ the SPEF, every mode at SS and FF in a session of its own as sign-off does, and 
 slack differs by more than 0.5 ps, when a port's own slack differs by more than 1 ps (both limits widened by the
 reference register's offset, which the file records), when a port is timed under one
 file and not the other, when the timer gives any message while it reads either file, or when a figure is missing.
-Port slacks are compared without clock reconvergence credit. The credit depends on how much of the clock tree the
-reference register shares with each port register, so another reference register moves a port's slack by several
-picoseconds while the budgets stay the same. ``make check-handoff-sdc`` on the layout of run 09 gave:
+Port slacks and, from release 1.2, the worst slacks are compared without clock reconvergence credit. The credit
+depends on how much of the clock tree the reference register shares with each port register, so another reference
+register moves a slack by several picoseconds while the budgets stay the same. On release 1.2's layout,
+at_mean_arrival picked ``u_apb.state[1]`` at SS in place of ``u_apb.prdata[25]`` (their clocks arrive within 0.05 ps),
+and the worst shift setup slack with the credit read 2.6 ps lower under the project's file for that reason alone
+(``prdata[19]``), against 0.02 ps without it. The figures below are release 1.1's, taken with the credit. ``make check-handoff-sdc`` on the layout of run 09 gave:
 
 .. list-table::
    :header-rows: 1
