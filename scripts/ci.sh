@@ -36,13 +36,18 @@ signoff_ok() {
   grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" > /dev/null
 }
 
+# signoff_step OUT ARGS... on release 1.1's configuration; SIGNOFF_CONFIG names another
 signoff_step() {
   local out=$1
   shift
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/nardoo_mcb.toml --out "$out" "$@" | tee "$out.log"
+  signoff run "${SIGNOFF_CONFIG:-signoff/nardoo_mcb.toml}" --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && signoff_ok "$out.log"
+}
+
+eco_signoff_step() {
+  SIGNOFF_CONFIG=signoff/nardoo_mcb_eco1.toml signoff_step "$@"
 }
 
 # technology set-up and the project's own checks on known inputs
@@ -59,6 +64,14 @@ step unit-mutant make unit-mutant
 
 # function: lock, design and the testbench on the RTL
 step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+
+# release 1.2's change: the patched copy, its bench and unit tests, the bench's bad case on release 1.1's RTL, and
+# lock, design and bench of the change's configuration
+step eco-sources make eco-sources
+step eco-bench make eco1-bench
+step eco-bench-bad make eco1-bench-bad
+step eco-unit make eco1-unit
+step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
 # synthesis, layout at full size, checks on the placed design
 step synth make synth
@@ -88,6 +101,20 @@ step abstract-corridors-bad make check-abstract-corridors-bad
 
 # equivalence of the flow's last netlist to the RTL
 step equivalence make equiv
+
+# spare flip-flops by clock on the routed design, and the bad cases of the spare checks on a routed layout
+step spare-clocks make spare-clocks
+step spare-clocks-bad make spare-clocks-bad
+step used-spares-bad make check-floorplan-used-spares-bad
+
+# release 1.2's change on the routed design: the layout stage, the spares that it used, and the change's netlist
+# proved equal to the patched RTL and different from release 1.1's
+step eco-layout make eco-layout eco-gds
+step eco-floorplan make eco1-floorplan
+step eco-route-gate make eco1-route-gate
+step eco-synth make eco1-synth
+step eco-equivalence make eco1-equiv
+step eco-equivalence-differs make eco1-equiv-bad
 
 echo
 if [ "$failed" -ne 0 ]; then

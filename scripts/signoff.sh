@@ -1,6 +1,7 @@
 #!/bin/bash
-# Sign-off: the design rebuilt to GDS and views, the sign-off command's whole run and the project's own checks.
-# Signed off only on SIGNOFF PASS with every own check passing; SIGNOFF OPEN is not signed off.
+# Sign-off of release 1.1 and of release 1.2, its metal-only change: each layout rebuilt with its views, the sign-off
+# command's whole run on each configuration and the project's own checks on each layout. Signed off only when both
+# configurations give SIGNOFF PASS and every own check passes; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,15 +27,24 @@ step() {
   fi
 }
 
-# the design, from the RTL to GDS and the hand-off views
+# sign_off NAME CONFIG ARGS...: the sign-off command's whole run on one configuration
+verdicts=()
+sign_off() {
+  local name=$1 config=$2
+  shift 2
+  signoff run "$config" "$@" 2>&1 | tee "$out/$name.log"
+  local verdict
+  verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -n 1)
+  [ -n "$verdict" ] || verdict="SIGNOFF (no verdict line)"
+  verdicts+=("$name: $verdict")
+}
+
+# Release 1.1: the design from the RTL to GDS and the hand-off views, the sign-off command and the own checks of
+# targets that the command does not measure
 step build make tech synth finish gds views
+# shellcheck disable=SC2086
+sign_off nardoo_mcb signoff/nardoo_mcb.toml ${SIGNOFF_BASE_ARGS:-$signoff_args}
 
-# the sign-off command, every check
-signoff run signoff/nardoo_mcb.toml $signoff_args 2>&1 | tee "$out/nardoo_mcb.log"
-verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$out/nardoo_mcb.log" | tail -n 1)
-[ -n "$verdict" ] || verdict="SIGNOFF (no verdict line)"
-
-# the project's own checks of targets that the command does not measure
 step floorplan make check-floorplan
 step scan-shift make scan-sim
 step four-state make xprop
@@ -45,17 +55,42 @@ step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
 step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
 step handoff-constraints make check-handoff-sdc
 step timing-model make model-compare
+step abstract-route make check-abstract-route
+step unit-tests make unit
+
+# Release 1.2: the metal-only change on release 1.1's routed database, its views, the sign-off command on the
+# change's configuration and every own check on the change's layout
+step eco-build make eco-sources eco1-synth eco-layout eco-gds eco1-views
+# shellcheck disable=SC2086
+sign_off nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args}
+
+step eco-floorplan make eco1-floorplan
+step eco-scan-shift make eco1-scan-sim
+step eco-four-state make eco1-xprop
+step eco-equivalence make eco1-equiv
+step eco-equivalence-differs make eco1-equiv-bad
+step eco-stack make eco1-stack
+step eco-vt-mix make eco1-vt-mix
+step eco-route-gate make eco1-route-gate
+step eco-handoff-constraints make eco1-check-handoff-sdc
+step eco-timing-model make eco1-model-compare
+step eco-abstract-route make eco1-check-abstract-route
+step eco-unit-tests make eco1-unit
 
 echo
-echo "sign-off command: $verdict"
+passes=0
+for verdict in "${verdicts[@]}"; do
+  echo "sign-off command, $verdict"
+  case $verdict in *": SIGNOFF PASS") passes=$((passes + 1)) ;; esac
+done
 echo "own checks: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
-if [ "$verdict" = "SIGNOFF OPEN" ] && [ -f signoff/pending ]; then
+if [ -s signoff/pending ]; then
   echo "open items in signoff/pending:"
   sed 's/^/    /' signoff/pending
 fi
-if [ "$verdict" = "SIGNOFF PASS" ] && [ "$failed" -eq 0 ]; then
-  echo "SIGNED OFF: the sign-off command passes and every own check passes"
+if [ "$passes" -eq 2 ] && [ "$failed" -eq 0 ]; then
+  echo "SIGNED OFF: both configurations give SIGNOFF PASS and every own check passes"
   exit 0
 fi
-echo "NOT SIGNED OFF: only SIGNOFF PASS with every own check passing is signed off"
+echo "NOT SIGNED OFF: only SIGNOFF PASS on both configurations with every own check passing is signed off"
 exit 1
