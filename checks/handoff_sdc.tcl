@@ -75,7 +75,7 @@ if {$::env(CHECK_STEP) eq "time"} {
       lappend lines "$kind\t$port\t[ps [get_property $object slack_max] 1]\t[ps [get_property $object slack_min] 1]"
     }
   }
-  lappend lines "worst_plain\t[ps [sta::worst_slack_scene $scene max]]\t[ps [sta::worst_slack_scene $scene min]]"
+  lappend lines "worst\tplain\t[ps [sta::worst_slack_scene $scene max]]\t[ps [sta::worst_slack_scene $scene min]]"
   set handle [open $::env(CHECK_OUT) w]
   puts $handle [join $lines "\n"]
   close $handle
@@ -101,10 +101,13 @@ proc figures {path mode corner} {
         }
       }
       port_credit {}
-      worst {}
-      worst_plain {
-        dict set found "worst setup" [lindex $values 0]
-        dict set found "worst hold" [lindex $values 1]
+      worst {
+        if {[llength $fields] == 4 && [lindex $fields 1] eq "plain"} {
+          dict set found "worst setup" [lindex $values 0]
+          dict set found "worst hold" [lindex $values 1]
+        } elseif {[llength $fields] != 3} {
+          fail "$path: unread line '$line'"
+        }
       }
       port {
         dict set found "[lindex $fields 1] setup" [lindex $values 0]

@@ -70,6 +70,39 @@ set patch {
   err_next      nand2 {A err_old_n B err_write_n} {cfg_err}
 }
 
+# Gates that a spare of another kind can stand in for, with the logic
+# gate's pins joined: OAI21 with A1 and A2 together is a NAND2, and AOI21 or
+# AOI22 with their pairs together is a NOR2.
+set stand_ins {
+  nand2 {nand2 {A A B B} oai21 {A {A1 A2} B B}}
+  nor2 {nor2 {A A B B} aoi21 {A {A1 A2} B B} aoi22 {A {A1 A2} B {B1 B2}}}
+  inv {inv {A A}}
+  ao22 {ao22 {A1 A1 A2 A2 B1 B1 B2 B2}}
+  oai21 {oai21 {A1 A1 A2 A2 B B}}
+}
+proc spare_kind {inst} {
+  regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+  return $kind
+}
+proc candidates {free kind} {
+  set found {}
+  foreach {spare_kind pins} [dict get $::stand_ins $kind] {
+    if {[dict exists $free $spare_kind]} {
+      lappend found {*}[dict get $free $spare_kind]
+    }
+  }
+  return $found
+}
+proc take {free inst} {
+  set kind [spare_kind $inst]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+  return $free
+}
+proc give_back {free inst} {
+  dict lappend free [spare_kind $inst] $inst
+  return $free
+}
+
 # Free spares: every input on its group's tie net, the output open
 proc center {inst} {
   set box [$inst getBBox]
@@ -97,10 +130,10 @@ foreach inst [$block getInsts] {
 
 # Spare choice
 #
-# Each gate first takes the free spare of its kind nearest the middle of what
-# it joins. The choice is then improved gate by gate, moving a gate to another
-# free spare or swapping it with a gate of its kind, while the half-perimeter
-# wire length of the patch's nets falls.
+# Each gate first takes the free spare that can stand in for it nearest the
+# middle of what it joins. The choice is then improved gate by gate, moving a
+# gate to another free spare or swapping it with a gate of its kind, while the
+# half-perimeter wire length of the patch's nets falls.
 set chosen {}
 set signal_net {}
 set ::signal_place {}
@@ -131,7 +164,7 @@ foreach {gate kind pins target} $patch {
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
   set best ""
   set best_distance 1e9
-  foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+  foreach inst [candidates $free $kind] {
     lassign [center $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$distance < $best_distance} {
@@ -142,7 +175,7 @@ foreach {gate kind pins target} $patch {
   if {$best eq ""} {
     error "ECO: no free $kind spare left for $gate"
   }
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  set free [take $free $best]
   dict set chosen $gate $best
   dict set ::signal_place $gate [center $best]
 }
@@ -197,7 +230,7 @@ while {$improved} {
     set current [dict get $chosen $gate]
     lassign [center $current] cx cy
     set options {}
-    foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+    foreach inst [candidates $free $kind] {
       lassign [center $inst] x y
       if {abs($x - $cx) + abs($y - $cy) < 40.0} {
         lappend options [list free $inst]
@@ -220,7 +253,7 @@ while {$improved} {
       set trial_length [wire_length $trial]
       if {$trial_length < $length - 0.01} {
         if {$how eq "free"} {
-          dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $what] [list $current]]
+          set free [give_back [take $free $what] $current]
         }
         set chosen $trial
         set length $trial_length
@@ -309,14 +342,17 @@ foreach {gate kind pins target} $patch {
 }
 foreach {gate kind pins target} $patch {
   set inst [dict get $chosen $gate]
+  set joined [dict get [dict get $stand_ins $kind] [spare_kind $inst]]
   foreach {pin signal} $pins {
-    set iterm [$inst findITerm $pin]
-    set tie [$iterm getNet]
-    touch $tie
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
-    $iterm connect [dict get $signal_net $signal]
+    foreach spare_pin [dict get $joined $pin] {
+      set iterm [$inst findITerm $spare_pin]
+      set tie [$iterm getNet]
+      touch $tie
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+      $iterm connect [dict get $signal_net $signal]
+    }
     touch [dict get $signal_net $signal]
   }
   if {$target ne ""} {
