@@ -815,6 +815,49 @@ region. ``make check-floorplan-used-spares-bad`` takes a copy of the routed layo
 an input of a spare NAND. The list of those two passes, and the check fails once the list also names a register or a
 spare whose inputs are all still tied.
 
+Metal-only changes
+------------------
+
+Release 1.2 is the first change made on spare cells. It has two parts (*Nardoo-MCB interface*, section APB): a
+write to a read-only register ends with ``pslverr``, and ``ID`` reads ``0x4E4D_0101``. Both land in registers of the
+register block that are loaded in the ``DECODE`` state, so the fix is two small cones in front of two D pins, and the
+rest of the netlist stays as release 1.1 has it.
+
+* ``cfg_err`` also loads 1 in ``DECODE`` on a write outside the ACM table: ``access_write`` and ``DECODE`` and not
+  (address aligned with bits 11:10 = 01).
+* ``cfg_rdata[0]`` also loads 1 in ``DECODE`` when all twelve address bits are 0.
+
+The registers have only an inverted output, so the decode works on QN. A NAND of two QNs is the OR of the two bits,
+and three levels of NAND and NOR reduce the twelve address bits to one. The old D net feeds the last gate of each cone
+(an AO22 with its A inputs joined for ``cfg_rdata[0]``, a NAND with an inverter for ``cfg_err``), so the old logic is
+kept whole and the new term is ORed in. The two cones take 20 gates: 10 NAND2 functions, 5 NOR2, 3 inverters, an
+OAI21 and an AO22. A group holds only two NAND2 and two NOR2 cells, so an OAI21 with A1 and A2 joined stands in for a
+NAND2, and an AOI21 or AOI22 with its pairs joined for a NOR2. The register block sits on the south edge at x = 172 to
+200 um, where the dense-cell rule put four groups.
+
+The layout stage (``eco/eco1.tcl``, ``make eco-layout``) works on release 1.1's final database:
+
+1. It finds the registers by name and every free spare, one whose inputs are all on its group's tie net and whose
+   output is open.
+2. Each gate takes the nearest free spare that can stand in for it, from the middle of what it joins, and the choice is
+   then improved gate by gate while the half-perimeter length of the patch's nets falls (397 to 297 um for release 1.2).
+3. In an incremental global route, the spares' inputs leave their ties for the new signals, their outputs get new nets,
+   the two D pins move to the cones' outputs, and every net that gained or lost a pin loses its wires.
+4. The detailed router routes those nets with the design's layers, and the flow's own finish stage fills (nothing is
+   left to fill), checks, writes the sign-off files and times the result.
+
+No cell is added, removed, moved or resized, and no repair runs, so a hold or slew fix would have to come from spare
+buffers too. The stage writes ``spares_used.txt`` with each spare's gate and its distance to the register that its cone
+ends at, and ``make eco-compare`` compares the two layouts net by net and XORs the two GDS files layer by layer. The
+sign-off configuration ``signoff/nardoo_mcb_eco1.toml`` names release 1.1's final DEF as the start of its frozen check
+and keeps the base layers, ports, pins, pin order, outline, clock tree and the M7 and V6 masks, with goals of zero
+cells added, removed, moved and resized.
+
+The new wires stay off M7. Lower layers could not be held: with M5 as the router's top layer every net with wire above
+it (8,149) was routed anew and the flow's own timing read 29 ps short at SS, and global routes held to M2-M4 still left two of the
+changed nets on M6. One net that the change touches, the QN of ``access_addr[2]``, had wire on M5 before. The figures
+of release 1.2 are in the run records (runs 11 and 12).
+
 Protocol model
 --------------
 
