@@ -24,3 +24,28 @@ nardoo_mcb,setup_slack_ns,0.044956
 nardoo_mcb,synth_cells,85843
 nardoo_mcb,timed_endpoints,84406
 nardoo_mcb,wire_length_um,932845
+nardoo_mcb_eco1,bench_backlog_1500_all_engines_bytes_per_cycle,13.14
+nardoo_mcb_eco1,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
+nardoo_mcb_eco1,bench_backlog_65_all_engines_bytes_per_cycle,7.3
+nardoo_mcb_eco1,bench_backlog_65_one_engine_bytes_per_cycle,15.595
+nardoo_mcb_eco1,bench_backlog_9216_all_engines_bytes_per_cycle,16
+nardoo_mcb_eco1,bench_block_bytes_per_cycle,64.424
+nardoo_mcb_eco1,bench_cycles,43529
+nardoo_mcb_eco1,bench_engine_bytes_per_cycle,15.915
+nardoo_mcb_eco1,bench_first_byte_latency_cycles,11
+nardoo_mcb_eco1,bench_frame_start_idle_beats,0
+nardoo_mcb_eco1,bench_ingress_bytes_per_cycle,61.506
+nardoo_mcb_eco1,bench_small_frames_bytes_per_cycle,13.6
+nardoo_mcb_eco1,cell_area_um2,15939.8
+nardoo_mcb_eco1,core_area_um2,34463.3
+nardoo_mcb_eco1,die_area_um2,36102.3
+nardoo_mcb_eco1,excepted_endpoints,340
+nardoo_mcb_eco1,exceptions,14
+nardoo_mcb_eco1,hold_slack_ns,0.006716
+nardoo_mcb_eco1,max_delays_ns,10.7111
+nardoo_mcb_eco1,period_ns,0.711112
+nardoo_mcb_eco1,power_mw,84.2897
+nardoo_mcb_eco1,setup_slack_ns,0.044956
+nardoo_mcb_eco1,synth_cells,85213
+nardoo_mcb_eco1,timed_endpoints,84406
+nardoo_mcb_eco1,wire_length_um,933103

@@ -116,7 +116,12 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make views` | Hand-off views in `build/views/`: GDS, LEF abstract with the reserved bands and pin corridors, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode |
 | `make check-abstract-route` | The abstract routed in a scratch top, every pin joined to a port beside it; `-bad` fails the release 1.0 form |
 | `make check-handoff-sdc`, `make model-compare` | The hand-off SDC against the project's on the final layout; the timing model's boundary slacks against the block's, within a derived limit (each with a `-bad` case) |
-| `make signoff` | The design rebuilt to GDS and views, the whole sign-off run and the project's own checks; it ends with SIGNED OFF only on SIGNOFF PASS with every own check passing (`SIGNOFF_ARGS` passes options such as `--record`) |
+| `make eco-sources` | Release 1.2's patch (`eco/eco1.patch`) applied to a copy of the RTL, bench and unit tests in `build/eco1/src`, with the copy's design file |
+| `make eco1-bench`, `make eco1-bench-bad`, `make eco1-unit` | The patched bench's twelve runs on the patched RTL; the patched bench failing on release 1.1's RTL; the patched unit tests |
+| `make eco-layout eco-gds`, `make eco-compare` | Release 1.2's metal-only change on release 1.1's final database, to GDS in `build/eco1/layout`; the two layouts compared net by net and mask by mask (GDS XOR) |
+| `make eco1-synth`, `make eco1-views`, `make eco1-checks` | The patched RTL synthesized as the reference netlist; release 1.2's hand-off views in `build/eco1/views`; every own check on release 1.2's layout, the equivalence to the patched RTL and its bad case against release 1.1's RTL among them |
+| `make spare-clocks` | Spare flip-flops by region on ungated and gated clock leaves (`-bad` fails on an open clock pin) |
+| `make signoff` | Release 1.1 rebuilt to GDS and views, its whole sign-off run and its own checks, then release 1.2's change, views, whole sign-off run (`signoff/nardoo_mcb_eco1.toml`) and own checks; it ends with SIGNED OFF only when both configurations give SIGNOFF PASS and every own check passes on both layouts (`SIGNOFF_ARGS` passes options such as `--release` to both, `SIGNOFF_BASE_ARGS` and `SIGNOFF_ECO_ARGS` to one) |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
 | `make model` | The protocol models (outside CI) |
