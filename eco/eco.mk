@@ -98,3 +98,16 @@ $(ECO_LAYOUT)/reports/eco1_gds_xor.tsv: $(ECO_LAYOUT)/6_final.gds $(LAYOUT_DIR)/
 
 eco-compare: $(ECO_LAYOUT)/reports/eco1_def_compare.txt $(ECO_LAYOUT)/reports/eco1_gds_xor.tsv
 	@cat $(ECO_LAYOUT)/reports/eco1_def_compare.txt
+
+# Picture of the change: the register block's corner with the changed nets' wires alone
+ECO_PICTURE_AREA := 168 2 190 22
+$(ECO_LAYOUT)/eco1.png: $(ECO_LAYOUT)/6_final.stamp eco/picture.tcl eco/eco.mk
+	$(layout_env) PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_NETS=$(ECO_LAYOUT)/reports/eco1_nets.txt PICTURE_SPARES=$(ECO_LAYOUT)/spares_used.txt \
+	  PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	  $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit eco/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/eco1.png
+	convert $< -resize 800x -colors 64 -strip doc/eco1.png
