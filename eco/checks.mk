@@ -20,12 +20,16 @@ ECO_LAYOUT_HINTS ?= $(ECO_SYNTH_DIR)/stages
 ECO_BAD_RTL ?= $(RTL)
 ECO_BAD_HINTS ?= $(SYNTH_DIR)/stages
 
-# Recursive make on the change's folders. The layout's files are taken as old (-o), so that no rule of the flow
-# or of the change's layout stage is started in the layout folder.
+# Recursive make on the change's folders. The layout's files and every stage stamp are taken as old (-o), so that
+# no rule of the flow or of the change's layout stage is started in the layout folder. Make still visits the
+# prerequisites of a file taken as old, so the files alone were not enough: in the layout folder the flow's rule for
+# the ECO stage's stamp chains back to the floorplan.
+ECO_STAMPS := $(addprefix $(ECO_LAYOUT_DIR)/,1_floorplan.stamp 2_pdn.stamp 2_scan.stamp 3_place.stamp 4_cts.stamp \
+	5_route.stamp 5_route_eco.stamp 6_final.stamp)
 eco_vars = --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL='$(ECO_RTL)' SCAN_DIR=$(ECO_SCAN_DIR) XPROP_DIR=$(ECO_XPROP_DIR) \
 	EQUIV_DIR=$(ECO_EQUIV_DIR) CHECK_DB=$(ECO_LAYOUT_DIR)/6_final.odb \
-	CHECK_CHAINS=$(ECO_LAYOUT_DIR)/4_cts_scan_chains.txt $(addprefix -o ,$(ECO_LAYOUT_FILES))
+	CHECK_CHAINS=$(ECO_LAYOUT_DIR)/4_cts_scan_chains.txt $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_STAMPS))
 
 # $(call eco_fresh,DIR,FILES): DIR emptied when the content of FILES changes. Under -o a newer layout does not
 # make its views or netlists stale, so without this they would be kept from the layout before.
