@@ -508,6 +508,25 @@ those paths at the top, or time them flat on the netlist and SPEF.
 group. On run 09's layout the model's setup slack there came out 10.24 ps below the block's, 8.27 ps beyond the
 limit.
 
+Release 1.2
+-----------
+
+Release 1.2 changes only metal (*Nardoo-MCB plan*, Metal-only changes), so a top built on release 1.1 keeps its
+floorplan, its placement of the block and its power feed. ``make eco1-views`` writes the same files as ``make views``
+into ``build/eco1/views``. The abstract is the same file as release 1.1's, byte for byte, since pins, outline,
+obstructions and corridors did not change. The netlist, SPEF and GDS differ in the 45 nets at the register block. The
+Liberty models are written anew from the changed layout, and their tables differ from release 1.1's in places. Each
+release's models are held to its own block by the timing model comparison; the two releases' models were not compared
+with each other. The hand-off SDC names
+``spare_079_dff_1`` for ``core_clk`` as before, now 0.88 ps off the registers that at_mean_arrival picks, and
+``u_apb.prdata[19]`` for ``apb_clk`` in place of ``u_apb.prdata[25]`` (0.04 ps). A top must take the constraints of
+the release that it builds with. The hand-off SDC check, the timing model comparison (limit 1.98 ps) and the
+abstract's router check pass on release 1.2's views, and the abstract's router check gives the same result as for
+release 1.1 (1,809 pins, 0 unreachable, 0 violations).
+
+At the top, the change can show only at ``prdata[0]`` and ``pslverr``, whose output registers and paths to the ports
+are those of release 1.1. Software can read the release from ``ID[7:0]``.
+
 Stack set-up script
 -------------------
 

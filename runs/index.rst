@@ -107,3 +107,21 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 15,940
      - :doc:`09_release_1_1`
+   * - 11
+     - release 1.2 configuration, ``--record``, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,940
+     - :doc:`11_release_1_2`
+   * - 12
+     - release 1.1 and 1.2, ``--release``, SIGNOFF PASS on both
+     - +45.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,940
+     - :doc:`11_release_1_2`

@@ -10,36 +10,64 @@ the fragment headers. The block is one flat level, `nardoo_mcb`, on ASAP7 with a
 
 The picture is the routed design of release 1.1 (run 09, made by `make final-pictures doc-picture`): the sixteen
 byte-buffer macros in two rows along the north and south edges, the ACM table in the south-east corner, the seven
-reserved M7 bands shaded and the 96 groups of spare cells outlined in grey. `doc/placement.png` shows the placed design
-with the wires hidden, and `doc/congestion.png` the detailed route's track use by tile.
+reserved M7 bands shaded and the 96 groups of spare cells outlined in grey. Release 1.2 differs from it in 45 nets at
+the register block, which `doc/eco1.png` shows alone (`make eco-picture`). `doc/placement.png` shows the placed
+design with the wires hidden, and `doc/congestion.png` the detailed route's track use by tile.
 
-**Signed off.** Run 10 is `make signoff` from a fresh clone of commit 365d782, release 1.1, with an empty `build/`: it
-rebuilt the design from the RTL to GDS and the hand-off views, and the sign-off command (`signoff run
-signoff/nardoo_mcb.toml --release`) ended in SIGNOFF PASS with 29 checks passed, the lock and the record among them,
-and frozen, antenna, rebuilt, levels and faults having nothing to judge. Every own check passed on the same layout:
-floorplan, scan and spare-cell targets, scan shift through all 16 chains, four-state reset, equivalence of both
-netlists to the RTL, GDS stack checks, Vt mix, routed gate with the clock tree's slew, hand-off constraints and the
-timing model comparison. `signoff/pending` holds no row. The table gives the specification's targets against the
-figures of run 09, which recorded them, and whose layout run 10 rebuilt exactly. Estimates and limits of these
-figures are listed under Caveats.
+**Signed off.** Release 1.2 is a metal-only change of release 1.1: a write to a read-only register ends with
+`pslverr`, and `ID` reads `0x4E4D_0101`. Run 12 is `make signoff` from a fresh clone with an empty `build/`: it
+rebuilt release 1.1 from the RTL to GDS and its views, made the change on release 1.1's routed database from spare
+cells, and ran the sign-off command with the release bars on both configurations (`signoff/nardoo_mcb.toml` and
+`signoff/nardoo_mcb_eco1.toml`), then every own check on both layouts. Both ended in SIGNOFF PASS under `--release` (29 and 30 checks passed, the lock
+and the record among them), all 25 own checks passed, and the script printed SIGNED OFF. The table gives the
+specification's targets against the figures of run 11, which recorded release 1.2, and whose layout run 12 rebuilt
+exactly. Estimates and limits of these figures are listed under Caveats.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.40625 GHz (711.1 ps), WNS >= 0 | WNS +45.0 ps (func); TT +149.9, FF +182.0 | 09 |
-| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty | +19.9 (SS), +15.7 (TT), +6.7 ps (FF), both modes | 09 |
-| Scan shift at 100 MHz | setup and hold met | setup +5,849 ps (SS), hold as above | 09 |
-| Uncertainty and OCV | setup 21 ps, hold 8 ps, 5% derate (10% on the macros) | in the constraints; sign-off sdc check passes | 09 |
-| Port budgets | ingress 320 ps, requests and credits 390 ps, carriers 356 ps, APB 4 ns | met; port registers within 20.2 ps of the mean clock arrival (limit 35.6 ps) | 09 |
-| Throughput | >= 15.8 B/cycle per engine | 15.915 B/cycle (backlog windows; steady block rate 64.4 B/cycle) | 09 |
-| First-byte latency | <= 14 cycles | 11 cycles | 09 |
-| Instances | about 85,000 (ceiling 170,000) | 85,843 synthesized; 100,500 placed, of them 1,632 spare cells (98,868 without) | 09 |
-| Outline | about 4:3 at 56% starting utilization | die 218.484 x 165.240 um (36,102 um2, the locked goal); 56.0% at the floorplan, 60.8% after tree, repair, buffers and spare cells | 09 |
-| Static IR drop | <= 3% per rail | VDD 1.44% (10.1 mV), VSS 2.13% (14.9 mV) at 84.3 mW | 09 |
-| Vt mix | SLVT <= 25% of cells | 5.0% SLVT (5,037 of 100,500 cells) | own check, 09 |
-| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; reserved M7 bands empty | stack checks pass | own check, 09 |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations; LVS passes | 09 |
-| Scan | 16 chains, full scan | 16 chains shift end to end | own check, 09 |
-| Clock-pin slew at TT | <= 60 ps | 40.6 ps (the tree's own target at SS: every tree pin under 60 ps, worst 58.4 ps) | 09 |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.40625 GHz (711.1 ps), WNS >= 0 | WNS +45.0 ps (func); TT +148.8, FF +182.0 | 11 |
+| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty | +19.9 (SS), +15.7 (TT), +6.7 ps (FF), both modes | 11 |
+| Scan shift at 100 MHz | setup and hold met | setup +5,849 ps (SS), hold as above | 11 |
+| Uncertainty and OCV | setup 21 ps, hold 8 ps, 5% derate (10% on the macros) | in the constraints; sign-off sdc check passes | 11 |
+| Port budgets | ingress 320 ps, requests and credits 390 ps, carriers 356 ps, APB 4 ns | met; port registers within 20.2 ps of the mean clock arrival (limit 35.6 ps) | 11 |
+| Throughput | >= 15.8 B/cycle per engine | 15.915 B/cycle (backlog windows; steady block rate 64.4 B/cycle) | 11 |
+| First-byte latency | <= 14 cycles | 11 cycles | 11 |
+| Instances | about 85,000 (ceiling 170,000) | 85,843 synthesized (release 1.1); 100,500 placed, of them 1,632 spare cells (98,868 without), 20 of the spares connected by release 1.2 | 11 |
+| Outline | about 4:3 at 56% starting utilization | die 218.484 x 165.240 um (36,102 um2, the locked goal); 56.0% at the floorplan, 60.8% after tree, repair, buffers and spare cells | 11 |
+| Static IR drop | <= 3% per rail | VDD 1.44% (10.1 mV), VSS 2.13% (14.9 mV) at 84.3 mW | 11 |
+| Vt mix | SLVT <= 25% of cells | 5.0% SLVT (5,037 of 100,500 cells) | own check, 11 |
+| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; reserved M7 bands empty | stack checks pass | own check, 11 |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations; LVS passes | 11 |
+| Scan | 16 chains, full scan | 16 chains shift end to end | own check, 11 |
+| Clock-pin slew at TT | <= 60 ps | 40.6 ps (the tree's own target at SS: every tree pin under 60 ps, worst 58.4 ps) | 11 |
+| Metal-only change (release 1.2) | no cell added, removed, moved or resized; base layers kept | 0, 0, 0, 0; 45 nets routed anew; frozen base layers, ports, pins, outline, clock tree, M7 and V6 unchanged | 11 |
+
+## Release 1.2
+
+Release 1.2 is commit b6f9e0c. It changes two register loads in metal: a write to a read-only register ends with
+`pslverr` and changes nothing, and `ID` reads `0x4E4D_0101`, whose low byte is the metal revision (*Nardoo-MCB
+interface*, section APB). Release 1.1's RTL, bench, unit tests, constraints and flow scripts are as they were, and
+`make` still builds release 1.1's database bit for bit (DEF sha256 `14aa1d56...`, runs 09, 10 and 12). The change is a
+patch (`eco/eco1.patch`) that `make eco-sources` applies to a copy under `build/eco1/src`, and a layout stage
+(`eco/eco1.tcl`, `make eco-layout`) on release 1.1's final database (*Nardoo-MCB plan*, Metal-only changes):
+
+- **Logic from spares.** 20 spare cells of four groups beside the register block, 24.7 um at most from the register
+  that they feed, build the two cones. OAI21 and AOI21/AOI22 with joined inputs stand in for NAND2 and NOR2.
+- **Metal only.** No cell is added, removed, moved or resized, and the sign-off command's frozen check finds the base
+  layers, ports, pins, pin order, outline, clock tree, M7 and V6 unchanged (goals `cells_added` to `cells_resized` at
+  0). 45 nets were routed anew and no other net moved. The GDS XOR against release 1.1 differs on M1 to M6 and V1 to
+  V5, eleven masks.
+- **Proofs.** The change's netlist is proved equal to the patched RTL and to its resynthesis, and different from
+  release 1.1's RTL (`make eco1-equiv`, `make eco1-equiv-bad`). The patched bench expects `pslverr` on writes to every
+  read-only register and fails on release 1.1's RTL (`make eco1-bench-bad`).
+- **Timing.** Every figure is as release 1.1's within 1.1 ps (run 11). The worst setup path through a spare has 40.6 ps
+  at SS in the flow's timing.
+
+`make signoff` signs off both releases and runs every own check on both layouts, the abstract's router check and the
+unit tests included. The views of release 1.2 are built by `make eco1-views` into `build/eco1/views/`, with the same
+files as release 1.1's below (runs 11 and 12, `runs/11_release_1_2.rst`). The commits after b6f9e0c add the picture of
+the change, a fix to the recursive make of the change's checks (every stage stamp taken as old, so that a later `make
+eco1-views` cannot start the flow in the change's folder), the run records and the documents.
 
 ## Release 1.1
 
@@ -95,7 +123,7 @@ The views handed over, built by `make views` into `build/views/` (*Nardoo-MCB in
 | `doc/protocol_model.rst` | The protocol models and what they found |
 | `doc/constraints.rst` | Derivation of the constraints |
 | `doc/integration.rst` | Notes for the chip integration team: views, pins, power feed, bands, clocks, scan |
-| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1) |
+| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2) |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Build and test
@@ -127,7 +155,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make model` | The protocol models (outside CI) |
 
 Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
-run 10.
+run 12.
 
 ## Caveats
 
@@ -160,6 +188,11 @@ run 10.
   clock-load term is derived from this layout's clock port (*Nardoo-MCB integration notes*).
 - The spare flip-flops run on the clock of the nearest register, behind its clock gate where it has one, and the bank
   channels hold no spare (a group at a channel's mouth lies up to about 35 um from its far end).
+- Release 1.2's change costs eleven masks (M1 to M6 and V1 to V5). The router could not be kept below M6 without
+  routing some 8,000 other nets anew, so only M7 and V6 are held by the frozen check. Its hand-off SDC names
+  `spare_079_dff_1` for `core_clk` as release 1.1's does (0.88 ps offset), but `u_apb.prdata[19]` for `apb_clk` in
+  place of `u_apb.prdata[25]`: a top must take each release's own SDC. The hand-off SDC check compares worst slacks
+  without the common path credit from release 1.2 on (*Nardoo-MCB integration notes*, Hand-off constraints).
 - The abstract's corridors are on each pin's own layer, so the top reaches a pin along its track, not by a via from
   above, and the corridors rely on the design-rule width that the obstruction carries. The router check routes only
   these straight runs (*Nardoo-MCB integration notes*, Router check of the abstract).
