@@ -363,8 +363,8 @@ Tries
 * The first spare choice used only cells of each gate's own kind. It reached groups 007 and 008, 17 to 23 um west,
   with 397 um of patch wire, and 47 nets, four of them on M6. With OAI21, AOI21 and AOI22 standing in for NAND2 and
   NOR2 the patch took 297 um, 45 nets and two on M6.
-* With ``-top_routing_layer M5`` the detailed router routed anew every net with wire above M5: "8149 nets have wire
-  above the top routing layer and are routed anew". It ran 9 minutes, 16,887 nets changed on every layer, and the
+* With ``-top_routing_layer M5`` the detailed router routed anew every net with wire above M5, 8,149 of them (its
+  message is in ``tools/README.rst``). It ran 9 minutes, 16,887 nets changed on every layer, and the
   flow's timing read -29.0 ps at SS. Holding the incremental global route to M2-M4 with the design's top layer left
   for the detailed router still put 3 nets on M6. The stage routes with the design's layers, and the frozen check
   holds M7 and V6.
