@@ -7,8 +7,8 @@ cell_models = yosys -q -l $(3) -p '$(foreach lib,$(2),read_liberty -ignore_miss_
 
 # Four-state simulation of a bench, which exits 1 on $$error or a failed
 # assertion. Delays and timing checks of the cells are off for netlists.
-# $(call check_sim,TOP,INCLUDE_DIRS,FILES,LOG,PARAMETERS)
-check_sim = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -I ,$(2)) $(addprefix -G ,$(5)) \
+# $(call check_sim,TOP,INCLUDE_DIRS,FILES,LOG,PARAMETERS,DEFINES)
+check_sim = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -I ,$(2)) $(addprefix -G ,$(5)) $(addprefix -D ,$(6)) \
 	--top $(1) $(3) > $(4) 2>&1
 
 # Netlist of a layout checkpoint, through the layout tool

@@ -63,6 +63,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Release 1.3 gates registers that hold their value. The gate's enable is the registers' own load condition, their
+# synchronous reset included; the layout's scan stage ties each new gate's test enable to scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 if {$stages} {
     file delete -force $out/stages
     synthesize -stages $out/stages

@@ -7,8 +7,11 @@ THREADS ?= 4
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 
+# clock gate cell for the registers that hold their value; none by default (releases 1.1 and 1.2)
+SYNTH_CLOCK_GATE ?=
+
 # $(call synthesize,OUT_DIR,ENGINES,STAGES): netlist, reports and cells.tsv in OUT_DIR
-synthesize = gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(PLATFORM_DIR) \
+synthesize = SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(PLATFORM_DIR) \
 	$(SDC_FUNC) $(3) $(RTL) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
 # layout: OpenROAD's command line and Tcl
