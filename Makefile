@@ -28,6 +28,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include scripts/scripts.mk
 -include eco/eco.mk
+-include r13/r13.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help tech synth counts early ci signoff doc-picture FORCE
@@ -62,7 +63,7 @@ SYNTH_INPUTS := design.json $(RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(SYNTH_SCRI
 	$(STACK_LEF) $(STACK_DIR)/setRC.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(STACK_LEF)
-	$(call stamp,$@,$(SYNTH_INPUTS),ENGINES=$(ENGINES) STAGES=$(SYNTH_STAGES) $(SYNTH_VERSION))
+	$(call stamp,$@,$(SYNTH_INPUTS),ENGINES=$(ENGINES) STAGES=$(SYNTH_STAGES) $(SYNTH_VERSION)$(if $(SYNTH_CLOCK_GATE), GATE=$(SYNTH_CLOCK_GATE)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(ENGINES),$(SYNTH_STAGES))

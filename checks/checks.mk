@@ -24,7 +24,7 @@ CHECK_MODEL_LIBS := $(CHECK_SEQ_LIBS) $(foreach vt,LVT SLVT RVT, \
 CHECK_MACRO_MODELS := $(wildcard models/*.sv)
 CHECK_GATE_MODEL := tests/sim/asap7_cells.sv
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xprop xprop-bad equiv equiv-synth equiv-layout equiv-bad
+.PHONY: checks checks-bad scan-sim scan-sim-bad xprop xprop-netlist xprop-netlist-bad xprop-bad equiv equiv-synth equiv-layout equiv-bad
 
 checks: scan-sim xprop equiv
 checks-bad: scan-sim-bad xprop-bad equiv-bad
@@ -117,6 +117,31 @@ xprop: $(RTL) $(XPROP_BENCH)
 	$(call xprop_run,$(RTL),$(XPROP_DIR)/xprop.log)
 	@[ "$$(cat $(XPROP_DIR)/xprop.log.status)" -eq 0 ] && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log \
 	  && ! grep -q 'ERROR' $(XPROP_DIR)/xprop.log || { echo "xprop: FAIL"; exit 1; }
+
+# The same run on the layout's netlist, with the cell models of the scan simulation: clock gates and scan flops
+# then start from x as well, and the reset must still leave no control output unknown
+xprop-netlist: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(CHECK_GATE_MODEL) $(XPROP_BENCH)
+	@mkdir -p $(XPROP_DIR)/netlist
+	@start=$$(date +%s); \
+	$(call check_sim,xprop_tb,,$(SCAN_DIR)/cells.v $(CHECK_GATE_MODEL) $(CHECK_MACRO_MODELS) $(SCAN_DIR)/netlist.v $(XPROP_BENCH),$(XPROP_DIR)/netlist/xprop.log,ENGINES=$(ENGINES),XPROP_NETLIST); \
+	echo $$? > $(XPROP_DIR)/netlist/xprop.log.status; \
+	grep -E 'unknown|ERROR|frames|XPROP' $(XPROP_DIR)/netlist/xprop.log | head -n 40; \
+	echo "four-state simulation of $(SCAN_DIR)/netlist.v: $$(( $$(date +%s) - start )) s, exit $$(cat $(XPROP_DIR)/netlist/xprop.log.status)"
+	@[ "$$(cat $(XPROP_DIR)/netlist/xprop.log.status)" -eq 0 ] && grep -q '^XPROP PASS' $(XPROP_DIR)/netlist/xprop.log \
+	  || { echo "xprop-netlist: FAIL"; exit 1; }
+
+# The netlist with carrier 0's port gate shut must fail
+XPROP_NETLIST_BAD_SED := tests/cases/xprop_port_gate_shut.sed
+xprop-netlist-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(CHECK_GATE_MODEL) $(XPROP_BENCH) $(XPROP_NETLIST_BAD_SED)
+	@mkdir -p $(XPROP_DIR)/netlist_bad
+	sed -f $(XPROP_NETLIST_BAD_SED) $(SCAN_DIR)/netlist.v > $(XPROP_DIR)/netlist_bad/netlist.v
+	@! cmp -s $(SCAN_DIR)/netlist.v $(XPROP_DIR)/netlist_bad/netlist.v || { echo "xprop-netlist-bad: $(XPROP_NETLIST_BAD_SED) changes nothing"; exit 1; }
+	@$(call check_sim,xprop_tb,,$(SCAN_DIR)/cells.v $(CHECK_GATE_MODEL) $(CHECK_MACRO_MODELS) $(XPROP_DIR)/netlist_bad/netlist.v $(XPROP_BENCH),$(XPROP_DIR)/netlist_bad/xprop.log,ENGINES=$(ENGINES),XPROP_NETLIST); \
+	status=$$?; grep -E 'unknown|XPROP' $(XPROP_DIR)/netlist_bad/xprop.log | head -n 5; rm -f $(XPROP_DIR)/netlist_bad/netlist.v; \
+	if [ $$status -ne 0 ] && grep -q '^XPROP FAIL' $(XPROP_DIR)/netlist_bad/xprop.log \
+	  && grep -q 'car0_[a-z]* is unknown' $(XPROP_DIR)/netlist_bad/xprop.log; then \
+	  echo "xprop failed the netlist with a port gate shut, as it should"; \
+	else echo "xprop did not fail the netlist with a port gate shut"; exit 1; fi
 
 # A copy of the RTL with the reset taken off the carrier ports' valid register
 xprop-bad: $(RTL) $(XPROP_BENCH) $(XPROP_BAD_SED)

@@ -61,6 +61,9 @@ $(ECO_LAYOUT)/eco1.hash: layout-force
 $(ECO_LAYOUT)/finish.hash: layout-force
 	$(call layout_hash,$(eco1_finish_inputs),$(layout_settings))
 
+# In the recursive make on the change's folder (eco/checks.mk) LAYOUT_DIR is that folder, and its files are taken as
+# old there: the change's own rules stand only where the flow's rules do not name the same files.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
 $(ECO_LAYOUT)/5_route_eco.stamp: $(ECO_LAYOUT)/eco1.hash $(LAYOUT_DIR)/6_final.stamp
 	@mkdir -p $(ECO_LAYOUT)
 	cp $(addprefix $(LAYOUT_DIR)/,$(ECO_FLOORPLAN_FILES)) $(ECO_LAYOUT)/
@@ -78,6 +81,7 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.stamp flow/stream_gds.py $(LAYO
 	  -rd lefs='$(strip $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS))' \
 	  -rd cells='$(strip $(LAYOUT_CELL_GDS))' -rd allow_empty='$(LAYOUT_GDS_ALLOW_EMPTY)' \
 	  > $(ECO_LAYOUT)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/6_gds.log; exit 1; }
+endif
 
 eco-layout: $(ECO_LAYOUT)/6_final.stamp
 eco-gds: $(ECO_LAYOUT)/6_final.gds

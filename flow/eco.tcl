@@ -129,6 +129,12 @@ if {$rounds == 0} {
   puts "ECO: still short after $rounds rounds"
 }
 
+# Vt recovery, where the flow's settings ask for it
+if {$::env(VT_RECOVERY_MARGIN_PS) ne ""} {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+  lappend slack {*}[corner_slack 5_route_vt]
+}
+
 set wiring_faults [lindex [wiring_faults] 0]
 detailed_route -check_only -output_drc $drc_file
 set violations [drc_count $drc_file]

@@ -18,11 +18,14 @@ PICTURE_TOOL ?= openroad
 # technology LEF, RC and tracks without M8 and M9)
 LAYOUT_PLATFORM ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR),build/tech/asap7)
 LAYOUT_TECH_LEF ?= $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef
-LAYOUT_CELL_LEFS ?= $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# Cell libraries by Vt: LVT and SLVT for releases 1.1 and 1.2; release 1.3 adds
+# RVT for the recovery on slack after routing
+LAYOUT_VTS ?= LVT SLVT
+layout_vt_suffix = $(patsubst %VT,%,$(1))
+LAYOUT_CELL_LEFS ?= $(foreach vt,$(LAYOUT_VTS),$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(call layout_vt_suffix,$(vt))_1x_220121a.lef)
 LAYOUT_MACRO_LEFS ?= $(LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef $(LAYOUT_PLATFORM)/lef/fakeram7_256x32.lef
 LAYOUT_LIB_DIR ?= $(LAYOUT_PLATFORM)/lib/NLDM
-layout_libs = $(foreach vt,LVT SLVT,\
+layout_libs = $(foreach vt,$(LAYOUT_VTS),\
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -36,6 +39,8 @@ LAYOUT_TRACKS_TCL ?= $(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
 LAYOUT_RC_TCL ?= $(LAYOUT_PLATFORM)/setRC.tcl
 LAYOUT_TAP_CELL ?= TAPCELL_ASAP7_75t_L
 LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
+# Setup slack that the Vt recovery after routing leaves (ps); empty: no recovery
+LAYOUT_VT_RECOVERY_MARGIN_PS ?=
 
 # Every stage sets its thread count to LAYOUT_THREADS; LAYOUT_CPUS (such as
 # 0-7) also binds the run to those cores.
@@ -46,9 +51,10 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   LIBS_SLOW='$(strip $(LAYOUT_LIBS_SLOW))' LIBS_FAST='$(strip $(LAYOUT_LIBS_FAST))' \
   LIBS_TYPICAL='$(strip $(LAYOUT_LIBS_TYPICAL))' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
-  TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+  TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
-  $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)
+  $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 
 # $(call layout_stage,SCRIPT,LOG)
@@ -145,15 +151,14 @@ layout-clean:
 
 LAYOUT_KLAYOUT ?= klayout
 LAYOUT_LYT ?= $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
-LAYOUT_CELL_GDS ?= $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_CELL_GDS ?= $(foreach vt,$(LAYOUT_VTS),$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(call layout_vt_suffix,$(vt))_220121a.gds)
 # Neither SRAM model has a layout in the kit
 LAYOUT_GDS_ALLOW_EMPTY ?= fake.*
 VIEWS_DIR ?= build/views
 
 cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
-eco_inputs = flow/eco.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+eco_inputs = flow/eco.tcl flow/vt_recovery.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
   $(LAYOUT_LIBS_TYPICAL)
 

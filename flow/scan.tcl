@@ -48,4 +48,44 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $swapped flip-flops swapped, [dict size $kept] kept in reset synchronizers: [lsort [dict keys $kept]]"
 
+# Clock gates added by synthesis
+#
+# Synthesis ties the test enable of each gate that it adds low. Those gates get
+# scan_en on their test enable, as the RTL's own gates have it, so that their
+# flip-flops shift; tie cells left without a load go.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]: clock gate with its test enable open"
+  }
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName]: clock gate test enable on [$net getName], neither scan_en nor a tie low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  dict set ties [[$driver getInst] getName] [$driver getInst]
+  incr opened
+}
+set removed 0
+dict for {name tie} $ties {
+  set net [[$tie findITerm L] getNet]
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Scan: $opened clock gates of synthesis on scan_en, $removed tie cells removed"
+
 write_checkpoint_files 2_scan

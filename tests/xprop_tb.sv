@@ -58,9 +58,13 @@ module xprop_tb #(
     end
   end
 
+`ifdef XPROP_NETLIST
+  nardoo_mcb dut (
+`else
   nardoo_mcb #(
     .ENGINES(ENGINES)
   ) dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),

@@ -1,0 +1,77 @@
+# Release 1.3's own checks: the netlist checks on its layout against the patched RTL, the layout checks on its final
+# files, and its hand-off views. Each runs the project's own target in the release's folders.
+
+R13_SCAN_DIR := $(R13_DIR)/dft/scan
+R13_XPROP_DIR := $(R13_DIR)/xprop
+R13_EQUIV_DIR = $(shell mkdir -p $(R13_DIR)/equiv && readlink -f $(R13_DIR)/equiv)
+r13_check_vars = $(r13_vars) SCAN_DIR=$(R13_SCAN_DIR) XPROP_DIR=$(R13_XPROP_DIR) EQUIV_DIR=$(R13_EQUIV_DIR)
+
+# One clock gate of synthesis opened for good: its registers then load every cycle
+R13_EQUIV_BAD_SED := tests/cases/equiv_clock_gate_open.sed
+
+R13_CHECKS := r13-floorplan r13-spare-clocks r13-scan-sim r13-xprop r13-xprop-netlist r13-equiv r13-equiv-bad \
+	r13-stack r13-vt-mix r13-route-gate r13-check-handoff-sdc r13-model-compare r13-check-abstract-route r13-lef
+
+.PHONY: r13-checks r13-views $(R13_CHECKS) r13-equiv-synth r13-equiv-layout
+
+r13-checks: $(R13_CHECKS)
+
+# one tool run at a time, each at THREADS
+.NOTPARALLEL: r13-checks r13-equiv
+
+r13-views: r13-gds
+	$(MAKE) $(r13_check_vars) views
+
+r13-check-handoff-sdc: r13-views
+	$(MAKE) $(r13_check_vars) check-handoff-sdc
+
+r13-model-compare: r13-views
+	$(MAKE) $(r13_check_vars) model-compare
+
+r13-check-abstract-route: r13-views
+	$(MAKE) $(r13_check_vars) check-abstract-route
+
+# The top reads release 1.3 through release 1.1's abstract: the two must be the same file
+r13-lef: r13-views
+	@test -f $(VIEWS_DIR)/$(TOP).lef || { echo "r13-lef: no $(VIEWS_DIR)/$(TOP).lef: make views first"; exit 1; }
+	cmp $(VIEWS_DIR)/$(TOP).lef $(R13_VIEWS_DIR)/$(TOP).lef
+	@echo "release 1.3's LEF is byte for byte release 1.1's"
+
+# scan shift through every chain, four-state reset on the patched RTL and on the layout's netlist
+r13-scan-sim: r13-layout
+	$(MAKE) $(r13_check_vars) scan-sim
+
+r13-xprop: $(ECO_SRC)/patched.stamp
+	$(MAKE) $(r13_check_vars) xprop
+
+r13-xprop-netlist: r13-layout
+	$(MAKE) $(r13_check_vars) xprop-netlist
+
+# equivalence to the patched RTL, clock gates included
+r13-equiv: r13-equiv-synth r13-equiv-layout
+
+r13-equiv-synth: r13-synth
+	$(MAKE) $(r13_check_vars) equiv-synth
+
+r13-equiv-layout: r13-layout
+	$(MAKE) $(r13_check_vars) equiv-layout
+
+r13-equiv-bad: r13-synth
+	$(MAKE) $(r13_check_vars) equiv-bad EQUIV_BAD_SED=$(R13_EQUIV_BAD_SED)
+
+# layout checks on the final files
+r13-floorplan: r13-layout
+	$(CHECK_PYTHON) scripts/check_floorplan.py --layout $(R13_LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) --flow flow \
+	  --def $(R13_LAYOUT_DIR)/6_final.def --chains $(R13_LAYOUT_DIR)/4_cts_scan_chains.txt
+
+r13-spare-clocks: r13-layout
+	$(MAKE) $(r13_check_vars) spare-clocks
+
+r13-stack: r13-gds
+	$(CHECK_PYTHON) scripts/check_stack_gds.py $(R13_LAYOUT_DIR)/6_final.gds --bands $(R13_LAYOUT_DIR)/bands.txt
+
+r13-vt-mix: r13-layout
+	$(CHECK_PYTHON) scripts/check_vt_mix.py $(R13_LAYOUT_DIR)/6_final.def
+
+r13-route-gate: r13-layout
+	$(CHECK_PYTHON) scripts/check_route.py --reports $(R13_LAYOUT_DIR)/reports

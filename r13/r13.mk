@@ -1,0 +1,37 @@
+# Release 1.3: release 1.2's function in a new layout that draws less power
+#
+# The RTL is release 1.2's, the patched copy that make eco-sources writes, and the flow is the project's own, run
+# in build/r13 with the settings below: synthesis gates the clocks of registers that hold their value, and after
+# routing the cells with setup slack to spare take RVT masters. Floorplan, pins, grid and spares follow the same
+# scripts as release 1.1, so the outline, pins and abstract stay as they are.
+
+R13_DIR := build/r13
+R13_SYNTH_DIR := $(R13_DIR)/synth
+R13_LAYOUT_DIR := $(R13_DIR)/layout
+R13_VIEWS_DIR := $(R13_DIR)/views
+R13_CLOCK_GATE := ICGx1_ASAP7_75t_L
+R13_VTS := LVT SLVT RVT
+R13_DONT_USE := $(LAYOUT_DONT_USE) *_ASAP7_75t_R
+R13_VT_MARGIN_PS := 25
+
+r13_vars = --no-print-directory SYNTH_DIR=$(R13_SYNTH_DIR) RTL='$(ECO_RTL)' SYNTH_CLOCK_GATE=$(R13_CLOCK_GATE) \
+	LAYOUT_DIR=$(R13_LAYOUT_DIR) LAYOUT_NETLIST=$(R13_SYNTH_DIR)/$(TOP).v VIEWS_DIR=$(R13_VIEWS_DIR) \
+	LAYOUT_VTS='$(R13_VTS)' LAYOUT_DONT_USE='$(R13_DONT_USE)' LAYOUT_VT_RECOVERY_MARGIN_PS=$(R13_VT_MARGIN_PS)
+
+.PHONY: r13-synth r13-place r13-route r13-layout r13-gds
+
+r13-synth: $(ECO_SRC)/patched.stamp
+	$(MAKE) $(r13_vars) synth
+
+r13-place: r13-synth
+	$(MAKE) $(r13_vars) place
+
+r13-route: r13-synth
+	$(MAKE) $(r13_vars) route
+
+r13-layout: r13-synth
+	$(MAKE) $(r13_vars) finish
+
+r13-gds: r13-synth
+	$(MAKE) $(r13_vars) finish gds
+-include r13/checks.mk
