@@ -65,15 +65,22 @@ if {[llength $gates]} {
 
 # Release 1.3 gates registers that hold their value. The gate's enable is the registers' own load condition, their
 # synchronous reset included; the layout's scan stage ties each new gate's test enable to scan_en.
+set power {}
 if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
     set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 }
 
+# A weight on power lets bits with enables of their own share one gate and keep their multiplexers, as the engines'
+# slot bytes do, which no gate of one enable covers.
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+    set power [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+
 if {$stages} {
     file delete -force $out/stages
-    synthesize -stages $out/stages
+    synthesize -stages $out/stages {*}$power
 } else {
-    synthesize
+    synthesize {*}$power
 }
 
 # flat netlist, instance names led by their unit's path, and reports
