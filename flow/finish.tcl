@@ -13,8 +13,13 @@ file mkdir $report_dir
 # Fill
 #
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them. The half-site filler closes every gap.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# the wires above them. The half-site filler closes every gap, and each Vt's
+# implant takes fillers of its own.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {[[ord::get_db] findMaster FILLER_ASAP7_75t_R] ne "NULL"} {
+  lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+filler_placement $fillers
 global_connect
 
 # Every site of every row taken

@@ -41,6 +41,8 @@ LAYOUT_TAP_CELL ?= TAPCELL_ASAP7_75t_L
 LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
 # Setup slack that the Vt recovery after routing leaves (ps); empty: no recovery
 LAYOUT_VT_RECOVERY_MARGIN_PS ?=
+# Floorplan DEF whose pins a new layout keeps; empty: the pins are placed here
+LAYOUT_PIN_DEF ?=
 
 # Every stage sets its thread count to LAYOUT_THREADS; LAYOUT_CPUS (such as
 # 0-7) also binds the run to those cores.
@@ -52,7 +54,7 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   LIBS_TYPICAL='$(strip $(LAYOUT_LIBS_TYPICAL))' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)'
+  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
   $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
@@ -75,7 +77,7 @@ endef
 
 floorplan_inputs = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/views.tcl flow/scan_cells.tcl \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
-  $(LAYOUT_TRACKS_TCL)
+  $(LAYOUT_TRACKS_TCL) $(LAYOUT_PIN_DEF)
 pdn_inputs = flow/pdn.tcl flow/views.tcl
 scan_inputs = flow/scan.tcl flow/scan_cells.tcl flow/views.tcl
 place_inputs = flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/place_reports.tcl flow/views.tcl \

@@ -111,7 +111,50 @@ foreach name $pin_layers {
 }
 set_pin_length -hor_length [expr {$horizontal_length * $um}] -ver_length [expr {$vertical_length * $um}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $corner
+# A new layout of an earlier release's design keeps that release's pins: each
+# pin takes the layer, shape and place that the earlier floorplan's DEF gives
+# it, because place_pins places them anew for another netlist.
+if {$::env(PIN_PLACEMENT_DEF) eq ""} {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $corner
+} else {
+  set handle [open $::env(PIN_PLACEMENT_DEF)]
+  set text [read $handle]
+  close $handle
+  set first [string first "\nPINS " $text]
+  set last [string first "\nEND PINS" $text]
+  if {$first < 0 || $last < 0} {
+    error "no PINS section in $::env(PIN_PLACEMENT_DEF)"
+  }
+  set kept_pins {}
+  foreach record [lrange [split [string range $text $first $last] ";"] 1 end-1] {
+    if {![regexp {^\s*- (\S+) \+ NET .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
+        $record -> name layer x1 y1 x2 y2 x y]} {
+      error "unread pin in $::env(PIN_PLACEMENT_DEF): [string trim $record]"
+    }
+    dict set kept_pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $kept_pins $name]} {
+      error "pin $name is not in $::env(PIN_PLACEMENT_DEF)"
+    }
+    lassign [dict get $kept_pins $name] layer x1 y1 x2 y2
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    dict unset kept_pins $name
+  }
+  if {[dict size $kept_pins] > 0} {
+    error "pins of $::env(PIN_PLACEMENT_DEF) that the netlist lacks: [dict keys $kept_pins]"
+  }
+  puts "Pins: every pin placed as in $::env(PIN_PLACEMENT_DEF)"
+}
 
 # Pin corridors
 #

@@ -3,16 +3,16 @@
 # Logic cells off the clock network take the RVT twin of their master where the
 # slow corner's setup slack through them allows, and SLVT cells the LVT twin.
 # The twins share every pin and wire shape and differ only in the implant
-# layers, so the wiring stays as routed. Flip-flops and clock gates keep their
-# Vt: an RVT flip-flop takes about a third more energy at its clock pin than
-# the LVT one. Spare cells keep theirs too, for the metal fixes.
+# layers, so the wiring stays as routed. Clock gates and flip-flops on running
+# clocks keep their Vt: an RVT flip-flop takes about a third more energy at its
+# clock pin than the LVT one. Spare cells keep theirs too, for the metal fixes.
 #
 # Swaps go in rounds from the most slack down. After each round the cells of
 # that round whose slack fell below the margin, or whose net broke a slew or
 # capacitance limit, take their master back.
 
 set vt_margin_ps $::env(VT_RECOVERY_MARGIN_PS)
-set vt_rounds {300 200 140 100 70 50}
+set vt_rounds {300 200 140 100 70 50 35}
 
 proc vt_twin {master_name vt} {
   if {![regsub {_ASAP7_75t_(L|SL|R)$} $master_name "_ASAP7_75t_$vt" twin]} {
@@ -37,6 +37,19 @@ proc slack_ps {pin} {
   return $slack
 }
 
+# A flip-flop behind a clock gate that synthesis added is clocked only in the
+# cycles in which it loads, so its clock pin's energy hardly counts. These
+# flip-flops may take RVT like logic; their slack is that at D and at QN.
+proc gated_by_synthesis {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+    && [string match *clockgate* [[$driver getInst] getName]]}]
+}
+
 # Candidates: logic cells with a liberty twin, off the clock network
 set db [ord::get_db]
 set candidates {}
@@ -46,7 +59,16 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
     continue
   }
-  if {[regexp {^(DFF|SDF|ICG|TIE|TAP|FILL|DECAP)} $name]} {
+  if {[regexp {^SDF} $name]} {
+    if {[gated_by_synthesis $inst]} {
+      set vt [vt_of $name]
+      if {$vt ne "" && $vt ne "R"} {
+        lappend candidates [list $inst [get_pins -quiet [list [$inst getName]/QN [$inst getName]/D]]]
+      }
+    }
+    continue
+  }
+  if {[regexp {^(DFF|ICG|TIE|TAP|FILL|DECAP)} $name]} {
     continue
   }
   set vt [vt_of $name]
@@ -113,6 +135,39 @@ proc electrical_violators {} {
   return $drivers
 }
 
+# Swapped cells on the nets of paths below the floor. A swap also slows the
+# cell that drives it, through its larger input pin, on paths that the cell's
+# own slack does not show.
+proc cells_on_late_paths {floor} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -quiet -of_objects $net] {
+          dict set cells [string map {\\ {}} [get_full_name [get_cells -of_objects $load]]] 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# An RVT flip-flop asks for more hold at D than the LVT one
+proc hold_short {inst} {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set slack [get_property [get_pins [$inst getName]/D] slack_min]
+  return [expr {[string is double -strict $slack] && $slack < $::vt_hold_margin_ps}]
+}
+set vt_hold_margin_ps 5
+
+# The recovery leaves the worst setup slack where it was, or at the margin
+set start_wns_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+set floor_ps [expr {min($vt_margin_ps, $start_wns_ps) - 0.5}]
+puts [format "Vt recovery: worst setup %.1f ps before, kept above %.1f ps" $start_wns_ps $floor_ps]
+
 set before_violators [electrical_violators]
 set masters_before {}
 foreach candidate $candidates {
@@ -143,14 +198,18 @@ foreach threshold $vt_rounds {
 
   # Back off where the round cost too much
   set reverted 0
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     set violators [electrical_violators]
+    set late {}
+    if {[sta::worst_slack_cmd max] * 1e12 < $floor_ps} {
+      set late [cells_on_late_paths $floor_ps]
+    }
     set kept {}
     set back 0
     foreach item $round {
       lassign $item inst outputs old
       set plain [string map {\\ {}} [$inst getName]]
-      if {[cell_slack $outputs] < $vt_margin_ps
+      if {[cell_slack $outputs] < $vt_margin_ps || [dict exists $late $plain] || [hold_short $inst]
           || ([dict exists $violators $plain] && ![dict exists $before_violators $plain])} {
         $inst swapMaster [$db findMaster $old]
         incr back

@@ -10,28 +10,33 @@ R13_SYNTH_DIR := $(R13_DIR)/synth
 R13_LAYOUT_DIR := $(R13_DIR)/layout
 R13_VIEWS_DIR := $(R13_DIR)/views
 R13_CLOCK_GATE := ICGx1_ASAP7_75t_L
+R13_POWER_WEIGHT := 1
 R13_VTS := LVT SLVT RVT
-R13_DONT_USE := $(LAYOUT_DONT_USE) *_ASAP7_75t_R
+R13_DONT_USE := $(LAYOUT_DONT_USE) *_ASAP7_75t_R ICG*_ASAP7_75t_SL
 R13_VT_MARGIN_PS := 25
 
-r13_vars = --no-print-directory SYNTH_DIR=$(R13_SYNTH_DIR) RTL='$(ECO_RTL)' SYNTH_CLOCK_GATE=$(R13_CLOCK_GATE) \
+# release 1.1's floorplan, whose pins the new layout keeps
+R13_PIN_DEF := $(LAYOUT_DIR)/1_floorplan.def
+
+r13_vars = --no-print-directory SYNTH_DIR=$(R13_SYNTH_DIR) RTL='$(ECO_RTL)' SYNTH_CLOCK_GATE=$(R13_CLOCK_GATE) SYNTH_POWER_WEIGHT=$(R13_POWER_WEIGHT) \
 	LAYOUT_DIR=$(R13_LAYOUT_DIR) LAYOUT_NETLIST=$(R13_SYNTH_DIR)/$(TOP).v VIEWS_DIR=$(R13_VIEWS_DIR) \
-	LAYOUT_VTS='$(R13_VTS)' LAYOUT_DONT_USE='$(R13_DONT_USE)' LAYOUT_VT_RECOVERY_MARGIN_PS=$(R13_VT_MARGIN_PS)
+	LAYOUT_VTS='$(R13_VTS)' LAYOUT_DONT_USE='$(R13_DONT_USE)' LAYOUT_VT_RECOVERY_MARGIN_PS=$(R13_VT_MARGIN_PS) \
+	LAYOUT_PIN_DEF=$(R13_PIN_DEF)
 
 .PHONY: r13-synth r13-place r13-route r13-layout r13-gds
 
 r13-synth: $(ECO_SRC)/patched.stamp
 	$(MAKE) $(r13_vars) synth
 
-r13-place: r13-synth
+r13-place: r13-synth $(LAYOUT_DIR)/1_floorplan.stamp
 	$(MAKE) $(r13_vars) place
 
-r13-route: r13-synth
+r13-route: r13-synth $(LAYOUT_DIR)/1_floorplan.stamp
 	$(MAKE) $(r13_vars) route
 
-r13-layout: r13-synth
+r13-layout: r13-synth $(LAYOUT_DIR)/1_floorplan.stamp
 	$(MAKE) $(r13_vars) finish
 
-r13-gds: r13-synth
+r13-gds: r13-synth $(LAYOUT_DIR)/1_floorplan.stamp
 	$(MAKE) $(r13_vars) finish gds
 -include r13/checks.mk

@@ -50,6 +50,17 @@ eco_signoff_step() {
   SIGNOFF_CONFIG=signoff/nardoo_mcb_eco1.toml signoff_step "$@"
 }
 
+r13_signoff_step() {
+  SIGNOFF_CONFIG=signoff/nardoo_mcb_r13.toml signoff_step "$@"
+}
+
+# the background flow's exit status
+r13_flow_done() {
+  wait "$r13_flow"
+  cat build/ci/r13-flow.log | tail -n 20
+  [ "$(cat build/ci/r13-flow.status 2>/dev/null)" = 0 ]
+}
+
 # technology set-up and the project's own checks on known inputs
 step tech make tech
 step stack-check-cases python3 tests/stack_check_cases.py
@@ -73,15 +84,22 @@ step eco-bench-bad make eco1-bench-bad
 step eco-unit make eco1-unit
 step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
+# Release 1.3's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
+# release 1.1's, each layout on its own cores. It keeps release 1.1's pins, so release 1.1's floorplan comes first.
+step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-7}
+( make r13-gds LAYOUT_THREADS=6 LAYOUT_CPUS=${R13_CPUS:-8-13} > build/ci/r13-flow.log 2>&1; echo $? > build/ci/r13-flow.status ) &
+r13_flow=$!
+step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
+
 # synthesis, layout at full size, checks on the placed design
 step synth make synth
-step place make place
+step place make place LAYOUT_CPUS=${BASE_CPUS:-0-7}
 step check-floorplan make check-floorplan
 step check-floorplan-spares-bad make check-floorplan-spares-bad
 step signoff-early signoff_step build/signoff/ci_early --early build/nardoo_mcb/layout/3_place.def
 
 # the rest of the flow through detailed routing, then the gates on the routed design
-step route make finish gds
+step route make finish gds LAYOUT_CPUS=${BASE_CPUS:-0-7}
 step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
 step stack-checks python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gds \
   --bands build/nardoo_mcb/layout/bands.txt
@@ -115,6 +133,18 @@ step eco-route-gate make eco1-route-gate
 step eco-synth make eco1-synth
 step eco-equivalence make eco1-equiv
 step eco-equivalence-differs make eco1-equiv-bad
+
+# release 1.3: its flow's result, the gates on its routed design, and its netlist proved equal to the patched RTL,
+# clock gates included, with the bad case of an opened gate
+step r13-flow r13_flow_done
+step r13-route-gate make r13-route-gate
+step r13-stack make r13-stack
+step r13-vt-mix make r13-vt-mix
+step r13-equivalence make r13-equiv
+step r13-equivalence-bad make r13-equiv-bad
+step r13-scan-shift make r13-scan-sim
+step r13-four-state make r13-xprop-netlist
+step r13-four-state-bad make xprop-netlist-bad
 
 echo
 if [ "$failed" -ne 0 ]; then
