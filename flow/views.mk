@@ -13,6 +13,9 @@ VIEW_MODES := func shift
 view_stem := $(VIEWS_DIR)/$(LAYOUT_DESIGN)
 view_final := $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_SDC_PROCS ?= /opt/signoff/sdc.tcl
+# Clocks whose hand-off reference register must be a port register (release
+# 1.3); empty for releases 1.1 and 1.2, which may name any register
+VIEWS_PORT_REFERENCE ?=
 
 # $(call views_stage,SCRIPT,LOG,VARIABLES): a layout session logged under VIEWS_DIR
 define views_stage
@@ -23,8 +26,8 @@ define views_stage
 	  > $(VIEWS_DIR)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: views check-handoff-sdc check-handoff-sdc-bad check-handoff-reference-bad model-compare model-compare-bad \
-  check-abstract-bad
+.PHONY: views check-handoff-sdc check-handoff-sdc-bad check-handoff-reference-bad check-handoff-reference-spare-bad \
+  model-compare model-compare-bad check-abstract-bad
 
 views: $(view_stem).gds $(view_stem).lef $(foreach corner,$(VIEW_CORNERS),$(view_stem)_$(corner).lib) \
   $(view_stem).v $(view_stem).spef $(foreach mode,$(VIEW_MODES),$(view_stem)_$(mode).sdc)
@@ -49,10 +52,11 @@ $(view_stem).lef: $(view_final) $(LAYOUT_DIR)/bands.txt flow/views_abstract.tcl 
 # Hand-off constraints; the function mode's run also writes the budgets at a
 # wrapper's ports for the timing model's comparison.
 $(view_stem)_func.sdc: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SDC) $(SIGNOFF_SDC_PROCS)
-	$(call views_stage,flow/views_sdc.tcl,views_sdc_func,VIEW_MODE=func VIEW_TOP_DIR='$(VIEWS_WORK)')
+	$(call views_stage,flow/views_sdc.tcl,views_sdc_func,VIEW_MODE=func VIEW_TOP_DIR='$(VIEWS_WORK)' \
+	  VIEW_PORT_REFERENCE='$(VIEWS_PORT_REFERENCE)')
 
 $(view_stem)_shift.sdc: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SHIFT_SDC) $(SIGNOFF_SDC_PROCS)
-	$(call views_stage,flow/views_sdc.tcl,views_sdc_shift,VIEW_MODE=shift)
+	$(call views_stage,flow/views_sdc.tcl,views_sdc_shift,VIEW_MODE=shift VIEW_PORT_REFERENCE='$(VIEWS_PORT_REFERENCE)')
 
 # Timing models, written from the function mode's hand-off constraints
 $(view_stem)_%.lib: $(view_final) flow/views_model.tcl flow/views.tcl $(view_stem)_func.sdc
@@ -77,6 +81,27 @@ check-handoff-reference-bad: $(view_final) flow/views_sdc.tcl flow/views.tcl $(L
 	  grep -o 'at_mean_arrival [a-z_]* gives .*' $(REFERENCE_BAD_LOG); \
 	  echo "the hand-off SDC writer refused the bad query, as it should"; \
 	else tail -5 $(REFERENCE_BAD_LOG); echo "the hand-off SDC writer failed for another reason"; exit 1; fi
+
+# A clock that needs a port register for its reference must never get a spare
+# flip-flop; the bad copy of the writer takes its candidates from the spares.
+# Without VIEWS_PORT_REFERENCE (releases 1.1 and 1.2) it runs with core_clk.
+REFERENCE_SPARE_BAD_DIR := $(VIEWS_WORK)/reference_spare_bad
+REFERENCE_SPARE_BAD_LOG := $(VIEWS_DIR)/logs/views_sdc_reference_spare_bad.log
+
+check-handoff-reference-spare-bad: $(view_final) flow/views_sdc.tcl flow/views.tcl $(LAYOUT_SDC) \
+  tests/cases/reference_spare.sed
+	@mkdir -p $(REFERENCE_SPARE_BAD_DIR) $(VIEWS_DIR)/logs
+	sed -f tests/cases/reference_spare.sed flow/views_sdc.tcl > $(REFERENCE_SPARE_BAD_DIR)/views_sdc.tcl
+	cp flow/views.tcl $(REFERENCE_SPARE_BAD_DIR)/views.tcl
+	@if cmp -s flow/views_sdc.tcl $(REFERENCE_SPARE_BAD_DIR)/views_sdc.tcl; then echo "the edit changed nothing"; exit 1; fi
+	@if $(layout_env) VIEWS_DIR='$(REFERENCE_SPARE_BAD_DIR)' VIEWS_WORK='$(REFERENCE_SPARE_BAD_DIR)' VIEW_MODE=func \
+	  VIEW_PORT_REFERENCE='$(or $(VIEWS_PORT_REFERENCE),core_clk)' \
+	  $(layout_pin) $(LAYOUT) -exit $(REFERENCE_SPARE_BAD_DIR)/views_sdc.tcl > $(REFERENCE_SPARE_BAD_LOG) 2>&1; then \
+	  echo "the hand-off SDC writer named a spare flip-flop as reference register"; exit 1; \
+	elif grep -q 'the reference register spare_[^ ]* is a spare flip-flop' $(REFERENCE_SPARE_BAD_LOG); then \
+	  grep -o '[a-z_]*: the reference register spare_[^ ]* is a spare flip-flop' $(REFERENCE_SPARE_BAD_LOG); \
+	  echo "the hand-off SDC writer refused the spare flip-flop, as it should"; \
+	else tail -5 $(REFERENCE_SPARE_BAD_LOG); echo "the hand-off SDC writer failed for another reason"; exit 1; fi
 
 # Hand-off constraints against the project's: worst setup and hold of each
 # mode and corner within 0.5 ps, and of every port within 1 ps, each widened

@@ -72,6 +72,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
     all_inputs all_outputs all_clocks all_registers} {
   recorder alias $command query $command
 }
+recorder alias set_input_delay budget_delay set_input_delay
+recorder alias set_output_delay budget_delay set_output_delay
 
 # The sign-off command's SDC procedures are the one file that the SDC may
 # source.
@@ -118,6 +120,102 @@ proc lowest {scores} {
   return [lindex [lsort -real -index 0 [lsort -index 1 [lmap {name score} $scores {list $score $name}]]] 0]
 }
 
+# Registers at the ports
+#
+# From release 1.3 the reference of the clocks in VIEW_PORT_REFERENCE must be
+# a register that takes its data from an input, or gives it to an output,
+# whose budget counts from the clock. A metal-only change may wire up a spare
+# flip-flop, and its clock pin with it, so a spare never qualifies. The scan
+# ports are left out, because the ends of a chain are registers of the logic
+# inside.
+set port_reference_clocks [expr {[info exists ::env(VIEW_PORT_REFERENCE)] ? $::env(VIEW_PORT_REFERENCE) : ""}]
+set budget_ports {}
+
+proc note_budget {command args} {
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  dict lappend ::budget_ports $clock [lindex $args end]
+  return ""
+}
+
+proc instance_of {name} {
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+# Clock pins of the port registers, from the clock's register clock pins
+proc port_registers {clock clock_pins} {
+  if {![dict exists $::budget_ports $clock]} {
+    error "$::source_sdc gives $clock no port budget"
+  }
+  set registers {}
+  foreach name $clock_pins {
+    dict set registers [instance_of $name] $name
+  }
+  set inputs {}
+  set outputs {}
+  foreach token [lsort -unique [dict get $::budget_ports $clock]] {
+    foreach port [uplevel #0 [string range $token 1 end-1]] {
+      if {[string match scan_* [get_full_name $port]]} {
+        continue
+      }
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+  }
+
+  set found {}
+  if {[llength $inputs] > 0} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      set instance [instance_of [get_full_name $pin]]
+      if {[dict exists $registers $instance]} {
+        dict set found [dict get $registers $instance] 1
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      set name [get_full_name $pin]
+      if {[dict exists $registers [instance_of $name]] && [dict get $registers [instance_of $name]] eq $name} {
+        dict set found $name 1
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "no register of $clock at its [llength $inputs] inputs and [llength $outputs] outputs"
+  }
+  puts "$clock: [dict size $found] registers at [llength $inputs] inputs and [llength $outputs] outputs"
+  return $found
+}
+
+# Largest gap between a register's early and late arrivals and theirs
+proc arrival_gap {own_pins times} {
+  tcl::mathfunc::max {*}[concat {*}[lmap {corner label} $::corner_labels {
+    lassign [dict get $own_pins $corner] own early late
+    lassign [dict get $times $corner] pin_early pin_late
+    list [expr {abs($pin_early - $early)}] [expr {abs($pin_late - $late)}]
+  }]]
+}
+
+# {early late gap}: the moves of a register's budgets to theirs, to 0.01 ps,
+# and the largest gap that the moves leave
+proc moved_offset {own_pins times} {
+  set moves {}
+  set gap 0.0
+  foreach index {1 2} {
+    set offsets [lmap {corner label} $::corner_labels {
+      expr {[lindex [dict get $own_pins $corner] $index] - [lindex [dict get $times $corner] $index-1]}
+    }]
+    set move [expr {round(50 * ([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets])) / 100.0}]
+    lappend moves $move
+    foreach offset $offsets {
+      set gap [expr {max($gap, abs($offset - $move))}]
+    }
+  }
+  return [list {*}$moves $gap]
+}
+
 proc reference_pin {clock} {
   set arrivals [register_arrivals $clock]
   if {[dict size $arrivals] == 0} {
@@ -159,20 +257,45 @@ proc reference_pin {clock} {
   }
 
   # The one register for every corner
+  set at_ports [expr {$clock in $::port_reference_clocks}]
   lassign [lowest [dict map {name times} $arrivals {
-    tcl::mathfunc::max {*}[concat {*}[lmap {corner label} $::corner_labels {
-      lassign [dict get $own_pins $corner] own early late
-      lassign [dict get $times $corner] pin_early pin_late
-      list [expr {abs($pin_early - $early)}] [expr {abs($pin_late - $late)}]
-    }]]
+    arrival_gap $own_pins $times
   }]] gap name
+
+  # A port register seldom lies as near theirs. Its budgets are moved by their
+  # arrival less its own, early and late, midway between the corners, so that
+  # they count from where sign-off's do, and we take the register that is then
+  # nearest. What is left over is the offset that the checks allow.
+  if {$at_ports} {
+    set ports [port_registers $clock [dict keys $arrivals]]
+    set candidates [dict filter $arrivals script {name times} {dict exists $ports $name}]
+    lassign [lowest [dict map {name times} $candidates {
+      lindex [moved_offset $own_pins $times] 2
+    }]] offset name
+    if {[string match spare_* $name]} {
+      error "$clock: the reference register $name is a spare flip-flop, which a metal-only change may use"
+    }
+    if {![dict exists $ports $name]} {
+      error "$clock: the reference register $name is not at the clock's ports"
+    }
+    set gap [arrival_gap $own_pins [dict get $arrivals $name]]
+    set moves [lrange [moved_offset $own_pins [dict get $arrivals $name]] 0 1]
+    dict set ::shifts $clock $moves
+  }
 
   lappend ::output "# $clock: at_mean_arrival gives these pins at SS, TT and FF, each timed alone:"
   foreach {corner label} $::corner_labels {
     lappend ::output "#   $label [lindex [dict get $own_pins $corner] 0]"
   }
-  lappend ::output [format "# and this file names %s, whose clock arrives within %.2f ps of theirs," $name $gap]
-  lappend ::output "# early and late. Clock arrival there, early/late, and the mean of the registers (ps):"
+  if {!$at_ports} {
+    lappend ::output [format "# and this file names %s, whose clock arrives within %.2f ps of theirs," $name $gap]
+    lappend ::output "# early and late. Clock arrival there, early/late, and the mean of the registers (ps):"
+  } else {
+    lappend ::output "# The reference of $clock must be a register at its ports, and its budgets are moved by"
+    lappend ::output [format "# their arrival less its own, %+.2f ps early and %+.2f ps late. This file names" {*}$moves]
+    lappend ::output [format "# %s, %.2f ps off theirs unmoved, whose clock arrives within %.2f ps of theirs," $name $gap $offset]
+    lappend ::output "# early and late, once moved. Clock arrival there, early/late, and the mean of the registers (ps):"
+  }
   set times [dict get $arrivals $name]
   foreach {corner label} $::corner_labels {
     lassign [dict get $times $corner] early late
@@ -189,18 +312,32 @@ proc corner_figure {clock args} {
 }
 recorder alias mean_clock_arrival corner_figure
 
-# Replay of the source SDC. In a top's flavour (a corner name) the reference
-# register's arrival is added to each budget, for a wrapper around the timing
-# model whose clock port is driven as the block's is.
+# Replay of the source SDC. The budgets of a clock whose reference register
+# was moved are moved with it. In a top's flavour (a corner name) the
+# reference register's arrival is added to each budget, for a wrapper around
+# the timing model whose clock port is driven as the block's is.
 set flavour block
 set arrivals {}
+set shifts {}
 
-proc top_delay {command args} {
+proc budget_delay {command args} {
   set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-  if {![dict exists $::arrivals $clock]} {
+  set early 0.0
+  set late 0.0
+  set moved 0
+  if {[dict exists $::shifts $clock]} {
+    lassign [dict get $::shifts $clock] early late
+    set moved 1
+  }
+  if {$::flavour ne "block" && [dict exists $::arrivals $clock]} {
+    lassign [dict get $::arrivals $clock $::flavour] arrival_early arrival_late
+    set early [expr {$early + $arrival_early}]
+    set late [expr {$late + $arrival_late}]
+    set moved 1
+  }
+  if {!$moved} {
     return [record $command {*}$args]
   }
-  lassign [dict get $::arrivals $clock $::flavour] early late
   set output [expr {$command eq "set_output_delay"}]
   set sides 0
   foreach side {-max -min} shift [list [expr {$output ? -$early : $late}] [expr {$output ? -$late : $early}]] {
@@ -256,6 +393,17 @@ proc write_lines {path lines} {
   puts "Written: $path"
 }
 
+# The clocks' port budgets first, for the port registers
+if {[llength $port_reference_clocks] > 0} {
+  recorder alias at_mean_arrival list -clock
+  recorder alias set_input_delay note_budget set_input_delay
+  recorder alias set_output_delay note_budget set_output_delay
+  replay
+  recorder alias at_mean_arrival reference_pin
+  recorder alias set_input_delay budget_delay set_input_delay
+  recorder alias set_output_delay budget_delay set_output_delay
+}
+
 set lines [replay]
 set sdc [file join $::env(VIEWS_DIR) $::env(DESIGN)_$mode.sdc]
 write_lines $sdc [list \
@@ -267,8 +415,6 @@ write_lines $sdc [list \
 if {[info exists ::env(VIEW_TOP_DIR)]} {
   file mkdir $::env(VIEW_TOP_DIR)
   recorder alias at_mean_arrival list -clock
-  recorder alias set_input_delay top_delay set_input_delay
-  recorder alias set_output_delay top_delay set_output_delay
   foreach corner {slow typical fast} {
     set flavour $corner
     set lines [replay]

@@ -10,7 +10,8 @@ r13_check_vars = $(r13_vars) SCAN_DIR=$(R13_SCAN_DIR) XPROP_DIR=$(R13_XPROP_DIR)
 R13_EQUIV_BAD_SED := tests/cases/equiv_clock_gate_open.sed
 
 R13_CHECKS := r13-floorplan r13-spare-clocks r13-scan-sim r13-xprop r13-xprop-netlist r13-equiv r13-equiv-bad \
-	r13-stack r13-vt-mix r13-route-gate r13-check-handoff-sdc r13-model-compare r13-check-abstract-route r13-lef
+	r13-stack r13-vt-mix r13-route-gate r13-check-handoff-sdc r13-check-handoff-reference-spare-bad r13-model-compare \
+	r13-check-abstract-route r13-lef
 
 .PHONY: r13-checks r13-views $(R13_CHECKS) r13-equiv-synth r13-equiv-layout
 
@@ -24,6 +25,10 @@ r13-views: r13-gds
 
 r13-check-handoff-sdc: r13-views
 	$(MAKE) $(r13_check_vars) check-handoff-sdc
+
+# the hand-off SDC writer must refuse a spare flip-flop as core_clk's reference
+r13-check-handoff-reference-spare-bad: r13-gds
+	$(MAKE) $(r13_check_vars) check-handoff-reference-spare-bad
 
 r13-model-compare: r13-views
 	$(MAKE) $(r13_check_vars) model-compare

@@ -110,6 +110,7 @@ step views make views
 step handoff-constraints make check-handoff-sdc
 step handoff-constraints-bad make check-handoff-sdc-bad
 step handoff-reference-bad make check-handoff-reference-bad
+step handoff-reference-spare-bad make check-handoff-reference-spare-bad
 step timing-model make model-compare
 step timing-model-bad make model-compare-bad
 step abstract-bad make check-abstract-bad
