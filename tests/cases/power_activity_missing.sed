@@ -1,0 +1,1 @@
+/^s_axis_tvalid	/d

@@ -152,6 +152,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make signoff` | Release 1.1 rebuilt to GDS and views, its whole sign-off run and its own checks, then release 1.2's change, views, whole sign-off run (`signoff/nardoo_mcb_eco1.toml`) and own checks; it ends with SIGNED OFF only when both configurations give SIGNOFF PASS and every own check passes on both layouts (`SIGNOFF_ARGS` passes options such as `--release` to both, `SIGNOFF_BASE_ARGS` and `SIGNOFF_ECO_ARGS` to one) |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
+| `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line) |
 | `make model` | The protocol models (outside CI) |
 
 Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
