@@ -65,7 +65,16 @@ puts "Clock tree: [llength $spare_clocks] spare flip-flop clock pins held off th
 # within 30 ps of the mean arrival.
 set clock_slew 60
 set_max_transition $clock_slew -clock_path [all_clocks]
-clock_tree_synthesis -max_slew $clock_slew -max_skew 30
+#
+# Larger sink clusters, where the flow's settings give them, take fewer and
+# larger leaf buffers, which matters once synthesis has added a clock gate
+# for every few registers.
+set cluster_options {}
+if {$::env(CTS_CLUSTER) ne ""} {
+  lassign $::env(CTS_CLUSTER) cluster_size cluster_diameter
+  set cluster_options [list -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
+}
+clock_tree_synthesis -max_slew $clock_slew -max_skew 30 {*}$cluster_options
 
 # Macro clock pins on the register tree
 #
@@ -185,6 +194,7 @@ set macro_buffers_on {}
 set most_per_net 8
 set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set long_wire [expr {40 * [$block getDbUnitsPerMicron]}]
+set write_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 
 # A leaf right below the root buffer would put the macro's first buffer on
 # the clock port's own net, whose slew the port's driver sets and no sizing
@@ -348,6 +358,16 @@ dict for {macro pairs} $pins_of {
   # for one buffer to drive within the slew limit.
   lassign [upstream_feed $feed $driver 2] write_feed write_driver levels
   set spot [channel_spot [lindex $write_pairs 0 0]]
+
+  # Halfway to a driver more than 60 um off, each wire would be over 30 um,
+  # longer than any taken so far within the slew limit, so the write clock
+  # stays on the read clock's first buffer.
+  if {$levels > 0} {
+    lassign [$write_driver getLocation] driver_x driver_y
+    if {abs($driver_x - [lindex $spot 0]) + abs($driver_y - [lindex $spot 1]) > 2 * $write_reach} {
+      set levels 0
+    }
+  }
   if {$levels > 0} {
     lassign [$write_driver getLocation] driver_x driver_y
     set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_write_trunk $trunk_buffer $write_feed \
@@ -532,6 +552,51 @@ repair_timing -hold_margin $hold_margin
 detailed_placement
 size_clock_drivers [expr {$clock_slew - 3}]
 detailed_placement
+
+# Write clocks still over the slew target
+#
+# A write clock fed from higher up whose first buffer's input is still over
+# the target after sizing goes back onto the read clock's first buffer, as a
+# write clock without a higher feed has it. Its write pins then lose the
+# levels they gained, and the hold repair after routing covers them.
+proc refeed_write_clocks {target} {
+  set block [ord::get_db_block]
+  set_max_transition $target -clock_path [all_clocks]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+  set moved {}
+  foreach {line number} [regexp -all -inline -line {^clkbuf_macro_(\d+)_write_trunk/A\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set trunk [$block findInst clkbuf_macro_${number}_write_trunk]
+    set write_buffer [$block findInst clkbuf_macro_${number}_write]
+    set read_trunk [$block findInst clkbuf_macro_${number}_trunk]
+    if {$trunk eq "NULL" || $write_buffer eq "NULL" || $read_trunk eq "NULL"} {
+      error "write clock of macro buffer $number: its buffers are not where the tree put them"
+    }
+    set write_net [[$trunk findITerm Y] getNet]
+    set held [$write_buffer isDoNotTouch]
+    $write_buffer setDoNotTouch 0
+    [$write_buffer findITerm A] disconnect
+    [$write_buffer findITerm A] connect [[$read_trunk findITerm Y] getNet]
+    $write_buffer setDoNotTouch $held
+    $trunk setDoNotTouch 0
+    foreach iterm [$trunk getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $trunk
+    odb::dbNet_destroy $write_net
+    lappend moved clkbuf_macro_${number}_write
+  }
+  return $moved
+}
+set refed [refeed_write_clocks [expr {$clock_slew - 3}]]
+if {[llength $refed] > 0} {
+  puts "Clock tree: write clocks back on their read clock's first buffer: $refed"
+  estimate_parasitics -placement
+  size_clock_drivers [expr {$clock_slew - 3}]
+  detailed_placement
+}
 check_placement
 
 write_checkpoint_files 4_cts

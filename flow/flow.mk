@@ -43,6 +43,8 @@ LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
 LAYOUT_VT_RECOVERY_MARGIN_PS ?=
 # Floorplan DEF whose pins a new layout keeps; empty: the pins are placed here
 LAYOUT_PIN_DEF ?=
+# Sinks and span (um) of the clock tree's lowest clusters; empty: the tree builder's own
+LAYOUT_CTS_CLUSTER ?=
 
 # Every stage sets its thread count to LAYOUT_THREADS; LAYOUT_CPUS (such as
 # 0-7) also binds the run to those cores.
@@ -54,9 +56,10 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   LIBS_TYPICAL='$(strip $(LAYOUT_LIBS_TYPICAL))' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)'
+  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' \
+  CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
-  $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))
+  $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))$(if $(LAYOUT_CTS_CLUSTER), cts_cluster=$(LAYOUT_CTS_CLUSTER))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 
 # $(call layout_stage,SCRIPT,LOG)

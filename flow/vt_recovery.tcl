@@ -12,7 +12,8 @@
 # capacitance limit, take their master back.
 
 set vt_margin_ps $::env(VT_RECOVERY_MARGIN_PS)
-set vt_rounds {300 200 140 100 70 50 35}
+set vt_flip_flops 1
+set vt_rounds {300 200 140 100 70 50 35 28}
 
 proc vt_twin {master_name vt} {
   if {![regsub {_ASAP7_75t_(L|SL|R)$} $master_name "_ASAP7_75t_$vt" twin]} {
@@ -38,7 +39,7 @@ proc slack_ps {pin} {
 }
 
 # A flip-flop behind a clock gate that synthesis added is clocked only in the
-# cycles in which it loads, so its clock pin's energy hardly counts. These
+# cycles in which it loads. Where the flow's settings allow it, these
 # flip-flops may take RVT like logic; their slack is that at D and at QN.
 proc gated_by_synthesis {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^SDF} $name]} {
-    if {[gated_by_synthesis $inst]} {
+    if {$vt_flip_flops && [gated_by_synthesis $inst]} {
       set vt [vt_of $name]
       if {$vt ne "" && $vt ne "R"} {
         lappend candidates [list $inst [get_pins -quiet [list [$inst getName]/QN [$inst getName]/D]]]

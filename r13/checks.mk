@@ -80,3 +80,28 @@ r13-vt-mix: r13-layout
 
 r13-route-gate: r13-layout
 	$(CHECK_PYTHON) scripts/check_route.py --reports $(R13_LAYOUT_DIR)/reports
+
+# Leakage at SS of the standard cells, with the workload's activity: release 1.3 at most half of release 1.2's
+R13_LEAKAGE_SHARE := 0.5
+R13_POWER_DIR := build/power/r13
+ECO_POWER_DIR := build/power/eco1
+
+.PHONY: r13-power eco1-power r13-leakage r13-leakage-bad
+
+r13-power: r13-layout
+	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(R13_LAYOUT_DIR) POWER_RTL_DESIGN=$(ECO_DESIGN) \
+	  POWER_OUT=$(R13_POWER_DIR)
+
+eco1-power: eco-layout
+	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(ECO_LAYOUT_DIR) POWER_RTL_DESIGN=$(ECO_DESIGN) \
+	  POWER_OUT=$(ECO_POWER_DIR)
+
+r13-leakage: r13-power eco1-power
+	python3 scripts/leakage_check.py $(ECO_POWER_DIR)/summary.tsv $(R13_POWER_DIR)/summary.tsv \
+	  --max-share $(R13_LEAKAGE_SHARE)
+
+# Release 1.2 judged against itself must fail
+r13-leakage-bad: eco1-power
+	@if python3 scripts/leakage_check.py $(ECO_POWER_DIR)/summary.tsv $(ECO_POWER_DIR)/summary.tsv \
+	  --max-share $(R13_LEAKAGE_SHARE); then echo "the leakage check passed release 1.2 against itself"; exit 1; fi
+	@echo "the leakage check failed release 1.2 against itself, as it should"

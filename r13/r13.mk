@@ -6,7 +6,7 @@
 # release 1.1, and every pin is placed where release 1.1's floorplan has it, so the outline, pins and abstract stay as
 # they are.
 
-R13_DIR := build/r13
+R13_DIR ?= build/r13
 R13_SYNTH_DIR := $(R13_DIR)/synth
 R13_LAYOUT_DIR := $(R13_DIR)/layout
 R13_VIEWS_DIR := $(R13_DIR)/views
@@ -14,7 +14,8 @@ R13_CLOCK_GATE := ICGx1_ASAP7_75t_L
 R13_POWER_WEIGHT := 1
 R13_VTS := LVT SLVT RVT
 R13_DONT_USE := $(LAYOUT_DONT_USE) *_ASAP7_75t_R ICG*_ASAP7_75t_SL
-R13_VT_MARGIN_PS := 25
+R13_VT_MARGIN_PS := 20
+R13_CTS_CLUSTER := 48 80
 # The hand-off SDC counts core_clk's budgets from a port register, never from a spare that a metal fix may take
 R13_PORT_REFERENCE := core_clk
 
@@ -24,7 +25,7 @@ R13_PIN_DEF := $(LAYOUT_DIR)/1_floorplan.def
 r13_vars = --no-print-directory SYNTH_DIR=$(R13_SYNTH_DIR) RTL='$(ECO_RTL)' SYNTH_CLOCK_GATE=$(R13_CLOCK_GATE) SYNTH_POWER_WEIGHT=$(R13_POWER_WEIGHT) \
 	LAYOUT_DIR=$(R13_LAYOUT_DIR) LAYOUT_NETLIST=$(R13_SYNTH_DIR)/$(TOP).v VIEWS_DIR=$(R13_VIEWS_DIR) \
 	LAYOUT_VTS='$(R13_VTS)' LAYOUT_DONT_USE='$(R13_DONT_USE)' LAYOUT_VT_RECOVERY_MARGIN_PS=$(R13_VT_MARGIN_PS) \
-	LAYOUT_PIN_DEF=$(R13_PIN_DEF) VIEWS_PORT_REFERENCE='$(R13_PORT_REFERENCE)'
+	LAYOUT_PIN_DEF=$(R13_PIN_DEF) VIEWS_PORT_REFERENCE='$(R13_PORT_REFERENCE)' LAYOUT_CTS_CLUSTER='$(R13_CTS_CLUSTER)'
 
 .PHONY: r13-synth r13-place r13-route r13-layout r13-gds
 

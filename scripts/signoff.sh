@@ -1,7 +1,8 @@
 #!/bin/bash
-# Sign-off of release 1.1 and of release 1.2, its metal-only change: each layout rebuilt with its views, the sign-off
-# command's whole run on each configuration and the project's own checks on each layout. Signed off only when both
-# configurations give SIGNOFF PASS and every own check passes; SIGNOFF OPEN is not signed off.
+# Sign-off of release 1.1, of release 1.2 (its metal-only change) and of release 1.3 (release 1.2's function in a new
+# layout): each layout rebuilt with its views, the sign-off command's whole run on each configuration and the project's
+# own checks on each layout. Signed off only when all three configurations give SIGNOFF PASS and every own check
+# passes; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -77,6 +78,30 @@ step eco-timing-model make eco1-model-compare
 step eco-abstract-route make eco1-check-abstract-route
 step eco-unit-tests make eco1-unit
 
+# Release 1.3: release 1.2's RTL synthesized with clock gating and laid out anew with release 1.1's pins, its views,
+# the sign-off command on its configuration, every own check on its layout, and the leakage at SS against release 1.2's
+step r13-build make r13-gds r13-views
+# shellcheck disable=SC2086
+sign_off nardoo_mcb_r13 signoff/nardoo_mcb_r13.toml ${SIGNOFF_R13_ARGS:-$signoff_args}
+
+step r13-floorplan make r13-floorplan
+step r13-spare-clocks make r13-spare-clocks
+step r13-scan-shift make r13-scan-sim
+step r13-four-state make r13-xprop
+step r13-four-state-netlist make r13-xprop-netlist
+step r13-equivalence make r13-equiv
+step r13-equivalence-gate-open make r13-equiv-bad
+step r13-stack make r13-stack
+step r13-vt-mix make r13-vt-mix
+step r13-route-gate make r13-route-gate
+step r13-handoff-constraints make r13-check-handoff-sdc
+step r13-handoff-reference-spare make r13-check-handoff-reference-spare-bad
+step r13-timing-model make r13-model-compare
+step r13-abstract-route make r13-check-abstract-route
+step r13-lef make r13-lef
+step r13-leakage make r13-leakage
+step r13-leakage-bad make r13-leakage-bad
+
 echo
 passes=0
 for verdict in "${verdicts[@]}"; do
@@ -88,9 +113,9 @@ if [ -s signoff/pending ]; then
   echo "open items in signoff/pending:"
   sed 's/^/    /' signoff/pending
 fi
-if [ "$passes" -eq 2 ] && [ "$failed" -eq 0 ]; then
-  echo "SIGNED OFF: both configurations give SIGNOFF PASS and every own check passes"
+if [ "$passes" -eq 3 ] && [ "$failed" -eq 0 ]; then
+  echo "SIGNED OFF: all three configurations give SIGNOFF PASS and every own check passes"
   exit 0
 fi
-echo "NOT SIGNED OFF: only SIGNOFF PASS on both configurations with every own check passing is signed off"
+echo "NOT SIGNED OFF: only SIGNOFF PASS on all three configurations with every own check passing is signed off"
 exit 1
