@@ -6,6 +6,10 @@ R13_XPROP_DIR := $(R13_DIR)/xprop
 R13_EQUIV_DIR = $(shell mkdir -p $(R13_DIR)/equiv && readlink -f $(R13_DIR)/equiv)
 r13_check_vars = $(r13_vars) SCAN_DIR=$(R13_SCAN_DIR) XPROP_DIR=$(R13_XPROP_DIR) EQUIV_DIR=$(R13_EQUIV_DIR)
 
+# Spare groups by region: the plan's rule gives release 1.3's placement three more dense cells in the east than
+# release 1.1's (13, 38 and 55 groups in run 13.7); each range allows one dense cell more or fewer and a moved centre
+R13_SPARE_GROUPS := west_ingress=11-17,middle_band=34-46,east_engines=49-61
+
 # One clock gate of synthesis opened for good: its registers then load every cycle
 R13_EQUIV_BAD_SED := tests/cases/equiv_clock_gate_open.sed
 
@@ -67,7 +71,8 @@ r13-equiv-bad: r13-synth
 # layout checks on the final files
 r13-floorplan: r13-layout
 	$(CHECK_PYTHON) scripts/check_floorplan.py --layout $(R13_LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) --flow flow \
-	  --def $(R13_LAYOUT_DIR)/6_final.def --chains $(R13_LAYOUT_DIR)/4_cts_scan_chains.txt
+	  --def $(R13_LAYOUT_DIR)/6_final.def --chains $(R13_LAYOUT_DIR)/4_cts_scan_chains.txt \
+	  --spare-groups $(R13_SPARE_GROUPS)
 
 r13-spare-clocks: r13-layout
 	$(MAKE) $(r13_check_vars) spare-clocks

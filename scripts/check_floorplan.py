@@ -199,7 +199,16 @@ def main():
                         "(the clock tree stage writes LAYOUT/4_cts_scan_chains.txt)")
     parser.add_argument("--used-spares", type=pathlib.Path, help="spare cells that a metal-only change connected, one a line")
     parser.add_argument("--base-def", type=pathlib.Path, help="layout before the change, default LAYOUT/6_final.def")
+    parser.add_argument("--spare-groups", help="the release's own allowed groups per region, such as "
+                        "west_ingress=11-17,middle_band=34-46,east_engines=49-61 (default: release 1.1's)")
     args = parser.parse_args()
+    if args.spare_groups:
+        for item in args.spare_groups.split(","):
+            match = re.fullmatch(r"(\w+)=(\d+)-(\d+)", item)
+            if not match or match.group(1) not in SPARE_GROUPS:
+                check("inputs", False, f"--spare-groups item not understood: {item}")
+                return 1
+            SPARE_GROUPS[match.group(1)] = (int(match.group(2)), int(match.group(3)))
 
     def_path = args.def_file or args.layout / "3_place.def"
     chains_path = args.chains or args.layout / "scan_chains.txt"
@@ -548,14 +557,14 @@ def chain_links(netlist, chains):
     scan_in port."""
     def reaches(net, source):
         inversions = 0
-        for _ in range(8):
+        for _ in range(32):
             if net == source:
                 return inversions % 2 == 0
             repeaters = [inst for inst, pin in netlist.members.get(net, []) if pin == "Y"
-                         and re.match(r"BUF|INV", netlist.cells.get(inst, ""))]
+                         and re.match(r"BUF|INV|CKINV", netlist.cells.get(inst, ""))]
             if not repeaters:
                 return False
-            inversions += netlist.cells[repeaters[0]].startswith("INV")
+            inversions += bool(re.match(r"INV|CKINV", netlist.cells[repeaters[0]]))
             net = netlist.net_of.get((repeaters[0], "A"))
         return False
 

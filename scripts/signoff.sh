@@ -99,7 +99,7 @@ step r13-handoff-reference-spare make r13-check-handoff-reference-spare-bad
 step r13-timing-model make r13-model-compare
 step r13-abstract-route make r13-check-abstract-route
 step r13-lef make r13-lef
-step r13-leakage make r13-leakage
+step r13-leakage make -j4 r13-leakage
 step r13-leakage-bad make r13-leakage-bad
 
 echo
