@@ -342,16 +342,15 @@ registers of the logic inside. A spare flip-flop never qualifies, so a metal-onl
 The make variable ``VIEWS_PORT_REFERENCE`` names the clocks that follow this rule. Release 1.3's targets set it to
 ``core_clk``, and without it ``make views`` writes the same files as before, byte for byte.
 
-The port registers sit at the die edge, and their clock arrives a few picoseconds off the mean. On release 1.3's
-layout the nearest of the 1,690 (``u_ingress.in_valid``) is 2.74 ps off, so one reference pin with the budgets as
-written would move every port budget by up to that much. We therefore move the budgets instead of the limits. Every
-budget of the clock is moved by the per-corner registers' arrival less the named register's own, early and late
-separately, taking the midpoint over the three corners. It is the same sum that adds the reference register's arrival
-to the budgets of the timing model's wrapper. The script names the port register that is nearest once moved, and the
-file records the moves and the offset that is left, which the checks read as before. An input's maximum budget takes
-the late move and its minimum the early one. An output's maximum budget takes the early move and its minimum the late
-one, each with the sign reversed. In release 1.3's files, for example, the ingress inputs' ``-max 320`` reads
-``-max 327.3400``.
+The port registers sit at the die edge, and their clock arrives a few picoseconds off the mean, so one reference pin
+with the budgets as written would move every port budget by that much. We therefore move the budgets instead of the
+limits. Every budget of the clock is moved by the per-corner registers' arrival less the named register's own, early
+and late separately, taking the midpoint over the three corners. It is the same sum that adds the reference register's
+arrival to the budgets of the timing model's wrapper. The script names the port register that is nearest once moved,
+and the file records the moves and the offset that is left, which the checks read as before. An input's maximum
+budget takes the late move and its minimum the early one. An output's maximum budget takes the early move and its
+minimum the late one, each with the sign reversed. In release 1.3's files, for example, the ingress inputs' ``-max
+320`` reads ``-max 312.6600`` and their ``-min 0`` reads ``-min -4.7900``.
 
 .. list-table::
    :header-rows: 1
@@ -361,21 +360,19 @@ one, each with the sign reversed. In release 1.3's files, for example, the ingre
      - Off the per-corner registers, unmoved / moved (ps)
      - Moves, early / late (ps)
    * - ``core_clk``
-     - ``u_out_xbar.credit_in[6]$_SDFF_PP0_/CLK``
-     - 8.75 / 1.42
-     - +4.58 / +7.34
+     - ``u_ingress.in_data[435]$_DFF_P_/CLK``
+     - 7.84 / 0.57
+     - -4.79 / -7.34
    * - ``apb_clk``
-     - ``u_apb.cfg_addr[5]$_DFFE_PP_/CLK``
-     - 0.14
+     - ``u_apb.prdata[14]$_DFFE_PP_/CLK``
+     - 0.70
      -
 
-Moved this way, ``u_ingress.in_valid`` would still lie 2.62 ps off, because it arrives later than the mean at SS and
-earlier at FF. The register that is named lies farther off but keeps its distance at every corner. On release 1.3's
-layout ``make check-handoff-sdc`` passed with a largest port difference of 1.42 ps (carrier input setup at FF) within
-the 2.42 ps limit, and ``make model-compare`` with a largest difference of 1.6 ps without the credit within its
-2.52 ps limit. ``make check-handoff-reference-spare-bad`` runs a copy of the script that takes its candidates from the
-spare flip-flops (``tests/cases/reference_spare.sed``) and passes only when the script stops on a spare reference.
-Without ``VIEWS_PORT_REFERENCE`` it runs with ``core_clk``, so it serves releases 1.1 and 1.2 as well.
+On release 1.3's layout (run 13.7) ``make r13-check-handoff-sdc`` passed with a largest port difference of 0.71 ps
+within the 1.70 ps limit, and ``make r13-model-compare`` within its limit of 1.80 ps. ``make
+check-handoff-reference-spare-bad`` runs a copy of the script that takes its candidates from the spare flip-flops
+(``tests/cases/reference_spare.sed``) and passes only when the script stops on a spare reference. Without
+``VIEWS_PORT_REFERENCE`` it runs with ``core_clk``, so it serves releases 1.1 and 1.2 as well.
 
 Integration must keep the following when it uses the files:
 

@@ -63,6 +63,14 @@ r13_flow_done() {
 
 # technology set-up and the project's own checks on known inputs
 step tech make tech
+
+# Release 1.3's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
+# the other steps, at the thread count of make signoff and on cores of its own. It takes release 1.2's patched sources
+# and release 1.1's pins, so both come first.
+step eco-sources make eco-sources
+step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-6}
+( make r13-gds LAYOUT_THREADS=8 LAYOUT_CPUS=${R13_CPUS:-7-14} > build/ci/r13-flow.log 2>&1; echo $? > build/ci/r13-flow.status ) &
+r13_flow=$!
 step stack-check-cases python3 tests/stack_check_cases.py
 step vt-mix-good python3 scripts/check_vt_mix.py tests/cases/vt_mix_ok.def
 step_fails vt-mix-bad python3 scripts/check_vt_mix.py tests/cases/vt_mix_over.def
@@ -78,28 +86,22 @@ step signoff-function signoff_step build/signoff/ci_function --only lock,design,
 
 # release 1.2's change: the patched copy, its bench and unit tests, the bench's bad case on release 1.1's RTL, and
 # lock, design and bench of the change's configuration
-step eco-sources make eco-sources
 step eco-bench make eco1-bench
 step eco-bench-bad make eco1-bench-bad
 step eco-unit make eco1-unit
 step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
-# Release 1.3's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
-# release 1.1's, each layout on its own cores. It keeps release 1.1's pins, so release 1.1's floorplan comes first.
-step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-7}
-( make r13-gds LAYOUT_THREADS=6 LAYOUT_CPUS=${R13_CPUS:-8-13} > build/ci/r13-flow.log 2>&1; echo $? > build/ci/r13-flow.status ) &
-r13_flow=$!
 step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
 
 # synthesis, layout at full size, checks on the placed design
 step synth make synth
-step place make place LAYOUT_CPUS=${BASE_CPUS:-0-7}
+step place make place LAYOUT_CPUS=${BASE_CPUS:-0-6}
 step check-floorplan make check-floorplan
 step check-floorplan-spares-bad make check-floorplan-spares-bad
 step signoff-early signoff_step build/signoff/ci_early --early build/nardoo_mcb/layout/3_place.def
 
 # the rest of the flow through detailed routing, then the gates on the routed design
-step route make finish gds LAYOUT_CPUS=${BASE_CPUS:-0-7}
+step route make finish gds LAYOUT_CPUS=${BASE_CPUS:-0-6}
 step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
 step stack-checks python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gds \
   --bands build/nardoo_mcb/layout/bands.txt
