@@ -20,8 +20,12 @@ set drc_file [file join $report_dir 5_route_eco_drc.rpt]
 set spef [layout_path 5_route_eco.spef]
 
 # Sign-off reads hold a picosecond or two either side of this session, so
-# hold is repaired to 5 ps at both corners.
+# hold is repaired to 5 ps at both corners, or to the margin that the flow's
+# settings give.
 set hold_margin 5
+if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+}
 proc setup_missed {lines} {
   foreach line $lines {
     if {[lindex [split $line "\t"] 3] < 0} {

@@ -45,6 +45,8 @@ LAYOUT_VT_RECOVERY_MARGIN_PS ?=
 LAYOUT_PIN_DEF ?=
 # Sinks and span (um) of the clock tree's lowest clusters; empty: the tree builder's own
 LAYOUT_CTS_CLUSTER ?=
+# Hold slack (ps) to which the ECO stage repairs; empty: 5 ps
+LAYOUT_ECO_HOLD_MARGIN_PS ?=
 
 # Every stage sets its thread count to LAYOUT_THREADS; LAYOUT_CPUS (such as
 # 0-7) also binds the run to those cores.
@@ -57,7 +59,7 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' \
-  CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)'
+  CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)' ECO_HOLD_MARGIN_PS='$(LAYOUT_ECO_HOLD_MARGIN_PS)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
   $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))$(if $(LAYOUT_CTS_CLUSTER), cts_cluster=$(LAYOUT_CTS_CLUSTER))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
@@ -94,7 +96,7 @@ scan: $(LAYOUT_DIR)/2_scan.stamp
 place: $(LAYOUT_DIR)/3_place.stamp
 
 $(LAYOUT_DIR)/%.hash: layout-force
-	$(call layout_hash,$($*_inputs),$(layout_settings))
+	$(call layout_hash,$($*_inputs),$(layout_settings)$($*_settings))
 layout-force: ;
 
 $(LAYOUT_DIR)/floorplan.hash: | $(LAYOUT_NETLIST) $(LAYOUT_TECH_LEF)
@@ -163,6 +165,7 @@ VIEWS_DIR ?= build/views
 
 cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
+eco_settings = $(if $(LAYOUT_ECO_HOLD_MARGIN_PS), hold_margin=$(LAYOUT_ECO_HOLD_MARGIN_PS))
 eco_inputs = flow/eco.tcl flow/vt_recovery.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
   $(LAYOUT_LIBS_TYPICAL)
