@@ -4,7 +4,8 @@ Nardoo-MCB design review
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding
 below was shown with a failing case, and the plan was fixed before the specification was written. A second pass over the
-fixed plan found four more cases, S1 to S4. Release 1.2, a metal-only change of release 1.1, adds E1.
+fixed plan found four more cases, S1 to S4. Release 1.2, a metal-only change of release 1.1, adds E1. The plan's Power
+section for release 1.3 was reviewed the same way, from the specification and the plan alone, and adds P1 to P8.
 
 Run names in the last column are runs of the testbench (``+test=NAME``), with their figures from the latest bench run
 (*Nardoo-MCB verification*). The others are stages of the flow or checks of
@@ -204,3 +205,66 @@ the sign-off. The table says where each case is covered, and the results are kep
        OKAY``) and leave the register as it was. core_reset and acm_apb do the same after a core reset and when
        idle. ``mcb_regs_tb`` writes every read-only register and reads it back. ``make eco1-bench-bad`` runs the
        release 1.2 bench on release 1.1's RTL, where acm_apb and apb_reset must fail with that check.
+   * - P1
+     - The section adopted a clock tree (clusters of 64 sinks and 100 um) that no routed layout had shown, and its only
+       figure for it (clock power 22.7 to 15.8 mW) was taken at the tree stage with 120 um clusters. Write-clock feeds
+       up to 50 um long had already left 12 tree pins at 61 to 74 ps, over the 60 ps limit.
+     - Serious
+     - The changes table carries a row for every layout tried, with the adopted one's routed figures. At 64 sinks and
+       100 um twelve macro feeds reached 76 to 87 ps at the tree stage (run 13.4), so the release takes 48 sinks and
+       80 um. A write clock is fed from higher up only within 30 um of its channel, and one whose first buffer is
+       still over the target after sizing goes back onto the read clock's buffer.
+     - Route gate on release 1.3's layout (``6_final_clock_slew.rpt``, every tree pin at SS and FF, mode by mode),
+       runs 13.4 to 13.8, sign-off clocks check in runs 14 and 15.
+   * - P2
+     - Release 1.3's synthesis and tree settings, edited into the flow in place, would rebuild release 1.1 with 1,300
+       gates, and release 1.2's change on it would no longer find its spares or pass its frozen check.
+     - Moderate
+     - Every release 1.3 setting is a variable of ``r13/r13.mk``. Unset, each leaves the scripts as release 1.1's, and
+       the section says so.
+     - Run 16: release 1.1's DEF and release 1.2's DEF rebuilt with the same sha256 as in runs 10 and 12.
+   * - P3
+     - RVT on flip-flops behind synthesis' gates costs clock energy at TT (a third more for each clock edge) to save
+       leakage that is tiny at TT. From run 13.2 to 13.3 the workload power rose by 1.03 mW.
+     - Moderate
+     - Kept, with the reason given in the plan: the target on leakage is at SS, where an LVT flip-flop leaks about
+       11 nW more than an RVT one. The rise from run 13.2 to 13.3 came with the tree (clock buffers +1.7 mW,
+       flip-flops -0.2 mW). The adopted layout meets the power target with them (runs 14 and 15).
+     - Runs 13.3, 14 and 15: power by group, sign-off power against 75.8 mW.
+   * - P4
+     - The gate-cost rule says a set pays only from four bits up at a low open share, but synthesis gates by its own
+       cost model: a 2-bit field loaded in 30% of cycles loses 2.3 uW.
+     - Moderate
+     - None in this release. Synthesis chose 25 sets of 2 and 3 bits out of 1,297. The breakdown does not yet give
+       each gate's open share, which a fix would need. Listed as open in the run record.
+     - Gate widths from the layout (run 13.2); listed as open.
+   * - P5
+     - A gate whose bits keep their multiplexers could be stuck open without any check seeing it, because each bit
+       still holds its value.
+     - Moderate
+     - The section was wrong on the slot bytes: each byte lane has a gate of its own, and synthesis reports that no
+       gate keeps a multiplexer, so every gated bit loads only through its gate. The text is corrected.
+     - Synthesis' report (``SEQ-011``, 0 gates keep a multiplexer). ``make r13-equiv-bad``: the first gate's enable
+       tied high, which the proof does not pass.
+   * - P6
+     - Spare flip-flops join the leaf of their nearest register, and with 1,300 fine gates that leaf is often behind a
+       gate of synthesis, so a spare runs only when an unrelated set loads and adds load to a small gated net.
+     - Moderate
+     - Not changed in this release. Spares are left out of the Vt recovery by name. Their clocks are counted by
+       ``make r13-spare-clocks`` and listed in the run record.
+     - ``make r13-spare-clocks``; listed as open.
+   * - P7
+     - Swapping flip-flops after the last clock repair changes the load on gated nets after the final sizing, and the
+       5 ps hold rule names no corner.
+     - Minor
+     - The 5 ps is the worst hold slack at D over both corners of the stage. The final stage reads the slew at every
+       tree pin on the extracted layout, and hold is signed off at every corner with the 5 ps target. Run 14 read
+       4.3 ps at FF on a scan link where the flow had read 6.1 ps, so the ECO stage of release 1.3 repairs hold to
+       8 ps before the Vt recovery.
+     - Route gate (clock slew at SS and FF), sign-off hold goal of +5 ps (run 14 failed it, runs 15 and 16).
+   * - P8
+     - The RTL proposals gave the registers' present power (1.4 mW) as the saving, and counting credits on every beat
+       would load a busy carrier's counter in half the cycles.
+     - Minor
+     - The section now gives the net saving (about 0.8 mW) and leaves the credit counters out.
+     - Plan, Power.

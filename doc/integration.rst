@@ -350,7 +350,7 @@ arrival to the budgets of the timing model's wrapper. The script names the port 
 and the file records the moves and the offset that is left, which the checks read as before. An input's maximum
 budget takes the late move and its minimum the early one. An output's maximum budget takes the early move and its
 minimum the late one, each with the sign reversed. In release 1.3's files, for example, the ingress inputs' ``-max
-320`` reads ``-max 312.6600`` and their ``-min 0`` reads ``-min -4.7900``.
+320`` reads ``-max 326.0600`` and their ``-min 0`` reads ``-min 2.9600``.
 
 .. list-table::
    :header-rows: 1
@@ -360,16 +360,17 @@ minimum the late one, each with the sign reversed. In release 1.3's files, for e
      - Off the per-corner registers, unmoved / moved (ps)
      - Moves, early / late (ps)
    * - ``core_clk``
-     - ``u_ingress.in_data[435]$_DFF_P_/CLK``
-     - 7.84 / 0.57
-     - -4.79 / -7.34
+     - ``u_out_xbar.g_port[5].port_data[36]$_DFF_P_/CLK``
+     - 6.39 / 0.49
+     - +2.96 / +6.06
    * - ``apb_clk``
-     - ``u_apb.prdata[14]$_DFFE_PP_/CLK``
-     - 0.70
+     - ``u_apb.prdata[21]$_DFFE_PP_/CLK``
+     - 0.48
      -
 
-On release 1.3's layout (run 13.7) ``make r13-check-handoff-sdc`` passed with a largest port difference of 0.71 ps
-within the 1.70 ps limit, and ``make r13-model-compare`` within its limit of 1.80 ps. ``make
+On release 1.3's layout (run 13.8) ``make r13-check-handoff-sdc`` passed with a largest port difference of 0.49 ps
+within the 1.49 ps limit, and ``make r13-model-compare`` within its limit of 1.59 ps. The register that is named
+depends on the layout's clock arrivals, and so may change with any new layout. ``make
 check-handoff-reference-spare-bad`` runs a copy of the script that takes its candidates from the spare flip-flops
 (``tests/cases/reference_spare.sed``) and passes only when the script stops on a spare reference. Without
 ``VIEWS_PORT_REFERENCE`` it runs with ``core_clk``, so it serves releases 1.1 and 1.2 as well.
@@ -564,6 +565,78 @@ release 1.1 (1,809 pins, 0 unreachable, 0 violations).
 
 At the top, the change can show only at ``prdata[0]`` and ``pslverr``, whose output registers and paths to the ports
 are those of release 1.1. Software can read the release from ``ID[7:0]``.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function (*Nardoo-MCB plan*, Power). Synthesis adds clock gates, the tree
+and the cells' Vt change, and every cell may sit elsewhere, but the outline, every pin with its layer, place and order,
+the bands, the feed points and the grid's straps are release 1.1's. The abstract is the same file as release 1.1's,
+byte for byte (``make r13-lef``), so a top built on release 1.1 or 1.2 keeps its floorplan and its power feed and
+changes only the timing and power views that it reads. ``make r13-views`` writes the views into ``build/r13/views``.
+
+Each release has its own views, and a top must take all of them from the one release that it builds with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Views
+     - Built by
+   * - 1.1
+     - ``build/views/``
+     - ``make views``
+   * - 1.2
+     - ``build/eco1/views/``
+     - ``make eco1-views``
+   * - 1.3
+     - ``build/r13/views/``
+     - ``make r13-views``
+
+The power that the top budgets with is our own breakdown of each release's final layout (``make power-breakdown``),
+at TT with the activity of the bench's workload run, and at idle with that of its idle_fill run, which is the nearest
+to idle that the bench has. The macros count at the specification's figure, 20.0 mW in all, in every row. Leakage is
+that of the standard cells. The sign-off command's own workload figure, which the release's target is set on, is given
+beside ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Workload at TT (mW, own)
+     - Idle at TT (mW, own)
+     - Leakage at TT (mW)
+     - Leakage at SS (mW)
+     - Workload at TT (mW, sign-off)
+     - Run
+   * - 1.1
+     - 86.12
+     - 39.27
+     - 0.187
+     - 1.567
+     - 84.3
+     - 13 (own), 09
+   * - 1.2
+     - 86.13
+     - 39.27
+     - 0.187
+     - 1.567
+     - 84.29
+     - 13 (own), 11
+   * - 1.3
+     - 77.08
+     - 34.80
+     - 0.084
+     - 0.766
+     - 75.41
+     - 13.8 (own), 15
+
+The per-rail current follows from the workload figure: release 1.3 draws about 108 mA a rail at 0.7 V where releases
+1.1 and 1.2 draw about 120 mA, so the feed points carry less. The static drop of each release is in its sign-off
+record (runs 09, 11 and 15).
+
+Release 1.3's hand-off SDC names a port register for ``core_clk`` (see Hand-off constraints), so a metal fix of a later
+release may use any spare flip-flop.
 
 Stack set-up script
 -------------------

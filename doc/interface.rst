@@ -319,7 +319,9 @@ Release 1.2 is a metal-only change of release 1.1.
      - ``0x4E4D_0101``
 
 From release 1.2 every write outside the ACM table therefore ends with ``pslverr``. The low byte of ``ID`` is the metal
-revision, so software can tell the two releases apart by reading it.
+revision, so software can tell the two releases apart by reading it. Release 1.3 is a new layout of release 1.2's RTL
+with the same function and registers, so it behaves as release 1.2 at every port and ``ID`` reads ``0x4E4D_0101``;
+software cannot tell releases 1.2 and 1.3 apart, and has no need to.
 
 When requests meet
 ------------------

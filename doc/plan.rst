@@ -670,8 +670,8 @@ in runs that share a clock leaf net, so that a shift from one to the next has al
 
 Clock gates are ``mcb_clock_gate`` instances (``ICGx2`` with ``SE`` on ``scan_en``, so that shift mode opens them). They
 switch each engine off while it has no frame and nothing in its pipeline, and each ingress and buffer register stage
-while it has no valid data. Synthesis may infer finer gates. The enable of each gate is forced high during the reset of
-its domain.
+while it has no valid data. The enable of each of these gates is forced high during the reset of its domain. From
+release 1.3 synthesis adds finer gates, which follow the rules in Power.
 
 Spare cells
 -----------
@@ -857,6 +857,191 @@ The new wires stay off M7. Lower layers could not be held: with M5 as the router
 it (8,149) was routed anew and the flow's own timing read 29 ps short at SS, and global routes held to M2-M4 still left two of the
 changed nets on M6. One net that the change touches, the QN of ``access_addr[2]``, had wire on M5 before. The figures
 of release 1.2 are in the run records (runs 11 and 12).
+
+Power
+-----
+
+Release 1.2 draws 84.29 mW at TT in the testbench's workload run (run 11). The macros account for 20.0 mW of it, the
+specification's 1.2 mW for each buffer macro and 0.8 mW for the ACM table, and their clock pins for another 0.5 mW.
+The rest, about 64 mW, is the logic, its clock tree and its wires, and release 1.3 recovers power there. Its RTL is
+release 1.2's, so ``ID`` still reads ``0x4E4D_0101``, and only the implementation changes.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` reads a final layout with the activity of our own gate-level run of the bench and gives the
+power by group, by unit and by Vt, the nets and registers that take the most, and the flip-flops that hold their value
+on a running clock (run 13). Its total for release 1.2 lies 2.2% above the sign-off command's, because the simulation
+differs in a few details. For release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW at TT)
+     - Workload
+     - Idle fill
+   * - Clock network (buffers, gates and clock nets)
+     - 12.62
+     - 6.33
+   * - Sequential cells
+     - 32.81
+     - 11.79
+   * - Combinational cells
+     - 20.16
+     - 1.15
+   * - Macros (the specification's figure and their pins)
+     - 20.53
+     - 20.01
+   * - Total
+     - 86.13
+     - 39.27
+   * - Leakage of the standard cells at SS, LVT and SLVT
+     - 1.164 and 0.403
+     - 1.386 and 0.461
+
+The bench has no run without traffic. Its ``idle_fill`` run, in which two carriers take idle frames and then isolated
+packets, stands in for idle. Half of the sequential power is the clock pins of flip-flops that do not change: 4,129
+flip-flops on a running clock load a new value in fewer than one cycle in ten of the workload, and take 21.6% of the
+sequential power (descriptor queue 1,713, register block 940, allocator 523, ACM table 325, scheduler 247). The engines'
+slot bytes (``slot_data``, 5,120 bits) sit behind the engine's own gate, which is open whenever the engine is busy,
+and take 1.4 mW an engine. Leakage is small at TT (0.19 mW) but about eight times that at SS, and a quarter of it comes
+from the 5% of cells that are SLVT.
+
+Changes
+~~~~~~~
+
+Each change was judged on a layout through the final stage, with the sign-off command's power and slack checks and
+our own leakage figure (run records 13.1 to 13.8). Every setting of release 1.3 is a variable of its own make targets
+(``r13/r13.mk``), with its own sign-off configuration and the same limits. Without them the scripts build release
+1.1's database as before, bit for bit, and release 1.2's change on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Workload power at TT (mW, sign-off)
+     - Setup at SS (ps, sign-off)
+     - Leakage at SS (mW, own)
+     - Run
+   * - Release 1.2
+     - 84.29
+     - +45.0
+     - 1.567
+     - 11, 13
+   * - Clock gates for registers with an enable, Vt recovery of the logic
+     - 78.65
+     - passed, figure not kept
+     - not measured
+     - 13.1
+   * - Power weight in synthesis, so that the slot bytes share gates
+     - 75.57
+     - +24.4
+     - not measured
+     - 13.2
+   * - Clock gates kept off SLVT, flip-flops behind synthesis' gates on RVT
+     - 76.60
+     - +18.5
+     - 0.815 (52.0%)
+     - 13.3
+   * - Clusters of 64 sinks and 100 um (stopped after the tree: macro feeds at 76 to 87 ps)
+     - n/a
+     - n/a
+     - not measured
+     - 13.4
+   * - Clusters of 48 sinks and 80 um, write clocks fed from higher up within 30 um
+     - 75.44
+     - +24.0
+     - not measured
+     - 13.5
+   * - The builder's own clusters, write clocks over the target put back on the read clock
+     - not measured
+     - +8.1 (flow)
+     - 0.830 (53.0%)
+     - 13.6
+   * - Both, with the Vt recovery down to 20 ps (hold at FF 4.3 ps, under the 5 ps target)
+     - 75.37
+     - +18.8
+     - 0.765 (48.8%)
+     - 13.7, 14
+   * - The same, with hold repaired to 8 ps before the Vt recovery (adopted)
+     - 75.41
+     - +18.8
+     - 0.766 (48.9%)
+     - 13.8, 15
+
+Clock gating. Synthesis gates the register bits that share a load condition, with ``ICGx1`` cells, and its own cost
+model decides which sets get a gate. Without a weight on power it left the engines' slot bytes ungated, because their
+load condition is a byte-lane write that the RTL spells as a choice between the new byte and the old one. With a
+weight on power each byte lane of a slot gets a gate of its own (8 bits, 640 gates), and no gate keeps a multiplexer,
+so every gated bit loads only through its gate (synthesis' report, run 13.2). A gate costs more than its own power, because its
+clock pin is one more sink of the tree. In run 13.2 the 1,330 gates drew 2.4 mW (1.8 uW each) and the clock buffers
+3.0 mW more than release 1.2's tree, about 2.3 uW a gate, so a gate costs about 4 uW in all. A flip-flop whose clock
+runs idle takes 1.35 uW and one behind a shut gate 0.13 uW (``slot_data`` and the descriptor queue's entries in run
+13.1). A set of N bits whose gate is open in a share d of the cycles therefore saves N x 1.2 x (1 - d) - 4 uW, which
+pays from four bits up when d is below a sixth and from eight bits up when d is below a half. Most of synthesis' sets
+are 5 to 8 bits, and the byte lanes, which are written about once in eight cycles, are the largest group.
+
+Clock tree. With 1,300 more sinks the tree builder's default clusters took 1,589 buffers against release 1.2's 560,
+and the clock network drew half as much again. Larger clusters take fewer and larger leaf buffers, but they also leave
+fewer leaves near the banks to feed the macros from. At 64 sinks and 100 um six macros shared one feed and their first
+buffers' inputs reached 76 to 87 ps (run 13.4). Clusters of up to 48 sinks and 80 um took 1,397 buffers and kept
+the macro feeds within the limit. A register file's write clock is fed two levels above its read clock only where its
+first buffer stands within 30 um of the channel, as every one did in release 1.1, and one whose first buffer's input
+is still over the target after sizing goes back onto the read clock's buffer. With the new tree, feeds up to 50 um
+away had left 12 clock pins at 61 to 74 ps, over the 60 ps limit (run 13.3). The write pins of a register file fed so
+lose the two levels, and the hold repair covers them.
+
+Vt. After routing, every logic cell off the clock network takes the RVT twin of its master where the slow corner's
+setup slack through it stays above 20 ps in the flow's timing, which sign-off reads about 10 ps better, and SLVT cells
+the LVT twin. The swaps go in rounds from
+the most slack down, and a swap that takes a path below the worst slack before the recovery is taken back. The twins
+differ only in their implant layers, so no wire moves. Flip-flops on a running clock keep LVT, because an RVT
+flip-flop takes about a third more energy at its clock pin. Those behind a gate of synthesis are clocked only when they
+load and may take RVT like logic, if their hold at D stays above 5 ps. Before the recovery the ECO stage repairs hold
+to 8 ps in the flow's timing, because sign-off read a scan link at FF 1.8 ps under the flow's figure (run 14) and the
+target is 5 ps. Clock gates are kept off SLVT: the tree builder
+sized 595 of them up to SLVT in run 13.2, which cost about 0.15 mW of leakage at SS. SLVT stays below 25% of the cells
+(checked on the final DEF).
+
+Rules for the gates
+~~~~~~~~~~~~~~~~~~~
+
+* Synthesis adds the gates and derives each enable from the registers' own load condition. A register with a
+  synchronous reset loads during the reset, so its gate is open throughout the reset of its domain, as the RTL's own
+  gates are. A register without a reset keeps its value in reset in release 1.2's RTL, and its gate follows that load
+  condition: a gate held open in reset would load values that release 1.2 keeps.
+* Each new gate's test enable is ``scan_en``. Synthesis ties it low, and the layout's scan stage connects it to
+  ``scan_en`` before placement, so shift mode opens every gate and each flip-flop behind one shifts like the rest.
+* The equivalence check proves the netlist with its gates equal to the patched RTL with ``scan_en`` held at 0, and
+  fails on a netlist with one gate opened for good. The scan shift simulation runs every chain with the gates in
+  place, and the four-state run from reset covers the layout's netlist as well as the RTL.
+
+What only the RTL can recover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the changes, 1,254 flip-flops still run on a free-running clock and load in fewer than one cycle in ten (10.9%
+of the sequential power, run 13.3). Synthesis cannot gate them, because the RTL gives them no load condition of their
+own. Two changes for a later release would recover about 0.8 mW at TT. The figure is the registers' present power
+less what they would still draw behind a shut gate (0.13 uW a bit) and the gates themselves (4 uW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - mW at TT (run 13.3)
+     - Change
+   * - Event counters' low halves (``mcb_counter``, three a carrier)
+     - 384
+     - 0.68, about 0.53 to gain with 24 gates
+     - Load the low half only on an event: it now adds the event, 0 or 1, every cycle
+   * - ACM entry valid bits (``u_acm_table.entry_valid``)
+     - 256
+     - 0.45, about 0.29 to gain with 32 gates of 8 bits
+     - Set them under the write strobe of their group of eight, so that one gate holds each group
+
+The carrier credit counters (``u_out_xbar.credit``, 128 bits, 0.24 mW) are not on the list: a busy carrier's counter
+changes in about half the cycles, so a gate would save about 6 uW a carrier.
 
 Protocol model
 --------------

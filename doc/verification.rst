@@ -742,3 +742,20 @@ pslverr 0``). ``make eco1-bench-bad`` builds the patched bench on release 1.1's 
 
 No mutant of the default draw falls in the changed logic. A copy of the patched RTL without the write term of the
 error (release 1.1's rule with the new ``ID``) fails ``acm_apb`` and ``apb_reset``, as release 1.1's RTL does.
+
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL and no bench: its testbench is release 1.2's patched one, which sign-off runs on the RTL
+and on release 1.3's synthesized and final netlists (gatesim), and whose workload run gives the activity for power.
+What changes is the netlist, which now has 1,297 clock gates that synthesis added. The checks that cover them:
+
+* ``make r13-equiv`` proves the synthesized and the final netlists equal to the patched RTL with ``scan_en`` held
+  at 0, and ``make r13-equiv-bad`` runs the same proof with the first added gate's enable tied high, which must not
+  pass (it ends with no answer after about three minutes, and eqcheck names that gate as its suspect).
+* ``make r13-scan-sim`` shifts every chain, the 8,756 flip-flops behind the added gates included, since shift mode
+  opens every gate through ``scan_en``.
+* ``make r13-xprop`` runs the four-state reset check on the patched RTL, and ``make r13-xprop-netlist`` the same
+  bench on the layout's netlist with the cell models, so that the gates' latches also start from x.
+  ``make xprop-netlist-bad`` shuts carrier 0's output gate for good in a copy of a netlist and must fail on
+  ``car0_valid is unknown``.

@@ -125,3 +125,102 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 15,940
      - :doc:`11_release_1_2`
+   * - 13
+     - power breakdown of releases 1.1 and 1.2 (own script)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.1
+     - release 1.3 try: gates by enable, Vt recovery, final stage
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.2
+     - release 1.3 try: power weight in synthesis
+     - +24.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.3
+     - release 1.3 try: gates off SLVT, gated flip-flops RVT
+     - +18.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.4
+     - release 1.3 try: clusters of 64 sinks and 100 um, stopped after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.5
+     - release 1.3 try: clusters of 48 sinks and 80 um
+     - +24.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.6
+     - release 1.3 try: write clocks put back on the read clock
+     - +8.1 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - n/a
+     - :doc:`13_release_1_3`
+   * - 13.7
+     - release 1.3 try: clusters of 48 sinks and 80 um with write clocks put back, Vt recovery to 20 ps
+     - +18.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 16,480
+     - :doc:`13_release_1_3`
+   * - 13.8
+     - release 1.3 layout adopted: hold repaired to 8 ps before the Vt recovery
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 16,530
+     - :doc:`13_release_1_3`
+   * - 14
+     - release 1.3 configuration on run 13.7, ``--record``, SIGNOFF FAIL (hold goal)
+     - +18.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 16,480
+     - :doc:`13_release_1_3`
+   * - 15
+     - release 1.3 configuration on run 13.8, ``--record``, SIGNOFF PASS
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 16,530
+     - :doc:`13_release_1_3`

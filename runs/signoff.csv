@@ -49,3 +49,28 @@ nardoo_mcb_eco1,setup_slack_ns,0.044956
 nardoo_mcb_eco1,synth_cells,85213
 nardoo_mcb_eco1,timed_endpoints,84406
 nardoo_mcb_eco1,wire_length_um,933103
+nardoo_mcb_r13,bench_backlog_1500_all_engines_bytes_per_cycle,13.14
+nardoo_mcb_r13,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
+nardoo_mcb_r13,bench_backlog_65_all_engines_bytes_per_cycle,7.3
+nardoo_mcb_r13,bench_backlog_65_one_engine_bytes_per_cycle,15.595
+nardoo_mcb_r13,bench_backlog_9216_all_engines_bytes_per_cycle,16
+nardoo_mcb_r13,bench_block_bytes_per_cycle,64.424
+nardoo_mcb_r13,bench_cycles,43529
+nardoo_mcb_r13,bench_engine_bytes_per_cycle,15.915
+nardoo_mcb_r13,bench_first_byte_latency_cycles,11
+nardoo_mcb_r13,bench_frame_start_idle_beats,0
+nardoo_mcb_r13,bench_ingress_bytes_per_cycle,61.506
+nardoo_mcb_r13,bench_small_frames_bytes_per_cycle,13.6
+nardoo_mcb_r13,cell_area_um2,16529.7
+nardoo_mcb_r13,core_area_um2,34463.3
+nardoo_mcb_r13,die_area_um2,36102.3
+nardoo_mcb_r13,excepted_endpoints,340
+nardoo_mcb_r13,exceptions,14
+nardoo_mcb_r13,hold_slack_ns,0.010357
+nardoo_mcb_r13,max_delays_ns,10.7111
+nardoo_mcb_r13,period_ns,0.711112
+nardoo_mcb_r13,power_mw,75.4148
+nardoo_mcb_r13,setup_slack_ns,0.018784
+nardoo_mcb_r13,synth_cells,79701
+nardoo_mcb_r13,timed_endpoints,86982
+nardoo_mcb_r13,wire_length_um,926040

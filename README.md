@@ -6,41 +6,64 @@ that up to eight E-band and D-band modems carry in fixed-size frames, so that th
 the fragment headers. The block is one flat level, `nardoo_mcb`, on ASAP7 with a seven-layer stack (M1 to M7) at
 1.40625 GHz, with five packing engines, 85,843 synthesized cells and 17 SRAM macros.
 
-![Routed layout of nardoo_mcb, 218.5 x 165.2 um](doc/layout.png)
+![Routed layout of nardoo_mcb release 1.3, 218.5 x 165.2 um](doc/r13_layout.png)
 
-The picture is the routed design of release 1.1 (run 09, made by `make final-pictures doc-picture`): the sixteen
-byte-buffer macros in two rows along the north and south edges, the ACM table in the south-east corner, the seven
-reserved M7 bands shaded and the 96 groups of spare cells outlined in grey. Release 1.2 differs from it in 45 nets at
-the register block, which `doc/eco1.png` shows alone (`make eco-picture`). `doc/placement.png` shows the placed
-design with the wires hidden, and `doc/congestion.png` the detailed route's track use by tile.
+The picture is the routed design of release 1.3 (run 13.8, made by `make r13-picture`): the sixteen byte-buffer
+macros in two rows along the north and south edges, the ACM table in the south-east corner, the seven reserved M7
+bands shaded and the groups of spare cells outlined in grey. `doc/layout.png` shows release 1.1 the same way, and
+`doc/eco1.png` the 45 nets of release 1.2's change alone. `doc/placement.png` shows release 1.1's placed design with
+the wires hidden, and `doc/congestion.png` its detailed route's track use by tile.
 
-**Signed off.** Release 1.2 is a metal-only change of release 1.1: a write to a read-only register ends with
-`pslverr`, and `ID` reads `0x4E4D_0101`. Run 12 is `make signoff` from a fresh clone with an empty `build/`: it
-rebuilt release 1.1 from the RTL to GDS and its views, made the change on release 1.1's routed database from spare
-cells, and ran the sign-off command with the release bars on both configurations (`signoff/nardoo_mcb.toml` and
-`signoff/nardoo_mcb_eco1.toml`), then every own check on both layouts. Both ended in SIGNOFF PASS under `--release` (29 and 30 checks passed, the lock
-and the record among them), all 25 own checks passed, and the script printed SIGNED OFF. The table gives the
-specification's targets against the figures of run 11, which recorded release 1.2, and whose layout run 12 rebuilt
-exactly. Estimates and limits of these figures are listed under Caveats.
+**Release 1.3.** Release 1.3 is a new layout of release 1.2's function that draws 10.5% less power (*Nardoo-MCB
+plan*, Power). Run 15 recorded its configuration (`signoff/nardoo_mcb_r13.toml`) with SIGNOFF PASS and every goal
+met, and every own check passed on its layout. Run 16, `make signoff` with `--release` from a fresh clone, signs off
+releases 1.1, 1.2 and 1.3 together (`runs/13_release_1_3.rst`). Releases 1.1 and 1.2 still rebuild bit for bit from
+this checkout (DEF sha256 `14aa1d56...` and `3bfdbeed...`). The table gives the specification's targets and the
+release's own against the figures of run 15. Estimates and limits of these figures are listed under Caveats.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 (run 15) | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.40625 GHz (711.1 ps), WNS >= 0 | WNS +45.0 ps (func); TT +148.8, FF +182.0 | 11 |
-| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty | +19.9 (SS), +15.7 (TT), +6.7 ps (FF), both modes | 11 |
-| Scan shift at 100 MHz | setup and hold met | setup +5,849 ps (SS), hold as above | 11 |
-| Uncertainty and OCV | setup 21 ps, hold 8 ps, 5% derate (10% on the macros) | in the constraints; sign-off sdc check passes | 11 |
-| Port budgets | ingress 320 ps, requests and credits 390 ps, carriers 356 ps, APB 4 ns | met; port registers within 20.2 ps of the mean clock arrival (limit 35.6 ps) | 11 |
-| Throughput | >= 15.8 B/cycle per engine | 15.915 B/cycle (backlog windows; steady block rate 64.4 B/cycle) | 11 |
-| First-byte latency | <= 14 cycles | 11 cycles | 11 |
-| Instances | about 85,000 (ceiling 170,000) | 85,843 synthesized (release 1.1); 100,500 placed, of them 1,632 spare cells (98,868 without), 20 of the spares connected by release 1.2 | 11 |
-| Outline | about 4:3 at 56% starting utilization | die 218.484 x 165.240 um (36,102 um2, the locked goal); 56.0% at the floorplan, 60.8% after tree, repair, buffers and spare cells | 11 |
-| Static IR drop | <= 3% per rail | VDD 1.44% (10.1 mV), VSS 2.13% (14.9 mV) at 84.3 mW | 11 |
-| Vt mix | SLVT <= 25% of cells | 5.0% SLVT (5,037 of 100,500 cells) | own check, 11 |
-| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; reserved M7 bands empty | stack checks pass | own check, 11 |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations; LVS passes | 11 |
-| Scan | 16 chains, full scan | 16 chains shift end to end | own check, 11 |
-| Clock-pin slew at TT | <= 60 ps | 40.6 ps (the tree's own target at SS: every tree pin under 60 ps, worst 58.4 ps) | 11 |
-| Metal-only change (release 1.2) | no cell added, removed, moved or resized; base layers kept | 0, 0, 0, 0; 45 nets routed anew; frozen base layers, ports, pins, outline, clock tree, M7 and V6 unchanged | 11 |
+| Workload power at TT (the sign-off command's) | at most 75.8 mW, 10% under release 1.2's 84.29 mW (run 11) | 75.41 mW | 15 |
+| Leakage of the standard cells at SS (our breakdown, workload activity) | at most half of release 1.2's 1.567 mW | 0.766 mW, 48.9% | 13.8 |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.40625 GHz (711.1 ps), release target +15 ps | WNS +18.8 ps (func); TT +106.2, FF +152.8 | 15 |
+| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty, release target +5 ps | +27.1 (SS), +15.8 (TT), +10.4 ps (FF), both modes | 15 |
+| Scan shift at 100 MHz | setup and hold met | setup +5,768 ps (SS), hold as above | 15 |
+| Port budgets | ingress 320 ps, requests and credits 390 ps, carriers 356 ps, APB 4 ns | met; port registers within 15.0 ps of the mean clock arrival (limit 35.6 ps) | 15 |
+| Throughput | >= 15.8 B/cycle per engine | 15.915 B/cycle | 15 |
+| First-byte latency | <= 14 cycles | 11 cycles | 15 |
+| Instances | about 85,000 (ceiling 170,000) | 79,701 synthesized with 1,297 clock gates; 99,840 placed, spare cells included | 15 |
+| Outline, pins, abstract | release 1.1's | same die (36,102 um2), same pins; LEF byte for byte release 1.1's; 62.5% utilization at the end | own check, 15 |
+| Static IR drop | <= 3% per rail | VDD 1.44% (10.1 mV), VSS 2.01% (14.1 mV) at 75.4 mW | 15 |
+| Vt mix | SLVT <= 25% of cells | 1.4% SLVT | own check, 13.8 |
+| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; reserved M7 bands empty | stack checks pass | own check, 13.8 |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations (75 of 374 windows); LVS passes | 15 |
+| Scan | 16 chains, full scan | 16 chains shift end to end, the 8,756 flip-flops behind synthesis' gates included | own check, 13.8 |
+| Clock-pin slew | <= 60 ps at TT (sign-off), every tree pin under 60 ps at SS (own) | 38.9 ps at TT; worst tree pin 59.1 ps at SS | 15, 13.8 |
+
+## Release 1.3
+
+Release 1.3 is a new layout of release 1.2's function, from synthesis to GDS, that draws
+less power. The RTL is release 1.2's patched copy (`ID` still reads `0x4E4D_0101`), and the outline, every pin, the
+reserved bands, the feed points and the power grid are release 1.1's, so its LEF abstract is release 1.1's byte for
+byte and a top changes only the timing and power views that it reads (*Nardoo-MCB plan*, Power, and
+`runs/13_release_1_3.rst`):
+
+- **Clock gating.** Synthesis adds 1,297 clock gates for the registers that hold their value, with a weight on power so
+  that each byte lane of the engines' slot buffers gets one. Each gate's test enable is `scan_en`, tied by the layout's
+  scan stage. eqcheck proves the netlist with its gates equal to the patched RTL (`make r13-equiv`), and the scan shift
+  and the four-state reset run cover the gated flip-flops.
+- **Clock tree.** Sink clusters of up to 48 sinks and 80 um, and a register file's write clock fed from higher up only
+  where its buffers stay within the 60 ps slew limit.
+- **Vt.** After routing, logic cells with setup slack to spare take RVT masters and SLVT cells LVT ones (71,000 swaps);
+  flip-flops on running clocks and the clock gates keep LVT. SLVT is 1.4% of the cells.
+- **Power.** 75.41 mW at TT in the workload run (sign-off, run 15) against release 1.2's 84.29 mW, and leakage
+  at SS 48.9% of release 1.2's (our own breakdown, run 13.8). Idle (the bench's idle_fill run) falls from 39.27 to
+  34.80 mW.
+
+`make r13-gds` builds it into `build/r13`, `make r13-views` writes its views into `build/r13/views`, `make r13-checks`
+runs the own checks on its layout and `make r13-leakage` compares its leakage with release 1.2's. `make signoff` signs
+off all three releases. `make power-breakdown` gives the power of any release's layout by group, unit and Vt.
+RTL changes that would recover about 0.8 mW more are proposed in the plan for a later release.
 
 ## Release 1.2
 
@@ -115,15 +138,15 @@ The views handed over, built by `make views` into `build/views/` (*Nardoo-MCB in
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | The specification: function, clocks, resets, floorplan, budgets, targets, RTL freeze |
+| `doc/plan.rst` | The specification: function, clocks, resets, floorplan, budgets, power, targets, RTL freeze |
 | `doc/interface.rst` | Ports, registers and the behaviour seen from outside |
 | `doc/units.rst` | Unit boundaries and their timing contracts |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `doc/verification.rst` | Testbench runs, figures, faults tried, mutants and results |
 | `doc/protocol_model.rst` | The protocol models and what they found |
 | `doc/constraints.rst` | Derivation of the constraints |
-| `doc/integration.rst` | Notes for the chip integration team: views, pins, power feed, bands, clocks, scan |
-| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2) |
+| `doc/integration.rst` | Notes for the chip integration team: views of each release, pins, power of each release, power feed, bands, clocks, scan |
+| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2; runs 13 to 16: release 1.3) |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Build and test
@@ -149,7 +172,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make eco-layout eco-gds`, `make eco-compare` | Release 1.2's metal-only change on release 1.1's final database, to GDS in `build/eco1/layout`; the two layouts compared net by net and mask by mask (GDS XOR) |
 | `make eco1-synth`, `make eco1-views`, `make eco1-checks` | The patched RTL synthesized as the reference netlist; release 1.2's hand-off views in `build/eco1/views`; every own check on release 1.2's layout, the equivalence to the patched RTL and its bad case against release 1.1's RTL among them |
 | `make spare-clocks` | Spare flip-flops by region on ungated and gated clock leaves (`-bad` fails on an open clock pin) |
-| `make signoff` | Release 1.1 rebuilt to GDS and views, its whole sign-off run and its own checks, then release 1.2's change, views, whole sign-off run (`signoff/nardoo_mcb_eco1.toml`) and own checks; it ends with SIGNED OFF only when both configurations give SIGNOFF PASS and every own check passes on both layouts (`SIGNOFF_ARGS` passes options such as `--release` to both, `SIGNOFF_BASE_ARGS` and `SIGNOFF_ECO_ARGS` to one) |
+| `make signoff` | Release 1.1 rebuilt to GDS and views with its whole sign-off run and own checks, then release 1.2's change and release 1.3's layout, each with its views, its whole sign-off run (`signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`) and its own checks; it ends with SIGNED OFF only when all three configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all three, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS` and `SIGNOFF_R13_ARGS` to one) |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
 | `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line) |
@@ -197,3 +220,15 @@ run 12.
 - The abstract's corridors are on each pin's own layer, so the top reaches a pin along its track, not by a via from
   above, and the corridors rely on the design-rule width that the obstruction carries. The router check routes only
   these straight runs (*Nardoo-MCB integration notes*, Router check of the abstract).
+- Release 1.3's power and leakage figures come from the workload run on the netlist without cell delays, so glitch
+  power is left out. Our own breakdown reads about 2% above the sign-off command's (77.08 mW against its 75.41 mW for
+  the same layout), and the leakage target is judged with ours. The bench has no run without traffic; the idle figure is
+  its idle_fill run.
+- Release 1.3 has 7,112 hold buffers (574 um2) against release 1.1's 3,851. The scan links that cross clock leaf nets
+  grew with the gates (scan inputs 1,691 buffers against 492), the write clocks that went back onto the read clock's
+  buffer lost two levels at eight register files (macro inputs 899 against 548), and the ECO stage repairs hold to 8 ps
+  (run 13.8). Fewer hold buffers through the clock arrival at the macros and port registers was not tried.
+- In release 1.3, 115 of the 212 spare flip-flops run behind a clock gate that synthesis added, because they join the
+  leaf of the nearest register (design review, P6). Synthesis' own cost model picks the gated sets, and 25 of them
+  have 2 or 3 bits, under the plan's break-even (P4). The equivalence check's bad case for release 1.3, a gate opened
+  for good, ends with no answer (exit 2), not with a proof of difference.
