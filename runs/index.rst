@@ -224,3 +224,12 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 16,530
      - :doc:`13_release_1_3`
+   * - 16
+     - releases 1.1, 1.2 and 1.3, ``--release``, SIGNOFF PASS on all three
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 16,530
+     - :doc:`13_release_1_3`

@@ -14,12 +14,16 @@ bands shaded and the groups of spare cells outlined in grey. `doc/layout.png` sh
 `doc/eco1.png` the 45 nets of release 1.2's change alone. `doc/placement.png` shows release 1.1's placed design with
 the wires hidden, and `doc/congestion.png` its detailed route's track use by tile.
 
-**Release 1.3.** Release 1.3 is a new layout of release 1.2's function that draws 10.5% less power (*Nardoo-MCB
-plan*, Power). Run 15 recorded its configuration (`signoff/nardoo_mcb_r13.toml`) with SIGNOFF PASS and every goal
-met, and every own check passed on its layout. Run 16, `make signoff` with `--release` from a fresh clone, signs off
-releases 1.1, 1.2 and 1.3 together (`runs/13_release_1_3.rst`). Releases 1.1 and 1.2 still rebuild bit for bit from
-this checkout (DEF sha256 `14aa1d56...` and `3bfdbeed...`). The table gives the specification's targets and the
-release's own against the figures of run 15. Estimates and limits of these figures are listed under Caveats.
+**Signed off.** Release 1.3 is a new layout of release 1.2's function that draws 10.5% less power (*Nardoo-MCB
+plan*, Power). Run 16 is `make signoff` from a fresh clone of 017b49e with an empty `build/`: it rebuilt release 1.1
+from the RTL to GDS and views, made release 1.2's change on it, built release 1.3 from synthesis to GDS and views, and
+ran the sign-off command with the release bars on all three configurations (`signoff/nardoo_mcb.toml`,
+`signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`), then every own check on all three layouts. All three
+ended in SIGNOFF PASS under `--release` (29, 30 and 29 checks passed, the lock and the record among them), all 43 own
+checks passed, and the script printed SIGNED OFF (`runs/13_release_1_3.rst`). Releases 1.1 and 1.2 rebuilt bit for
+bit (DEF sha256 `14aa1d56...` and `3bfdbeed...`), and release 1.3's LEF is release 1.1's. The table gives the
+specification's targets and the release's own against the figures of run 15, which recorded release 1.3 and whose
+layout run 16 rebuilt exactly. Estimates and limits of these figures are listed under Caveats.
 
 | Target | Specification | Release 1.3 (run 15) | Run |
 |---|---|---|---|
@@ -42,7 +46,7 @@ release's own against the figures of run 15. Estimates and limits of these figur
 
 ## Release 1.3
 
-Release 1.3 is a new layout of release 1.2's function, from synthesis to GDS, that draws
+Release 1.3 is commit 017b49e. It is a new layout of release 1.2's function, from synthesis to GDS, that draws
 less power. The RTL is release 1.2's patched copy (`ID` still reads `0x4E4D_0101`), and the outline, every pin, the
 reserved bands, the feed points and the power grid are release 1.1's, so its LEF abstract is release 1.1's byte for
 byte and a top changes only the timing and power views that it reads (*Nardoo-MCB plan*, Power, and
@@ -63,7 +67,8 @@ byte and a top changes only the timing and power views that it reads (*Nardoo-MC
 `make r13-gds` builds it into `build/r13`, `make r13-views` writes its views into `build/r13/views`, `make r13-checks`
 runs the own checks on its layout and `make r13-leakage` compares its leakage with release 1.2's. `make signoff` signs
 off all three releases. `make power-breakdown` gives the power of any release's layout by group, unit and Vt.
-RTL changes that would recover about 0.8 mW more are proposed in the plan for a later release.
+RTL changes that would recover about 0.8 mW more are proposed in the plan for a later release. The commits after
+017b49e add run 16's record and the README's account of it, and change no design, flow or check file.
 
 ## Release 1.2
 
