@@ -29,6 +29,7 @@ include tools/tools.mk
 -include scripts/scripts.mk
 -include eco/eco.mk
 -include r13/r13.mk
+-include r14/r14.mk
 -include scripts/power.mk
 
 .DEFAULT_GOAL := help
