@@ -29,19 +29,28 @@ equiv_reference = gatesyn ref --top $(TOP) -G ENGINES=$(4) --threads $(THREADS) 
 	$(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
 	--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(5) > $(1)/ref.log 2>&1
 
-# $(call equiv_job_file,DIR,LIBS,CONSTANTS): CONSTANTS is a map of held inputs, or empty
+# $(call equiv_job_file,DIR,LIBS,CONSTANTS,TRACE): CONSTANTS is a map of held inputs, or empty, and TRACE the
+# file in DIR for the waves of a difference, or empty
 equiv_job_file = sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(2),'$(lib)')))|" \
-	-e "$(if $(3),s|@CONSTANTS@|constants: $(3)|,/@CONSTANTS@/d)" $(EQUIV_JOB) > $(1)/job.yaml
+	-e "$(if $(3),s|@CONSTANTS@|constants: $(3)|,/@CONSTANTS@/d)" \
+	-e "$(if $(4),s|@TRACE@|trace_vcd: $(4)|,/@TRACE@/d)" $(EQUIV_JOB) > $(1)/job.yaml
 
 # $(call equiv_run,DIR): exit status of the proof in DIR/status
 equiv_run = (cd $(1) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > status; })
 
-# The verdict line of a run
-equiv_verdict = grep -h -o 'Verdict: [A-Z]*' $(1)/run.log | tail -n 1 | cut -c 10-
+# The verdict of a run, and that of a proven difference
+equiv_verdict = grep -h -o 'Verdict: [A-Z-]*' $(1)/run.log | tail -n 1 | cut -c 10-
+EQUIV_DIFFERENT := NOT-EQUIVALENT
 
 # The output at which a run found the designs different
 equiv_difference = grep -h -o 'Found difference for PO: [^ ]*' $(1)/run.log | tail -n 1 | cut -c 26-
+
+# Waves of the input sequence that makes a run's designs differ: the file in the run's folder, the output that its
+# first line names and its number of time steps
+EQUIV_TRACE := difference.vcd
+equiv_trace_port = sed -n '1s/^\$$comment eqcheck: a difference at \([^ ]*\) \$$end$$/\1/p' $(1)/$(EQUIV_TRACE)
+equiv_trace_steps = grep -c '^\#[0-9]' $(1)/$(EQUIV_TRACE)
 
 comma := ,
 empty :=
