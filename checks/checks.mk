@@ -163,11 +163,11 @@ EQUIV_BAD_SED := tests/cases/equiv_gate_changed.sed
 
 equiv: equiv-synth equiv-layout
 
-# $(call equiv_check,DIR,NAME,CONSTANTS,PASS_STATUSES): the reference and job in DIR, then the proof
+# $(call equiv_check,DIR,NAME,CONSTANTS,PASS_STATUSES,TRACE): the reference and job in DIR, then the proof
 define equiv_check
 	@echo "reference from the RTL at ENGINES=$(ENGINES): $(1)/in/ref.v"
 	@$(call equiv_reference,$(1),$(EQUIV_LIBS),$(if $(3),scan_out),$(ENGINES),$(RTL)) || { tail -20 $(1)/ref.log; exit 1; }
-	@$(call equiv_job_file,$(1),$(EQUIV_LIBS),$(3))
+	@$(call equiv_job_file,$(1),$(EQUIV_LIBS),$(3),$(5))
 	@start=$$(date +%s); \
 	$(call equiv_run,$(1)); \
 	echo "equivalence of $(2): $$($(call equiv_verdict,$(1))), exit $$(cat $(1)/status), $$(( $$(date +%s) - start )) s of proof"
@@ -202,3 +202,30 @@ equiv-bad: equiv-synth $(EQUIV_BAD_SED)
 	@! cmp -s $(SYNTH_NETLIST) $(EQUIV_DIR)/bad/in/net.v || { echo "equiv-bad: $(EQUIV_BAD_SED) changes nothing"; exit 1; }
 	$(call equiv_check,$(EQUIV_DIR)/bad,a netlist with one gate changed,,1 2)
 	@echo "equiv failed the netlist with one gate changed, as it should"
+
+# One input of a register moved in the synthesized netlist. The proof must end in a proven difference (exit 1) at
+# one of EQUIV_DIFFERS_PORTS and write the waves of an input sequence that shows it. Unlike equiv-bad, no answer (2)
+# fails here, because it shows only that the proof fails and not that the check can name a difference.
+EQUIV_DIFFERS_SED := tests/cases/equiv_select_unreset.sed
+EQUIV_DIFFERS_PORTS := pready pslverr prdata*
+EQUIV_DIFFERS_DIR = $(EQUIV_DIR)/differs
+
+.PHONY: equiv-differs
+equiv-differs: equiv-synth $(EQUIV_DIFFERS_SED)
+	@rm -rf $(EQUIV_DIFFERS_DIR)
+	$(call equiv_inputs,$(EQUIV_DIFFERS_DIR))
+	sed -f $(EQUIV_DIFFERS_SED) $(SYNTH_NETLIST) > $(EQUIV_DIFFERS_DIR)/in/net.v
+	@changed=$$(diff $(SYNTH_NETLIST) $(EQUIV_DIFFERS_DIR)/in/net.v | grep -c '^>'); [ "$$changed" -eq 1 ] \
+	  || { echo "equiv-differs: $(EQUIV_DIFFERS_SED) changes $$changed lines of $(SYNTH_NETLIST), not one"; exit 1; }
+	$(call equiv_check,$(EQUIV_DIFFERS_DIR),the netlist of $(EQUIV_DIFFERS_SED),,1,$(EQUIV_TRACE))
+	@dir=$(EQUIV_DIFFERS_DIR); \
+	verdict=$$($(call equiv_verdict,$$dir)); port=$$($(call equiv_difference,$$dir)); \
+	traced=$$($(call equiv_trace_port,$$dir)); steps=$$($(call equiv_trace_steps,$$dir)); \
+	[ "$$verdict" = $(EQUIV_DIFFERENT) ] \
+	  || { echo "equiv-differs: the verdict is '$$verdict', not a proven difference"; exit 1; }; \
+	case "$$port" in $(subst $(space),|,$(EQUIV_DIFFERS_PORTS))) ;; \
+	  *) echo "equiv-differs: the difference shows at '$$port', which the change does not reach"; exit 1 ;; esac; \
+	[ "$$traced" = "$$port" ] && [ "$${steps:-0}" -gt 0 ] \
+	  || { echo "equiv-differs: $$dir/$(EQUIV_TRACE) holds no waves of the difference at $$port"; exit 1; }; \
+	echo "equiv proved the netlist of $(EQUIV_DIFFERS_SED) different at $$port," \
+	  "with $$steps steps of waves in $$dir/$(EQUIV_TRACE), as it should"

@@ -752,7 +752,11 @@ What changes is the netlist, which now has 1,297 clock gates that synthesis adde
 
 * ``make r13-equiv`` proves the synthesized and the final netlists equal to the patched RTL with ``scan_en`` held
   at 0, and ``make r13-equiv-bad`` runs the same proof with the first added gate's enable tied high, which must not
-  pass (it ends with no answer after about three minutes, and eqcheck names that gate as its suspect).
+  pass (it ends with no answer after about three minutes, and eqcheck names that gate as its suspect). That case
+  shows only that the proof fails. ``make r13-equiv-differs`` shows that the check proves a difference: the APB
+  completer's select register takes ``psel`` straight from the pin in a copy of the synthesized netlist, so reset
+  no longer clears it, and the proof must find the designs different at ``pready``, ``pslverr`` or ``prdata`` and
+  write the waves of an input sequence that shows it. No answer fails that case.
 * ``make r13-scan-sim`` shifts every chain, the 8,756 flip-flops behind the added gates included, since shift mode
   opens every gate through ``scan_en``.
 * ``make r13-xprop`` runs the four-state reset check on the patched RTL, and ``make r13-xprop-netlist`` the same

@@ -10,12 +10,15 @@ r13_check_vars = $(r13_vars) SCAN_DIR=$(R13_SCAN_DIR) XPROP_DIR=$(R13_XPROP_DIR)
 # release 1.1's (13, 38 and 55 groups in run 13.7); each range allows one dense cell more or fewer and a moved centre
 R13_SPARE_GROUPS := west_ingress=11-17,middle_band=34-46,east_engines=49-61
 
-# One clock gate of synthesis opened for good: its registers then load every cycle
+# Two bad cases for the proof. One clock gate of synthesis opened for good, so that its registers load every cycle,
+# shows that the proof fails: it ends with no answer. The select register of the APB completer cut off from reset
+# shows that the check proves a difference and gives an input sequence for it.
 R13_EQUIV_BAD_SED := tests/cases/equiv_clock_gate_open.sed
+R13_EQUIV_DIFFERS_SED := tests/cases/equiv_select_unreset.sed
 
 R13_CHECKS := r13-floorplan r13-spare-clocks r13-scan-sim r13-xprop r13-xprop-netlist r13-equiv r13-equiv-bad \
-	r13-stack r13-vt-mix r13-route-gate r13-check-handoff-sdc r13-check-handoff-reference-spare-bad r13-model-compare \
-	r13-check-abstract-route r13-lef
+	r13-equiv-differs r13-stack r13-vt-mix r13-route-gate r13-check-handoff-sdc r13-check-handoff-reference-spare-bad \
+	r13-model-compare r13-check-abstract-route r13-lef
 
 .PHONY: r13-checks r13-views $(R13_CHECKS) r13-equiv-synth r13-equiv-layout
 
@@ -67,6 +70,9 @@ r13-equiv-layout: r13-layout
 
 r13-equiv-bad: r13-synth
 	$(MAKE) $(r13_check_vars) equiv-bad EQUIV_BAD_SED=$(R13_EQUIV_BAD_SED)
+
+r13-equiv-differs: r13-synth
+	$(MAKE) $(r13_check_vars) equiv-differs EQUIV_DIFFERS_SED=$(R13_EQUIV_DIFFERS_SED)
 
 # layout checks on the final files
 r13-floorplan: r13-layout
