@@ -39,7 +39,7 @@ power_report = POWER_DB=$(POWER_LAYOUT)/6_final.odb POWER_SPEF=$(POWER_LAYOUT)/6
 	LIBS_TYPICAL='$(strip $(POWER_LIBS_TYPICAL))' LIBS_SLOW='$(strip $(POWER_LIBS_SLOW))' \
 	$(power_pin) $(LAYOUT) -exit scripts/power.tcl > $(3) 2>&1
 
-.PHONY: power-breakdown power-breakdown-bad
+.PHONY: power-breakdown power-breakdown-bad power-breakdown-clock-bad
 .PRECIOUS: $(POWER_OUT)/%.saif
 
 # cell models from the SS Liberty files, as the scan simulation has them
@@ -113,3 +113,18 @@ power-breakdown-bad: $(POWER_OUT)/workload.tsv scripts/power.tcl tests/cases/pow
 	  && [ ! -e $(POWER_BAD_DIR)/spoiled/summary.tsv ] \
 	  || { echo "the power report did not refuse the spoiled line of rst_n"; exit 1; }
 	@echo "the power report refused the missing net and the spoiled line, as it should"
+
+# A flip-flop's data pin moved onto its own clock net: the clock section must
+# refuse to class the net, and the report must stop.
+POWER_CLOCK_CASE := tests/cases/power_clock_data_pin.tcl
+power-breakdown-clock-bad: $(POWER_OUT)/workload.tsv scripts/power.tcl $(POWER_CLOCK_CASE)
+	@mkdir -p $(POWER_BAD_DIR)
+	@-POWER_DB_EDIT=$(POWER_CLOCK_CASE) $(call power_report,workload=$(POWER_OUT)/workload.tsv,$(POWER_BAD_DIR)/clock,$(POWER_BAD_DIR)/clock.log); \
+	echo $$? > $(POWER_BAD_DIR)/clock.status
+	@grep -h -e '^bad case:' -e 'which is not a clock pin' $(POWER_BAD_DIR)/clock.log | head -n 4
+	@moved=$$(sed -n 's/^bad case: \(.*\) moved onto .*/\1/p' $(POWER_BAD_DIR)/clock.log); \
+	[ "$$(cat $(POWER_BAD_DIR)/clock.status)" -ne 0 ] && [ -n "$$moved" ] \
+	  && grep -qF "reaches $$moved, which is not a clock pin" $(POWER_BAD_DIR)/clock.log \
+	  && [ ! -e $(POWER_BAD_DIR)/clock/summary.tsv ] \
+	  || { echo "the power report classed a clock net that reaches a data pin"; exit 1; }
+	@echo "the power report refused the clock net on a data pin, as it should"
