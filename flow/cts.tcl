@@ -6,6 +6,7 @@ read_db [layout_path 3_place.odb]
 read_sdc $::env(SDC_FUNC)
 source_for_stack $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set_tree_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -74,7 +75,15 @@ if {$::env(CTS_CLUSTER) ne ""} {
   lassign $::env(CTS_CLUSTER) cluster_size cluster_diameter
   set cluster_options [list -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
 }
-clock_tree_synthesis -max_slew $clock_slew -max_skew 30 {*}$cluster_options
+#
+# The port rule allows 30 ps. A tighter bound, where the flow's settings give
+# one, keeps the port registers and the two ends of each scan link closer to
+# the mean arrival, so fewer hold buffers are needed.
+set max_skew 30
+if {[info exists ::env(CTS_MAX_SKEW)] && $::env(CTS_MAX_SKEW) ne ""} {
+  set max_skew $::env(CTS_MAX_SKEW)
+}
+clock_tree_synthesis -max_slew $clock_slew -max_skew $max_skew {*}$cluster_options
 
 # Macro clock pins on the register tree
 #
@@ -198,7 +207,11 @@ set write_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 
 # A leaf right below the root buffer would put the macro's first buffer on
 # the clock port's own net, whose slew the port's driver sets and no sizing
-# mends: that macro is fed one level lower, from the leaf's own input.
+# mends: that macro is fed one level lower, from the leaf's own input. Where
+# the flow's settings give a least depth, a feed fewer buffers from the clock
+# port is likewise taken one level lower, or not at all: a shallow branch can
+# put a leaf right below a net that starts at the root buffer, far across
+# the die.
 proc leaf_feed {leaf_input} {
   set driver [[$leaf_input getNet] getFirstOutput]
   if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
@@ -208,6 +221,13 @@ proc leaf_feed {leaf_input} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       if {[[$iterm getNet] getBTermCount] > 0} {
+        return [list [$leaf_input getInst] [$leaf_input getNet]]
+      }
+      if {[info exists ::env(MACRO_FEED_DEPTH)] && $::env(MACRO_FEED_DEPTH) ne ""
+          && [net_depth [$iterm getNet]] < $::env(MACRO_FEED_DEPTH)} {
+        if {[net_depth [$leaf_input getNet]] < $::env(MACRO_FEED_DEPTH)} {
+          return ""
+        }
         return [list [$leaf_input getInst] [$leaf_input getNet]]
       }
       return [list $inst [$iterm getNet]]
@@ -333,13 +353,42 @@ dict for {macro pairs} $pins_of {
   }
   # Where the nearest free leaf is far, the first buffer goes halfway, so that
   # neither wire is longer than a buffer drives within the slew limit.
+  # Where the flow's settings give a reach (um), a leaf farther than two
+  # reaches off takes a chain of first buffers, one every reach or less.
+  # The chain runs from the cell that drives the feed, which stands one level
+  # up from the leaf's driver, or is the leaf's driver itself.
   set spot [channel_spot [lindex $read_pairs 0 0]]
   lassign [$driver getLocation] trunk_x trunk_y
-  if {abs($trunk_x - [lindex $spot 0]) + abs($trunk_y - [lindex $spot 1]) > $long_wire} {
+  set span [expr {abs($trunk_x - [lindex $spot 0]) + abs($trunk_y - [lindex $spot 1])}]
+  set repeaters 0
+  lassign [$driver getLocation] driver_x driver_y
+  if {[info exists ::env(MACRO_TRUNK_REACH)] && $::env(MACRO_TRUNK_REACH) ne ""} {
+    lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+    set feed_span [expr {abs($driver_x - [lindex $spot 0]) + abs($driver_y - [lindex $spot 1])}]
+    set reach [expr {$::env(MACRO_TRUNK_REACH) * [$block getDbUnitsPerMicron]}]
+    set repeaters [expr {max(0, int(ceil($feed_span / double($reach))) - 2)}]
+    if {$repeaters == 0} {
+      lassign [$driver getLocation] driver_x driver_y
+    }
+  }
+  set read_feed $feed
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {$index / double($repeaters + 2)}]
+    set repeater [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk_$index $trunk_buffer $read_feed \
+      [expr {round($driver_x + $share * ([lindex $spot 0] - $driver_x))}] \
+      [expr {round($driver_y + $share * ([lindex $spot 1] - $driver_y))}]]
+    lappend macro_leaves $repeater
+    set read_feed [[$repeater findITerm Y] getNet]
+  }
+  if {$repeaters > 0} {
+    set share [expr {($repeaters + 1) / double($repeaters + 2)}]
+    set trunk_x [expr {round($driver_x + $share * ([lindex $spot 0] - $driver_x))}]
+    set trunk_y [expr {round($driver_y + $share * ([lindex $spot 1] - $driver_y))}]
+  } elseif {$span > $long_wire} {
     set trunk_x [expr {($trunk_x + [lindex $spot 0]) / 2}]
     set trunk_y [expr {($trunk_y + [lindex $spot 1]) / 2}]
   }
-  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $feed $trunk_x $trunk_y]
+  set trunk [new_clock_buffer clkbuf_macro_${macro_buffers}_trunk $trunk_buffer $read_feed $trunk_x $trunk_y]
   set buffer [new_clock_buffer clkbuf_macro_$macro_buffers $macro_buffer [[$trunk findITerm Y] getNet] {*}$spot]
   foreach pair $read_pairs {
     [lindex $pair 0] connect [[$buffer findITerm Y] getNet]
@@ -410,24 +459,70 @@ proc clock_port_of {net} {
   return ""
 }
 
+# Where the flow's settings ask for free-running spares, a spare flip-flop
+# joins the nearest net of the tree with no clock gate above it instead: a
+# leaf of free-running registers, or a net that feeds clock gates or
+# buffers, at least three buffers from the clock port. Free-running leaves
+# are few where most registers sit behind gates, and a net into the gates
+# runs at the full clock one gate delay earlier, which a spare that a metal
+# fix takes can live with.
+proc free_clock_depth {net} {
+  set depth 0
+  while {$depth < 32} {
+    if {[$net getBTermCount] > 0} {
+      return $depth
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[string match ICG* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return -1
+    }
+    set net [$input getNet]
+    incr depth
+  }
+  return -1
+}
+set spare_clock_free [expr {[info exists ::env(SPARE_CLOCK)] && $::env(SPARE_CLOCK) eq "free"}]
+
 set spares_per_leaf 2
 set spare_leaves {}
 set sinks_of {}
 set port_of {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
-    continue
+if {$spare_clock_free} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    if {[free_clock_depth $net] < 3} {
+      continue
+    }
+    set port [clock_port_of $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend sinks_of $port [list {*}[[$iterm getInst] getLocation] $net]
+      }
+    }
   }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [$master getName]]} {
-    continue
+} else {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$clock getNet]
+    if {![dict exists $port_of [$net getName]]} {
+      dict set port_of [$net getName] [clock_port_of $net]
+    }
+    dict lappend sinks_of [dict get $port_of [$net getName]] [list {*}[$inst getLocation] $net]
   }
-  set net [$clock getNet]
-  if {![dict exists $port_of [$net getName]]} {
-    dict set port_of [$net getName] [clock_port_of $net]
-  }
-  dict lappend sinks_of [dict get $port_of [$net getName]] [list {*}[$inst getLocation] $net]
 }
 foreach pair $spare_clocks {
   lassign $pair iterm root
@@ -440,7 +535,8 @@ foreach pair $spare_clocks {
   set best_distance ""
   foreach sink [dict get $sinks_of $port] {
     lassign $sink sink_x sink_y net
-    if {[dict exists $spare_leaves [$net getName]] && [dict get $spare_leaves [$net getName]] >= $spares_per_leaf} {
+    if {!$spare_clock_free && [dict exists $spare_leaves [$net getName]]
+        && [dict get $spare_leaves [$net getName]] >= $spares_per_leaf} {
       continue
     }
     set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -454,8 +550,57 @@ foreach pair $spare_clocks {
   }
   $iterm connect $best
   dict incr spare_leaves [$best getName]
+  dict set spare_reach [[$iterm getInst] getName] $best_distance
 }
-puts [format "Clock tree: %d spare flip-flops on %d leaf nets" [llength $spare_clocks] [dict size $spare_leaves]]
+puts [format "Clock tree: %d spare flip-flops on %d clock nets" [llength $spare_clocks] [dict size $spare_leaves]]
+
+# A free-running spare pair hangs on a buffer of its own, beside the load of
+# the tree nearest to its first flip-flop, on that load's net: the net above
+# carries one more pin and no long wire, and the tree's timing stays as it
+# was built.
+if {$spare_clock_free} {
+  set dbu [$block getDbUnitsPerMicron]
+  set pairs {}
+  foreach pair $spare_clocks {
+    set iterm [lindex $pair 0]
+    regexp {^(spare_\d+)_dff_} [[$iterm getInst] getName] -> group
+    dict lappend pairs $group $iterm
+  }
+  set spare_buffers 0
+  set farthest 0
+  dict for {group iterms} $pairs {
+    set first [lindex $iterms 0]
+    set net [$first getNet]
+    lassign [[$first getInst] getLocation] x y
+    set spot ""
+    set spot_distance ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match spare_*_dff_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$spot_distance eq "" || $distance < $spot_distance} {
+        set spot [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]]
+        set spot_distance $distance
+      }
+    }
+    set farthest [expr {max($farthest, $spot_distance)}]
+    set pins {}
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    incr spare_buffers
+    insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L -location $spot \
+      -buffer_name clkbuf_${group} -net_name clknet_${group}
+  }
+  puts [format "Clock tree: %d spare clock buffers on free-running nets, spare groups up to %.1f um from the load beside their buffer" \
+    $spare_buffers [expr {$farthest / double($dbu)}]]
+}
 
 # Repairs would size these buffers, take them out or move the second ones
 # out of the channels, which fill with hold buffers: they keep their cells,
@@ -532,6 +677,7 @@ proc size_clock_drivers {target} {
 # buffer beside the pin takes that wire and adds the same delay to every
 # register of the clock.
 set dbu [$block getDbUnitsPerMicron]
+set port_delays 0
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $port]]
@@ -546,9 +692,104 @@ estimate_parasitics -placement
 
 size_clock_drivers [expr {$clock_slew - 3}]
 
+# Output port registers' clock arrival
+#
+# Output budgets count from the mean clock arrival at the registers. A
+# register that the tree clocks well before the mean drives its port early at
+# the fast corner, and each bit of the port then takes hold buffers. Where the
+# flow's settings give a bound (ps), the clock gate or leaf buffer ahead of
+# such registers takes a buffer at its clock input, one at a time, until
+# their mean arrival is within the bound. Sign-off allows the port registers
+# 5% of the period either side of the mean.
+
+# The clock gate above a register, through the buffers of its gated tree,
+# else the leaf buffer that drives its clock pin
+proc clock_gate_above {register} {
+  set leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+  set inst $leaf
+  for {set depth 0} {$depth < 6} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return [$leaf getName]
+}
+
+# Registers of core_clk that drive an output port through buffers and
+# inverters, by the clock gate or leaf buffer above them
+proc output_port_registers {} {
+  set groups {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+          dict lappend groups [clock_gate_above $inst] [$inst getName]
+        }
+        break
+      }
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $groups
+}
+if {[info exists ::env(PORT_CLOCK_BOUND_PS)] && $::env(PORT_CLOCK_BOUND_PS) ne ""} {
+  read_estimated_timing -placement $::env(SDC_FUNC) 0
+  set delayed {}
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [mean_clock_arrival core_clk fast]
+    set added 0
+    dict for {driver registers} [output_port_registers] {
+      set inst [$block findInst $driver]
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+      }
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [fast_arrival $register/CLK]}]
+      }
+      set offset [expr {$sum / [llength $registers] - $mean}]
+      if {$offset >= -$::env(PORT_CLOCK_BOUND_PS)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set name clkbuf_port_delay_[incr port_delays]
+      insert_buffer -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+      puts [format "Clock tree: %s ahead of %s, whose %d output port registers were %.1f ps before the mean" \
+        $name $driver [llength $registers] [expr {-$offset}]]
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 report_clock_skew > [file join $report_dir 4_cts_skew.rpt]
 set hold_margin 10
-repair_timing -hold_margin $hold_margin
+repair_timing_both $hold_margin
 detailed_placement
 size_clock_drivers [expr {$clock_slew - 3}]
 detailed_placement
@@ -597,7 +838,22 @@ if {[llength $refed] > 0} {
   size_clock_drivers [expr {$clock_slew - 3}]
   detailed_placement
 }
-check_placement
+# A channel buffer that the sizing above made wider can overlap its
+# neighbour, since it keeps its place: such buffers are legalized once more.
+if {[catch {check_placement}]} {
+  set firm {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match clkbuf_macro_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  detailed_placement
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement
+}
 
 write_checkpoint_files 4_cts
 read_estimated_timing -placement $::env(SDC_FUNC) 0

@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] views.tcl]
 read_db [layout_path 5_route.odb]
 source_for_stack $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set_tree_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -61,11 +62,7 @@ while {[misses [lrange $slack end-1 end] $hold_margin] && $rounds < 2} {
   # Only new and resized cells may move in legalization. With setup met,
   # only hold is repaired, so that the rest of the routed design stays.
   global_route -start_incremental
-  if {[setup_missed [lrange $slack end-1 end]]} {
-    repair_timing -hold_margin $hold_margin
-  } else {
-    repair_timing -hold -hold_margin $hold_margin
-  }
+  repair_timing_both $hold_margin [setup_missed [lrange $slack end-1 end]]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -141,7 +138,7 @@ if {$::env(VT_RECOVERY_MARGIN_PS) ne ""} {
 
 set wiring_faults [lindex [wiring_faults] 0]
 detailed_route -check_only -output_drc $drc_file
-set violations [drc_count $drc_file]
+set violations [reroute_violations $drc_file]
 puts "ECO: $violations router violations, $wiring_faults wiring faults"
 write_checkpoint_files 5_route_eco
 

@@ -41,10 +41,31 @@ LAYOUT_TAP_CELL ?= TAPCELL_ASAP7_75t_L
 LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
 # Setup slack that the Vt recovery after routing leaves (ps); empty: no recovery
 LAYOUT_VT_RECOVERY_MARGIN_PS ?=
+# Any value: the recovery's rounds take back the swaps in the fan-in of paths
+# below their floor; empty: those on the paths' nets, as in release 1.3
+LAYOUT_VT_RECOVERY_FANIN ?=
 # Floorplan DEF whose pins a new layout keeps; empty: the pins are placed here
 LAYOUT_PIN_DEF ?=
 # Sinks and span (um) of the clock tree's lowest clusters; empty: the tree builder's own
 LAYOUT_CTS_CLUSTER ?=
+# Delay cells that hold repair may use besides buffers; empty: buffers only
+LAYOUT_HOLD_CELLS ?=
+# Bound (ps) on how far before the mean arrival the tree may clock the registers of output ports; empty: no bound
+LAYOUT_PORT_CLOCK_BOUND_PS ?=
+# Clock of the spare flip-flops: free keeps them on the tree as its sinks, so each runs on a free-running leaf; empty:
+# the leaf net of the nearest register, behind its clock gate where it has one
+LAYOUT_SPARE_CLOCK ?=
+# Cells barred from the clock tree stage on (the placement still has them); empty: none
+LAYOUT_TREE_DONT_USE ?=
+# Fewest buffers between the clock port and the net that feeds a macro's clock buffers; empty: any net below the port's
+LAYOUT_MACRO_FEED_DEPTH ?=
+# Longest wire (um) between the first buffers of a macro's clock, which a far leaf gets a chain of; empty: one buffer
+LAYOUT_MACRO_TRUNK_REACH ?=
+# Order of the scan chains' leaf runs after the tree: arrival also follows the clock arrival, tree the part of the tree
+# that two runs share; empty: chain order
+LAYOUT_SCAN_ORDER ?=
+# Skew bound (ps) of the clock tree; empty: 30 ps, the port rule's
+LAYOUT_CTS_MAX_SKEW ?=
 # Hold slack (ps) to which the ECO stage repairs; empty: 5 ps
 LAYOUT_ECO_HOLD_MARGIN_PS ?=
 
@@ -59,7 +80,11 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' \
-  CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)' ECO_HOLD_MARGIN_PS='$(LAYOUT_ECO_HOLD_MARGIN_PS)'
+  CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)' ECO_HOLD_MARGIN_PS='$(LAYOUT_ECO_HOLD_MARGIN_PS)' \
+  VT_RECOVERY_FANIN='$(LAYOUT_VT_RECOVERY_FANIN)' CTS_MAX_SKEW='$(LAYOUT_CTS_MAX_SKEW)' HOLD_CELLS='$(LAYOUT_HOLD_CELLS)' \
+  PORT_CLOCK_BOUND_PS='$(LAYOUT_PORT_CLOCK_BOUND_PS)' SPARE_CLOCK='$(LAYOUT_SPARE_CLOCK)' \
+  SCAN_ORDER='$(LAYOUT_SCAN_ORDER)' TREE_DONT_USE='$(LAYOUT_TREE_DONT_USE)' \
+  MACRO_FEED_DEPTH='$(LAYOUT_MACRO_FEED_DEPTH)' MACRO_TRUNK_REACH='$(LAYOUT_MACRO_TRUNK_REACH)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
   $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))$(if $(LAYOUT_CTS_CLUSTER), cts_cluster=$(LAYOUT_CTS_CLUSTER))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
@@ -73,11 +98,12 @@ define layout_stage
 	  > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
 endef
 
-# $(call layout_hash,FILES,SETTINGS): rewritten only when the content changes
+# $(call layout_hash,FILES,SETTINGS): rewritten only when the content changes, from a copy of each
+# make's own, since the releases' flows check release 1.1's floorplan hash side by side
 define layout_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1) && echo "$(2)"; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 floorplan_inputs = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/views.tcl flow/scan_cells.tcl \
@@ -163,9 +189,13 @@ LAYOUT_CELL_GDS ?= $(foreach vt,$(LAYOUT_VTS),$(LAYOUT_PLATFORM)/gds/asap7sc7p5t
 LAYOUT_GDS_ALLOW_EMPTY ?= fake.*
 VIEWS_DIR ?= build/views
 
+hold_cells_setting = $(if $(LAYOUT_HOLD_CELLS), hold_cells=$(LAYOUT_HOLD_CELLS))$(if $(LAYOUT_TREE_DONT_USE), tree_dont_use=$(LAYOUT_TREE_DONT_USE))
+cts_settings = $(if $(LAYOUT_CTS_MAX_SKEW), max_skew=$(LAYOUT_CTS_MAX_SKEW))$(hold_cells_setting)$(if $(LAYOUT_PORT_CLOCK_BOUND_PS), port_clock_bound=$(LAYOUT_PORT_CLOCK_BOUND_PS))$(if $(LAYOUT_SPARE_CLOCK), spare_clock=$(LAYOUT_SPARE_CLOCK))$(if $(LAYOUT_SCAN_ORDER), scan_order=$(LAYOUT_SCAN_ORDER))$(if $(LAYOUT_MACRO_FEED_DEPTH), macro_feed_depth=$(LAYOUT_MACRO_FEED_DEPTH))$(if $(LAYOUT_MACRO_TRUNK_REACH), macro_trunk_reach=$(LAYOUT_MACRO_TRUNK_REACH))
+route_settings = $(hold_cells_setting)
 cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
-eco_settings = $(if $(LAYOUT_ECO_HOLD_MARGIN_PS), hold_margin=$(LAYOUT_ECO_HOLD_MARGIN_PS))
+eco_settings = $(if $(LAYOUT_ECO_HOLD_MARGIN_PS), hold_margin=$(LAYOUT_ECO_HOLD_MARGIN_PS))$(hold_cells_setting)$(if \
+  $(LAYOUT_VT_RECOVERY_FANIN), vt_fanin=$(LAYOUT_VT_RECOVERY_FANIN))
 eco_inputs = flow/eco.tcl flow/vt_recovery.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
   $(LAYOUT_LIBS_TYPICAL)
@@ -189,6 +219,17 @@ $(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/route.hash $(LAYOUT_DIR)/4_cts.stamp
 $(LAYOUT_DIR)/5_route_eco.stamp: $(LAYOUT_DIR)/eco.hash $(LAYOUT_DIR)/5_route.stamp
 	$(call layout_stage,flow/eco.tcl,5_route_eco)
 	@touch $@
+
+# Worst setup slack after the Vt recovery, against its value before
+.PHONY: check-vt-recovery check-vt-recovery-bad
+check-vt-recovery: $(LAYOUT_DIR)/5_route_eco.stamp
+	$(LAYOUT_PYTHON) scripts/check_vt_recovery.py $(LAYOUT_DIR)/reports/5_route_vt.tsv
+
+# The check must fail on the recovery of run 13.3, which lost 3.8 ps of setup at SS
+check-vt-recovery-bad:
+	@if $(LAYOUT_PYTHON) scripts/check_vt_recovery.py tests/cases/vt_recovery_fell.tsv; then \
+	  echo "check_vt_recovery passed a recovery that lost setup slack"; exit 1; \
+	else echo "check_vt_recovery failed the recovery that lost setup slack, as it should"; fi
 
 # The typical corner's clock checks follow in a session of their own.
 $(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/finish.hash $(LAYOUT_DIR)/5_route_eco.stamp

@@ -6,6 +6,7 @@ read_db [layout_path 4_cts.odb]
 read_tree_constraints $::env(SDC_FUNC)
 source_for_stack $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set_tree_dont_use
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -90,7 +91,7 @@ corner_slack 5_1_grt
 repair_design
 set hold_margin 10
 global_route -start_incremental
-repair_timing -hold_margin $hold_margin
+repair_timing_both $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 read_estimated_timing -global_routing $::env(SDC_FUNC)
@@ -110,7 +111,7 @@ set drc_file [file join $report_dir 5_route_drc.rpt]
 detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
 set wiring_faults [mend_wiring $drc_file]
 detailed_route -check_only -output_drc $drc_file
-set violations [drc_count $drc_file]
+set violations [reroute_violations $drc_file]
 puts "Detailed route: $violations violations, $wiring_faults wiring faults"
 check_antennas -report_file [file join $report_dir 5_route_antenna.rpt]
 

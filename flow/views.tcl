@@ -122,6 +122,42 @@ proc mend_wiring {drc_file} {
   return [lindex [wiring_faults] 0]
 }
 
+# Router violations left after detailed routing: the nets that the report
+# names lose their wires and are routed again, while the count falls. The
+# router stops once its own count no longer falls, around a crowded block
+# edge, and a fresh route of those nets alone gets round it.
+proc reroute_violations {drc_file} {
+  set block [ord::get_db_block]
+  set count [drc_count $drc_file]
+  for {set round 0} {$round < 3 && $count > 0} {incr round} {
+    set handle [open $drc_file]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Detailed route: $count violations, [dict size $nets] nets routed again"
+    detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
+    detailed_route -check_only -output_drc $drc_file
+    set last $count
+    set count [drc_count $drc_file]
+    if {$count >= $last} {
+      break
+    }
+  }
+  return $count
+}
+
 proc wiring_faults {} {
   sta::redirect_string_begin
   set faults [check_wiring -verbose]
@@ -218,6 +254,55 @@ proc unbuffered_ports {{skip_clocks 0}} {
     }
   }
   return $found
+}
+
+# Cells barred from the clock tree stage on, where the flow's settings name
+# them, such as the larger clock gates, which the tree builder would
+# otherwise take for gates with many sinks
+proc set_tree_dont_use {} {
+  if {[info exists ::env(TREE_DONT_USE)] && $::env(TREE_DONT_USE) ne ""} {
+    set_dont_use $::env(TREE_DONT_USE)
+  }
+}
+
+# Timing repair, with delay cells for hold where the flow's settings name
+# them. The cells are free for the hold repair alone, so that no setup repair
+# takes one for a buffer. Hold repair sizes cells at the cost of setup slack,
+# so setup is repaired once more after it.
+proc repair_timing_both {hold_margin {setup 1}} {
+  set cells ""
+  if {[info exists ::env(HOLD_CELLS)]} {
+    set cells $::env(HOLD_CELLS)
+  }
+  if {$cells eq ""} {
+    if {$setup} {
+      repair_timing -hold_margin $hold_margin
+    } else {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    return
+  }
+  if {$setup} {
+    repair_timing -setup
+  }
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $cells
+  if {$setup} {
+    repair_timing -setup
+  }
+}
+
+# Clock arrival at a register's clock pin at the fast corner, midway between
+# its early and late figures (ps)
+proc fast_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene fast -digits 2 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 # Worst and total negative slack, setup and hold, at each corner (ps)

@@ -9,10 +9,12 @@
 #
 # Swaps go in rounds from the most slack down. After each round the cells of
 # that round whose slack fell below the margin, or whose net broke a slew or
-# capacitance limit, take their master back.
+# capacitance limit, take their master back. At the end the worst setup slack
+# of both corners must be no lower than before the first round.
 
 set vt_margin_ps $::env(VT_RECOVERY_MARGIN_PS)
 set vt_flip_flops 1
+set vt_fanin [expr {$::env(VT_RECOVERY_FANIN) ne ""}]
 set vt_rounds {300 200 140 100 70 50 35 28}
 
 proc vt_twin {master_name vt} {
@@ -136,9 +138,8 @@ proc electrical_violators {} {
   return $drivers
 }
 
-# Swapped cells on the nets of paths below the floor. A swap also slows the
-# cell that drives it, through its larger input pin, on paths that the cell's
-# own slack does not show.
+# Swapped cells on the nets of paths below the floor, as release 1.3's rounds
+# take them back
 proc cells_on_late_paths {floor} {
   set cells {}
   foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
@@ -153,6 +154,59 @@ proc cells_on_late_paths {floor} {
   return $cells
 }
 
+# Cells that can slow the paths below the floor
+#
+# An RVT input pin is 2 to 5% smaller than its LVT twin, so a swap never slows
+# the cell that drives it. But the timer gives a cell's output the slowest
+# transition of all its inputs, so a slower cell anywhere in the fan-in of a
+# path's cells slows the path: in run 13.3 four RVT cells on the side inputs
+# of an adder chain cost its path 1.7 ps. The flip-flops beside the capturing
+# one on its clock net count too, since their smaller clock pins bring the
+# capturing edge forward. levels counts the drivers back from the path's
+# cells, and stops at registers and clock gates.
+proc cells_slowing_late_paths {floor levels} {
+  set cells {}
+  set front {}
+  foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && ![dict exists $cells [get_full_name $cell]]} {
+        dict set cells [get_full_name $cell] 1
+        dict set front [get_full_name $cell] $cell
+      }
+    }
+    set capture [get_cells -quiet -of_objects [get_property $end endpoint]]
+    foreach clock_pin [get_pins -quiet -of_objects $capture -filter "is_clock == 1"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == input"] {
+        dict set cells [get_full_name [get_cells -of_objects $load]] 1
+      }
+    }
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    dict for {name cell} $front {
+      if {$level > 0 && [regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          set source [get_cells -of_objects $driver]
+          if {![dict exists $cells [get_full_name $source]]} {
+            dict set cells [get_full_name $source] 1
+            dict set next [get_full_name $source] $source
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set plain {}
+  foreach name [dict keys $cells] {
+    dict set plain [string map {\\ {}} $name] 1
+  }
+  return $plain
+}
+
 # An RVT flip-flop asks for more hold at D than the LVT one
 proc hold_short {inst} {
   set d [$inst findITerm D]
@@ -164,8 +218,19 @@ proc hold_short {inst} {
 }
 set vt_hold_margin_ps 5
 
-# The recovery leaves the worst setup slack where it was, or at the margin
+# Worst setup slack of each corner (ps)
+proc setup_by_corner {} {
+  set slacks {}
+  foreach corner [sta::corners] {
+    dict set slacks [$corner name] [expr {1e12 * [sta::worst_slack_scene $corner max]}]
+  }
+  return $slacks
+}
+
+# The rounds keep the worst setup slack within half a picosecond of where it
+# was, or at the margin
 set start_wns_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup_before [setup_by_corner]
 set floor_ps [expr {min($vt_margin_ps, $start_wns_ps) - 0.5}]
 puts [format "Vt recovery: worst setup %.1f ps before, kept above %.1f ps" $start_wns_ps $floor_ps]
 
@@ -177,6 +242,7 @@ foreach candidate $candidates {
 }
 
 set swapped_total 0
+set kept_rounds {}
 foreach threshold $vt_rounds {
   set round {}
   foreach candidate $candidates {
@@ -203,7 +269,11 @@ foreach threshold $vt_rounds {
     set violators [electrical_violators]
     set late {}
     if {[sta::worst_slack_cmd max] * 1e12 < $floor_ps} {
-      set late [cells_on_late_paths $floor_ps]
+      if {$vt_fanin} {
+        set late [cells_slowing_late_paths $floor_ps 1]
+      } else {
+        set late [cells_on_late_paths $floor_ps]
+      }
     }
     set kept {}
     set back 0
@@ -225,8 +295,76 @@ foreach threshold $vt_rounds {
     }
   }
   incr swapped_total [llength $round]
+  lappend kept_rounds $round
   puts [format "Vt recovery: round at %d ps, %d swapped, %d taken back, worst setup %.1f ps" \
     $threshold [llength $round] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+# Hold the worst setup slack to its start
+#
+# The half picosecond that the rounds allow, and what their passes did not
+# reach, are taken back here: the swaps that can slow a path below the start,
+# from one level of drivers back up to eight, and only where none is left
+# there, whole rounds from the last one. A cell can be in two rounds, SLVT to
+# LVT and later LVT to RVT, so it takes back the master that it had before the
+# first round. Slack is compared in hundredths of a picosecond, so that taking
+# back every swap always passes.
+proc below_start {} {
+  return [expr {round([sta::worst_slack_cmd max] * 1e14) < round($::start_wns_ps * 100)}]
+}
+set held 0
+set levels 1
+while {[below_start] && [llength $kept_rounds] > 0} {
+  set late [cells_slowing_late_paths $start_wns_ps $levels]
+  set back 0
+  set standing {}
+  foreach round $kept_rounds {
+    set kept {}
+    foreach item $round {
+      lassign $item inst outputs old
+      if {[dict exists $late [string map {\\ {}} [$inst getName]]]} {
+        $inst swapMaster [$db findMaster [dict get $masters_before [$inst getName]]]
+        incr back
+      } else {
+        lappend kept $item
+      }
+    }
+    lappend standing $kept
+  }
+  set kept_rounds $standing
+  if {$back == 0 && $levels < 8} {
+    incr levels
+    continue
+  }
+  set what "in the fan-in of the late paths, depth $levels,"
+  while {$back == 0 && [llength $kept_rounds] > 0} {
+    set what "of round [llength $kept_rounds]"
+    foreach item [lindex $kept_rounds end] {
+      lassign $item inst outputs old
+      $inst swapMaster [$db findMaster $old]
+      incr back
+    }
+    set kept_rounds [lrange $kept_rounds 0 end-1]
+  }
+  incr held $back
+  incr swapped_total -$back
+  puts [format "Vt recovery: %d swaps %s taken back, worst setup %.2f ps" \
+    $back $what [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+# Before and after, for the stage's report and its check
+set setup_after [setup_by_corner]
+set handle [open [file join $report_dir 5_route_vt.tsv] w]
+puts $handle "mode\tcorner\tsetup_before_ps\tsetup_after_ps"
+dict for {corner before} $setup_before {
+  puts $handle [format "func\t%s\t%.2f\t%.2f" $corner $before [dict get $setup_after $corner]]
+}
+close $handle
+set end_wns_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "Vt recovery: worst setup %.2f ps before, %.2f ps after, %d swaps taken back at the end" \
+  $start_wns_ps $end_wns_ps $held]
+if {[below_start]} {
+  error [format "Vt recovery: worst setup %.2f ps with every swap taken back, %.2f ps before" $end_wns_ps $start_wns_ps]
 }
 
 # Cells by Vt after recovery
