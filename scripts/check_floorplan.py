@@ -553,15 +553,15 @@ def wire_spans(body, layer):
 
 
 def chain_links(netlist, chains):
-    """Each SI on the net of the stage before it, through buffers and an even number of inverters, the first on its
-    scan_in port."""
+    """Each SI on the net of the stage before it, through buffers, the kit's delay cells and an even number of inverters,
+    the first on its scan_in port."""
     def reaches(net, source):
         inversions = 0
         for _ in range(32):
             if net == source:
                 return inversions % 2 == 0
             repeaters = [inst for inst, pin in netlist.members.get(net, []) if pin == "Y"
-                         and re.match(r"BUF|INV|CKINV", netlist.cells.get(inst, ""))]
+                         and re.match(r"BUF|HB\dxp|INV|CKINV", netlist.cells.get(inst, ""))]
             if not repeaters:
                 return False
             inversions += bool(re.match(r"INV|CKINV", netlist.cells[repeaters[0]]))

@@ -5,17 +5,25 @@ FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_CHAINS ?= $(LAYOUT_DIR)/4_cts_scan_chains.txt
 SPARE_CLOCKS_LIST ?= $(LAYOUT_DIR)/reports/spare_clocks.tsv
 USED_SPARES ?=
+SPARE_CLOCKS_ARGS ?=
 
 check_floorplan_final = $(LAYOUT_PYTHON) scripts/check_floorplan.py --layout $(LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) \
   --flow flow --chains $(FINAL_CHAINS)
 
-.PHONY: spare-clocks spare-clocks-bad check-floorplan-final check-floorplan-used-spares-bad
+.PHONY: spare-clocks spare-clocks-free spare-clocks-bad spare-clocks-free-bad check-floorplan-final \
+	check-floorplan-used-spares-bad
 
 # Spare flip-flops by region, on an ungated leaf or behind a clock gate
 spare-clocks: $(FINAL_DEF)
 	@mkdir -p $(dir $(SPARE_CLOCKS_LIST))
 	$(LAYOUT_PYTHON) scripts/spare_clocks.py --layout $(LAYOUT_DIR) --def $(FINAL_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
-	  --list $(SPARE_CLOCKS_LIST)
+	  --list $(SPARE_CLOCKS_LIST) $(SPARE_CLOCKS_ARGS)
+
+# The same, failing on every spare flip-flop behind a clock gate
+spare-clocks-free: $(FINAL_DEF)
+	@mkdir -p $(dir $(SPARE_CLOCKS_LIST))
+	$(LAYOUT_PYTHON) scripts/spare_clocks.py --layout $(LAYOUT_DIR) --def $(FINAL_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
+	  --list $(SPARE_CLOCKS_LIST) --free-running
 
 # The report must refuse a layout in which one spare flip-flop's clock pin is open
 SPARE_CLOCKS_BAD_DIR := $(LAYOUT_DIR)/spare_clocks_bad
@@ -29,6 +37,23 @@ spare-clocks-bad: $(FINAL_DEF) tests/cases/spare_clock_open.sed
 	if grep -q '^FAIL  spare_000_dff_0: CLK pin on no net' $(SPARE_CLOCKS_BAD_DIR)/report.log \
 	  && [ ! -e $(SPARE_CLOCKS_BAD_DIR)/spare_clocks.tsv ]; then \
 	  echo "spare_clocks refused the open clock pin, as it should"; \
+	else echo "spare_clocks failed for another reason"; exit 1; fi
+
+# The free-running rule must refuse a layout whose spare flip-flops partly sit behind clock gates, such as release
+# 1.3's (SPARE_CLOCKS_GATED_LAYOUT, a layout folder with its floorplan.txt and 6_final.def), and name them
+SPARE_CLOCKS_GATED_LAYOUT ?= $(LAYOUT_DIR)
+SPARE_CLOCKS_FREE_BAD_DIR := $(LAYOUT_DIR)/spare_clocks_free_bad
+spare-clocks-free-bad: $(SPARE_CLOCKS_GATED_LAYOUT)/6_final.def
+	@mkdir -p $(SPARE_CLOCKS_FREE_BAD_DIR)
+	@$(LAYOUT_PYTHON) scripts/spare_clocks.py --layout $(SPARE_CLOCKS_GATED_LAYOUT) --def $< --tech-lef $(LAYOUT_TECH_LEF) \
+	  --free-running > $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log; \
+	status=$$?; grep -v '^FAIL' $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log; grep '^FAIL' $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log | head -3; \
+	if [ $$status -eq 0 ]; then echo "spare_clocks passed spare flip-flops behind clock gates"; exit 1; fi; \
+	gated=$$(sed -n 's/^total *[0-9]* *\([0-9]*\) .*/\1/p' $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log); \
+	named=$$(grep -c '^FAIL  spare_[0-9]*_dff_[0-9]*: behind clock gate ' $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log); \
+	if [ -n "$$gated" ] && [ "$$gated" -gt 0 ] && [ "$$named" -eq "$$gated" ] \
+	  && grep -q "^$$gated of [0-9]* spare flip-flops behind a clock gate$$" $(SPARE_CLOCKS_FREE_BAD_DIR)/report.log; then \
+	  echo "spare_clocks named the $$gated spare flip-flops behind clock gates, as it should"; \
 	else echo "spare_clocks failed for another reason"; exit 1; fi
 
 # Floorplan, scan and spare rules on the routed layout. USED_SPARES names the
@@ -57,3 +82,26 @@ check-floorplan-used-spares-bad: $(FINAL_DEF) $(FINAL_CHAINS) tests/cases/used_s
 	  && grep -q '^FAIL  used spares connected beyond their ties: spare_010_nor2_0$$' still_tied.log \
 	  || { echo "check_floorplan did not refuse the tied spare alone"; exit 1; }; \
 	echo "check_floorplan refused the register and the tied spare, as it should"
+
+# Setup at SS in functional mode of a routed layout against a grade's constraints: failing endpoints by unit and
+# kind of path, and the worst paths with their stages, Vt, wire and hold buffers
+GRADE_LAYOUT ?= build/r13/layout
+GRADE_SDC ?= constraints/$(TOP)_1g5_func.sdc
+GRADE_SPEF ?= $(GRADE_LAYOUT)/6_final.spef
+GRADE_NAME ?= $(notdir $(patsubst %/layout,%,$(GRADE_LAYOUT)))
+GRADE_OUT ?= build/grade/paths_$(GRADE_NAME)
+GRADE_WORST ?= 20
+
+.PHONY: grade-paths
+
+# Timing views of every Vt, since release 1.3's layout has RVT cells and release 1.1's none
+grade-paths: LAYOUT_VTS = LVT SLVT RVT
+grade-paths: $(GRADE_LAYOUT)/6_final.odb $(GRADE_SPEF) $(GRADE_SDC) scripts/path_groups.tcl flow/views.tcl
+	@mkdir -p $(GRADE_OUT)
+	@rm -f $(addprefix $(GRADE_OUT)/,report.txt endpoints.tsv groups.tsv worst.tsv)
+	@echo "setup paths of $(GRADE_LAYOUT) against $(GRADE_SDC): $(GRADE_OUT)/report.txt"
+	@GRADE_DB=$(GRADE_LAYOUT)/6_final.odb GRADE_SPEF=$(GRADE_SPEF) GRADE_SDC=$(GRADE_SDC) \
+	  GRADE_OUT=$(GRADE_OUT) GRADE_WORST=$(GRADE_WORST) LIBS_SLOW='$(strip $(LAYOUT_LIBS_SLOW))' \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) $(layout_pin) $(LAYOUT) -exit scripts/path_groups.tcl > $(GRADE_OUT)/paths.log 2>&1 \
+	  || { tail -20 $(GRADE_OUT)/paths.log; exit 1; }
+	@sed -n -e '/^Setup at SS/p' -e '/^By /,/^$$/p' $(GRADE_OUT)/report.txt

@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="routed DEF, default LAYOUT/6_final.def")
     parser.add_argument("--tech-lef", required=True, type=pathlib.Path, help="technology LEF, with the cells' LEFs beside it")
     parser.add_argument("--list", type=pathlib.Path, help="file for the list of flip-flops")
+    parser.add_argument("--free-running", action="store_true",
+                        help="fail on every spare flip-flop behind a clock gate")
     args = parser.parse_args()
 
     def_path = args.def_file or args.layout / "6_final.def"
@@ -115,6 +117,29 @@ def main():
         print(f"{region:16} {ungated:8d} {gated:8d} {ungated + gated:8d}")
     gates = collections.Counter(row[6] for row in rows if row[3] == "gated")
     print(f"{len(gates)} clock gates feed spare flip-flops" + (f", list in {args.list}" if args.list else ""))
+    if not args.free_running:
+        return 0
+
+    # distance to the nearest other sink of the leaf net
+    farthest = None
+    for name, _, _, _, net, *_ in rows:
+        x, y = components[name][1:3]
+        sinks = [components[inst][1:3] for inst, pin in netlist.members[net]
+                 if pin == "CLK" and inst in components and not floorplan.SPARE_NAME.fullmatch(inst)]
+        if sinks:
+            distance = min(abs(sx - x) + abs(sy - y) for sx, sy in sinks) / dbu
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, name, net)
+    if farthest:
+        print(f"farthest spare flip-flop from a sink of its leaf net: {farthest[1]}, {farthest[0]:.1f} um on {farthest[2]}")
+
+    gated = [row for row in rows if row[3] == "gated"]
+    for name, _, region, _, net, _, gate, _ in gated:
+        print(f"FAIL  {name}: behind clock gate {gate} ({region}, leaf net {net})")
+    if gated:
+        print(f"{len(gated)} of {len(rows)} spare flip-flops behind a clock gate")
+        return 1
+    print(f"all {len(rows)} spare flip-flops on free-running leaves")
     return 0
 
 

@@ -1,0 +1,2 @@
+# Hold-buffer report cut before its total line
+/^total /d
