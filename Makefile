@@ -36,12 +36,14 @@ include tools/tools.mk
 .PHONY: help tech synth counts early ci signoff doc-picture FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the
-# sha256 of every input and its settings, and is rewritten only when that text changes.
+# sha256 of every input and its settings, and is rewritten only when that text changes. Several makes
+# may check the same stamp at once (make signoff builds releases side by side), so each one writes a
+# copy of its own and only a whole copy is moved onto the stamp.
 # $(call stamp,STAMP,INPUTS,SETTINGS)
 define stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+@new=$(1).$$$$.new; { sha256sum $(2) && echo '$(3)'; } > $$new || { rm -f $$new; exit 1; }; \
+if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "changed: $(1)"; fi
 endef
 
 FORCE:

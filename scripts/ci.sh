@@ -54,32 +54,38 @@ r13_signoff_step() {
   SIGNOFF_CONFIG=signoff/nardoo_mcb_r13.toml signoff_step "$@"
 }
 
+r14_signoff_step() {
+  SIGNOFF_CONFIG=signoff/nardoo_mcb_1g5.toml signoff_step "$@"
+}
+
 # the background flow's exit status
-r13_flow_done() {
-  wait "$r13_flow"
-  cat build/ci/r13-flow.log | tail -n 20
-  [ "$(cat build/ci/r13-flow.status 2>/dev/null)" = 0 ]
+r14_flow_done() {
+  wait "$r14_flow"
+  tail -n 20 build/ci/r14-flow.log
+  [ "$(cat build/ci/r14-flow.status 2>/dev/null)" = 0 ]
 }
 
 # technology set-up and the project's own checks on known inputs
 step tech make tech
 
-# Release 1.3's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
+# Release 1.4's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
 # the other steps, at the thread count of make signoff and on cores of its own. It takes release 1.2's patched sources
-# and release 1.1's pins, so both come first.
+# and release 1.1's pins, so both come first. Release 1.3's flow is left to make signoff.
 step eco-sources make eco-sources
 step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-6}
-( make r13-gds LAYOUT_THREADS=8 LAYOUT_CPUS=${R13_CPUS:-7-14} > build/ci/r13-flow.log 2>&1; echo $? > build/ci/r13-flow.status ) &
-r13_flow=$!
+( make r14-layout LAYOUT_THREADS=8 LAYOUT_CPUS=${R14_CPUS:-7-14} > build/ci/r14-flow.log 2>&1; echo $? > build/ci/r14-flow.status ) &
+r14_flow=$!
 step stack-check-cases python3 tests/stack_check_cases.py
 step vt-mix-good python3 scripts/check_vt_mix.py tests/cases/vt_mix_ok.def
 step_fails vt-mix-bad python3 scripts/check_vt_mix.py tests/cases/vt_mix_over.def
 step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/route_gate_bad \
   --pending tests/cases/route_gate_bad/pending
 step check-floorplan-bad make check-floorplan-bad
+step check-vt-recovery-bad make check-vt-recovery-bad
 step bench-bad make bench-bad
 step unit make unit
 step unit-mutant make unit-mutant
+step hold-buffers-bad make r14-hold-buffers-bad
 
 # function: lock, design and the testbench on the RTL
 step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
@@ -92,6 +98,7 @@ step eco-unit make eco1-unit
 step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
 step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
+step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
 
 # synthesis, layout at full size, checks on the placed design
 step synth make synth
@@ -137,17 +144,15 @@ step eco-synth make eco1-synth
 step eco-equivalence make eco1-equiv
 step eco-equivalence-differs make eco1-equiv-bad
 
-# release 1.3: its flow's result, the gates on its routed design, and its netlist proved equal to the patched RTL,
-# clock gates included, with the bad case of an opened gate
-step r13-flow r13_flow_done
-step r13-route-gate make r13-route-gate
-step r13-stack make r13-stack
-step r13-vt-mix make r13-vt-mix
-step r13-equivalence make r13-equiv
-step r13-equivalence-bad make r13-equiv-bad
-step r13-scan-shift make r13-scan-sim
-step r13-four-state make r13-xprop-netlist
-step r13-four-state-bad make xprop-netlist-bad
+# the four-state run's bad case on release 1.1's netlist
+step four-state-netlist-bad make xprop-netlist-bad
+
+# release 1.4: its flow's result, the gate on its routed design, and its last netlist proved equal to the patched RTL,
+# clock gates included, with the bad case proved different
+step r14-flow r14_flow_done
+step r14-route-gate make r14-route-gate
+step r14-equivalence make r14-equiv
+step r14-equivalence-differs make r14-equiv-differs
 
 echo
 if [ "$failed" -ne 0 ]; then

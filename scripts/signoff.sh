@@ -1,121 +1,260 @@
 #!/bin/bash
-# Sign-off of release 1.1, of release 1.2 (its metal-only change) and of release 1.3 (release 1.2's function in a new
-# layout): each layout rebuilt with its views, the sign-off command's whole run on each configuration and the project's
-# own checks on each layout. Signed off only when all three configurations give SIGNOFF PASS and every own check
-# passes; SIGNOFF OPEN is not signed off.
+# Sign-off of release 1.1, of release 1.2 (its metal-only change), of release 1.3 (release 1.2's function in a new
+# layout) and of release 1.4 (the 1.5 GHz grade of release 1.3). The layouts are built side by side, each on cores of
+# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, one run at
+# a time, while the project's own checks run beside it. Signed off only when all four configurations give SIGNOFF PASS
+# and every own check passes; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff
 mkdir -p "$out"
 signoff_args=${SIGNOFF_ARGS:-}
-passed=0
-failed=0
-failures=()
+
+# The releases were built at 8 threads, and the flow repeats exactly only at a fixed thread count, so every make keeps
+# these counts whatever cores it is bound to.
+threads=${THREADS:-8}
+layout_threads=${LAYOUT_THREADS:-8}
+
+base_cpus=${BASE_CPUS:-0-4}
+r13_cpus=${R13_CPUS:-5-9}
+r14_cpus=${R14_CPUS:-10-14}
+signoff_cpus=${SIGNOFF_CPUS:-0-14}
+
+times=$out/times.tsv
+printf 'part\tkind\tstart_s\twall_s\tresult\n' > "$times"
+run_start=$(date +%s)
+
+# record PART KIND START RESULT: a row of times.tsv, from START to now. A part whose row is lost would go uncounted,
+# so a failed write ends the part.
+record() {
+  printf '%s\t%s\t%d\t%d\t%s\n' "$1" "$2" $(($3 - run_start)) $(($(date +%s) - $3)) "$4" >> "$times" \
+    || { echo "cannot write $times"; exit 1; }
+}
+
+run_make() {
+  make THREADS="$threads" LAYOUT_THREADS="$layout_threads" "$@"
+}
 
 step() {
   local name=$1
   shift
   local log=$out/own_$name.log
+  local start
+  start=$(date +%s)
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
+    record "$name" check "$start" PASS
+    echo "PASS $name ($(($(date +%s) - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name (log: $log)"
-    tail -n 15 "$log" | sed 's/^/    /'
+    record "$name" check "$start" FAIL
+    printf 'FAIL %s (%d s, log: %s)\n%s\n' "$name" $(($(date +%s) - start)) "$log" \
+      "$(tail -n 15 "$log" | sed 's/^/    /')"
+    return 1
   fi
 }
 
-# sign_off NAME CONFIG ARGS...: the sign-off command's whole run on one configuration
-verdicts=()
+# in_lane CPUS COMMAND...: COMMAND in the background, bound with all that it starts to CPUS. Its status is 0 once
+# COMMAND has run to its end, whatever its checks gave.
+in_lane() {
+  local cpus=$1
+  shift
+  ( taskset -cp "$cpus" "$BASHPID" > /dev/null || exit 1; "$@"; exit 0 ) &
+}
+
+# finished PID PART: waits for a part in the background and notes one that did not run to its end
+broken=()
+finished() {
+  wait "$1" || broken+=("$2")
+}
+
+# sign_off NAME CONFIG ARGS...: the sign-off command's whole run on one configuration. A run takes up to about 36 GB
+# of the machine's 48, so the runs take turns on a lock.
 sign_off() {
   local name=$1 config=$2
   shift 2
-  signoff run "$config" "$@" 2>&1 | tee "$out/$name.log"
-  local verdict
-  verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -n 1)
+  local log=$out/$name.log
+  local queued start verdict
+  queued=$(date +%s)
+  start=$queued
+  {
+    if flock 9; then
+      record "sign-off $name, queued" queue "$queued" -
+      start=$(date +%s)
+      taskset -c "$signoff_cpus" signoff run "$config" "$@" > "$log" 2>&1 9>&-
+    else
+      echo "no lock on $out/signoff.lock" > "$log"
+    fi
+  } 9> "$out/signoff.lock"
+  verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
   [ -n "$verdict" ] || verdict="SIGNOFF (no verdict line)"
-  verdicts+=("$name: $verdict")
+  record "sign-off $name" signoff "$start" "$verdict"
+  printf 'sign-off command, %s: %s (%d s after %d s in the queue, log: %s)\n%s\n' "$name" "$verdict" \
+    $(($(date +%s) - start)) $((start - queued)) "$log" "$(grep -v '^PASS ' "$log" | sed 's/^/    /')"
 }
 
-# Release 1.1: the design from the RTL to GDS and the hand-off views, the sign-off command and the own checks of
-# targets that the command does not measure
-step build make tech synth finish gds views
+# Release 1.1's own checks, of targets that the sign-off command does not measure, then those of release 1.2's change
+base_checks() {
+  step floorplan run_make check-floorplan
+  step scan-shift run_make scan-sim
+  step four-state run_make xprop
+  step equivalence run_make equiv
+  step stack python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gds \
+    --bands build/nardoo_mcb/layout/bands.txt
+  step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
+  step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
+  step handoff-constraints run_make check-handoff-sdc
+  step timing-model run_make model-compare
+  step abstract-route run_make check-abstract-route
+  step unit-tests run_make unit
+
+  step eco-floorplan run_make eco1-floorplan
+  step eco-scan-shift run_make eco1-scan-sim
+  step eco-four-state run_make eco1-xprop
+  step eco-equivalence run_make eco1-equiv
+  step eco-equivalence-differs run_make eco1-equiv-bad
+  step eco-stack run_make eco1-stack
+  step eco-vt-mix run_make eco1-vt-mix
+  step eco-route-gate run_make eco1-route-gate
+  step eco-handoff-constraints run_make eco1-check-handoff-sdc
+  step eco-timing-model run_make eco1-model-compare
+  step eco-abstract-route run_make eco1-check-abstract-route
+  step eco-unit-tests run_make eco1-unit
+}
+
+r13_checks() {
+  step r13-floorplan run_make r13-floorplan
+  step r13-spare-clocks run_make r13-spare-clocks
+  step r13-scan-shift run_make r13-scan-sim
+  step r13-four-state run_make r13-xprop
+  step r13-four-state-netlist run_make r13-xprop-netlist
+  step r13-equivalence run_make r13-equiv
+  step r13-equivalence-gate-open run_make r13-equiv-bad
+  step r13-stack run_make r13-stack
+  step r13-vt-mix run_make r13-vt-mix
+  step r13-route-gate run_make r13-route-gate
+  step r13-handoff-constraints run_make r13-check-handoff-sdc
+  step r13-handoff-reference-spare run_make r13-check-handoff-reference-spare-bad
+  step r13-timing-model run_make r13-model-compare
+  step r13-abstract-route run_make r13-check-abstract-route
+}
+
+r14_checks() {
+  step r14-floorplan run_make r14-floorplan
+  step r14-spare-clocks run_make r14-spare-clocks
+  step r14-scan-shift run_make r14-scan-sim
+  step r14-four-state run_make r14-xprop
+  step r14-four-state-netlist run_make r14-xprop-netlist
+  step r14-equivalence run_make r14-equiv
+  step r14-equivalence-gate-open run_make r14-equiv-bad
+  step r14-equivalence-differs run_make r14-equiv-differs
+  step r14-stack run_make r14-stack
+  step r14-vt-mix run_make r14-vt-mix
+  step r14-route-gate run_make r14-route-gate
+  step r14-vt-recovery run_make r14-vt-recovery
+  step r14-hold-buffers run_make r14-hold-buffers
+  step r14-hold-buffers-bad run_make r14-hold-buffers-bad
+  step r14-handoff-constraints run_make r14-check-handoff-sdc
+  step r14-handoff-reference-spare run_make r14-check-handoff-reference-spare-bad
+  step r14-timing-model run_make r14-model-compare
+  step r14-abstract-route run_make r14-check-abstract-route
+}
+
+# Checks that read two releases: the abstracts against release 1.1's, the free-running spare rule's bad case on
+# release 1.3's layout, and the leakage against release 1.2's. Each leakage target runs release 1.2's power breakdown
+# again, so they run one after the other.
+cross_checks() {
+  step r14-spare-clocks-free-bad run_make r14-spare-clocks-free-bad
+  step r13-lef run_make r13-lef
+  step r14-lef run_make r14-lef
+  step r13-leakage run_make r13-leakage
+  step r13-leakage-bad run_make r13-leakage-bad
+  step r14-leakage run_make r14-leakage
+  step r14-leakage-bad run_make r14-leakage-bad
+}
+
+# Shared inputs, once and first: the technology set-up, release 1.2's patched sources, and release 1.1's synthesis
+# and floorplan, whose pins releases 1.3 and 1.4 keep. Without them each build below would make them at once.
+if ! step shared-inputs run_make tech eco-sources floorplan; then
+  echo "NOT SIGNED OFF: the shared inputs did not build"
+  exit 1
+fi
+
+in_lane "$base_cpus" step build run_make synth finish gds views
+base_build=$!
+in_lane "$r13_cpus" step r13-build run_make r13-gds r13-views
+r13_build=$!
+in_lane "$r14_cpus" step r14-build run_make r14-gds r14-views
+r14_build=$!
+
+# Each configuration joins the sign-off queue once its layout is built. Release 1.2's change starts from release 1.1's
+# routed database.
+finished "$base_build" build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb signoff/nardoo_mcb.toml ${SIGNOFF_BASE_ARGS:-$signoff_args}
+sign_off nardoo_mcb signoff/nardoo_mcb.toml ${SIGNOFF_BASE_ARGS:-$signoff_args} &
+signoff_runs=($!)
+in_lane "$base_cpus" step eco-build run_make eco1-synth eco-layout eco-gds eco1-views
+eco_build=$!
 
-step floorplan make check-floorplan
-step scan-shift make scan-sim
-step four-state make xprop
-step equivalence make equiv
-step stack python3 scripts/check_stack_gds.py build/nardoo_mcb/layout/6_final.gds \
-  --bands build/nardoo_mcb/layout/bands.txt
-step vt-mix python3 scripts/check_vt_mix.py build/nardoo_mcb/layout/6_final.def
-step route-gate python3 scripts/check_route.py --reports build/nardoo_mcb/layout/reports
-step handoff-constraints make check-handoff-sdc
-step timing-model make model-compare
-step abstract-route make check-abstract-route
-step unit-tests make unit
-
-# Release 1.2: the metal-only change on release 1.1's routed database, its views, the sign-off command on the
-# change's configuration and every own check on the change's layout
-step eco-build make eco-sources eco1-synth eco-layout eco-gds eco1-views
+finished "$r13_build" r13-build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args}
+sign_off nardoo_mcb_r13 signoff/nardoo_mcb_r13.toml ${SIGNOFF_R13_ARGS:-$signoff_args} &
+signoff_runs+=($!)
+in_lane "$r13_cpus" r13_checks
+r13_lane=$!
 
-step eco-floorplan make eco1-floorplan
-step eco-scan-shift make eco1-scan-sim
-step eco-four-state make eco1-xprop
-step eco-equivalence make eco1-equiv
-step eco-equivalence-differs make eco1-equiv-bad
-step eco-stack make eco1-stack
-step eco-vt-mix make eco1-vt-mix
-step eco-route-gate make eco1-route-gate
-step eco-handoff-constraints make eco1-check-handoff-sdc
-step eco-timing-model make eco1-model-compare
-step eco-abstract-route make eco1-check-abstract-route
-step eco-unit-tests make eco1-unit
-
-# Release 1.3: release 1.2's RTL synthesized with clock gating and laid out anew with release 1.1's pins, its views,
-# the sign-off command on its configuration, every own check on its layout, and the leakage at SS against release 1.2's
-step r13-build make r13-gds r13-views
+finished "$r14_build" r14-build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb_r13 signoff/nardoo_mcb_r13.toml ${SIGNOFF_R13_ARGS:-$signoff_args}
+sign_off nardoo_mcb_1g5 signoff/nardoo_mcb_1g5.toml ${SIGNOFF_R14_ARGS:-$signoff_args} &
+signoff_runs+=($!)
+in_lane "$r14_cpus" r14_checks
+r14_lane=$!
 
-step r13-floorplan make r13-floorplan
-step r13-spare-clocks make r13-spare-clocks
-step r13-scan-shift make r13-scan-sim
-step r13-four-state make r13-xprop
-step r13-four-state-netlist make r13-xprop-netlist
-step r13-equivalence make r13-equiv
-step r13-equivalence-gate-open make r13-equiv-bad
-step r13-stack make r13-stack
-step r13-vt-mix make r13-vt-mix
-step r13-route-gate make r13-route-gate
-step r13-handoff-constraints make r13-check-handoff-sdc
-step r13-handoff-reference-spare make r13-check-handoff-reference-spare-bad
-step r13-timing-model make r13-model-compare
-step r13-abstract-route make r13-check-abstract-route
-step r13-lef make r13-lef
-step r13-leakage make -j4 r13-leakage
-step r13-leakage-bad make r13-leakage-bad
+finished "$eco_build" eco-build
+# shellcheck disable=SC2086
+sign_off nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args} &
+signoff_runs+=($!)
+in_lane "$base_cpus" base_checks
+base_lane=$!
+
+finished "$base_lane" "release 1.1 and 1.2 checks"
+finished "$r13_lane" "release 1.3 checks"
+finished "$r14_lane" "release 1.4 checks"
+in_lane "$base_cpus,$r13_cpus,$r14_cpus" cross_checks
+finished $! "checks across releases"
+
+for run in "${signoff_runs[@]}"; do
+  finished "$run" "a sign-off run"
+done
 
 echo
 passes=0
-for verdict in "${verdicts[@]}"; do
-  echo "sign-off command, $verdict"
-  case $verdict in *": SIGNOFF PASS") passes=$((passes + 1)) ;; esac
+for name in nardoo_mcb nardoo_mcb_eco1 nardoo_mcb_r13 nardoo_mcb_1g5; do
+  verdict=$(awk -F '\t' -v part="sign-off $name" '$1 == part && $2 == "signoff" { print $5 }' "$times")
+  echo "sign-off command, $name: ${verdict:-no run}"
+  [ "$verdict" = "SIGNOFF PASS" ] && passes=$((passes + 1))
 done
+passed=$(awk -F '\t' '$2 == "check" && $5 == "PASS"' "$times" | wc -l)
+mapfile -t failures < <(awk -F '\t' '$2 == "check" && $5 == "FAIL" { print $1 }' "$times")
+failed=${#failures[@]}
 echo "own checks: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
+if [ "${#broken[@]}" -gt 0 ]; then
+  printf 'did not run to its end: %s\n' "${broken[@]}"
+fi
 if [ -s signoff/pending ]; then
   echo "open items in signoff/pending:"
   sed 's/^/    /' signoff/pending
 fi
-if [ "$passes" -eq 3 ] && [ "$failed" -eq 0 ]; then
-  echo "SIGNED OFF: all three configurations give SIGNOFF PASS and every own check passes"
+
+if [ "$passes" -eq 4 ] && [ "$failed" -eq 0 ] && [ "${#broken[@]}" -eq 0 ]; then
+  result="SIGNED OFF"
+else
+  result="NOT SIGNED OFF"
+fi
+record "whole run" run "$run_start" "$result"
+echo "wall time: $(( ($(date +%s) - run_start) / 60 )) min for the whole run; every part in $times"
+if [ "$result" = "SIGNED OFF" ]; then
+  echo "SIGNED OFF: all four configurations give SIGNOFF PASS and every own check passes"
   exit 0
 fi
-echo "NOT SIGNED OFF: only SIGNOFF PASS on all three configurations with every own check passing is signed off"
+echo "NOT SIGNED OFF: only SIGNOFF PASS on all four configurations with every own check passing is signed off"
 exit 1
