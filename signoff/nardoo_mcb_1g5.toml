@@ -106,6 +106,8 @@ reason = "scan flip-flops are swapped in and stitched by placement after the flo
 # band, a point every 30 um along each. The points follow the frozen outline (flow/pdn.tcl writes them too).
 [power]
 mode = "func"
+# the workload at the grade's clock, which the bench takes ahead of the design file's period
+workload = "test=workload +period_ns=0.666666"
 sources.VDD = [
   ["M7", 8.720, 22.620],
   ["M7", 8.720, 52.620],
