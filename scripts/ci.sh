@@ -82,23 +82,29 @@ step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/r
   --pending tests/cases/route_gate_bad/pending
 step check-floorplan-bad make check-floorplan-bad
 step check-vt-recovery-bad make check-vt-recovery-bad
-step bench-bad make bench-bad
-step unit make unit
-step unit-mutant make unit-mutant
-step hold-buffers-bad make r14-hold-buffers-bad
+# The function steps need no layout, and run in the background beside the layout steps below. Their results are
+# counted when they end.
+function_steps() {
+  step bench-bad make bench-bad
+  step unit make unit
+  step unit-mutant make unit-mutant
+  step hold-buffers-bad make r14-hold-buffers-bad
 
-# function: lock, design and the testbench on the RTL
-step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+  # function: lock, design and the testbench on the RTL
+  step signoff-function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
-# release 1.2's change: the patched copy, its bench and unit tests, the bench's bad case on release 1.1's RTL, and
-# lock, design and bench of the change's configuration
-step eco-bench make eco1-bench
-step eco-bench-bad make eco1-bench-bad
-step eco-unit make eco1-unit
-step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
+  # release 1.2's change: the patched copy, its bench and unit tests, the bench's bad case on release 1.1's RTL, and
+  # lock, design and bench of the change's configuration
+  step eco-bench make eco1-bench
+  step eco-bench-bad make eco1-bench-bad
+  step eco-unit make eco1-unit
+  step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
-step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
-step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
+  step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
+  step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
+}
+( function_steps ) > build/ci/function-steps.out 2>&1 &
+function_lane=$!
 
 # synthesis, layout at full size, checks on the placed design
 step synth make synth
@@ -146,6 +152,21 @@ step eco-equivalence-differs make eco1-equiv-bad
 
 # the four-state run's bad case on release 1.1's netlist
 step four-state-netlist-bad make xprop-netlist-bad
+
+# the function steps' results, counted here; a lane that did not report counts as a failed step
+wait "$function_lane"
+cat build/ci/function-steps.out
+lane_passed=$(grep -c '^PASS ' build/ci/function-steps.out)
+lane_failed=$(grep -c '^FAIL ' build/ci/function-steps.out)
+passed=$((passed + lane_passed))
+failed=$((failed + lane_failed))
+mapfile -t lane_failures < <(awk '/^FAIL / { print $2 }' build/ci/function-steps.out)
+failures+=("${lane_failures[@]}")
+if [ "$((lane_passed + lane_failed))" -ne 11 ]; then
+  failed=$((failed + 1))
+  failures+=("function-steps")
+  echo "FAIL function-steps: $((lane_passed + lane_failed)) of 11 steps reported"
+fi
 
 # release 1.4: its flow's result, the gate on its routed design, and its last netlist proved equal to the patched RTL,
 # clock gates included, with the bad case proved different

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Sign-off of release 1.1, of release 1.2 (its metal-only change), of release 1.3 (release 1.2's function in a new
 # layout) and of release 1.4 (the 1.5 GHz grade of release 1.3). The layouts are built side by side, each on cores of
-# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, one run at
-# a time, while the project's own checks run beside it. Signed off only when all four configurations give SIGNOFF PASS
+# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, two runs
+# at a time, while the project's own checks run beside them. Signed off only when all four configurations give SIGNOFF PASS
 # and every own check passes; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
@@ -67,11 +67,12 @@ finished() {
   wait "$1" || broken+=("$2")
 }
 
-# sign_off NAME CONFIG ARGS...: the sign-off command's whole run on one configuration. A run takes up to about 36 GB
-# of the machine's 48, so the runs take turns on a lock.
+# sign_off SLOT NAME CONFIG ARGS...: the sign-off command's whole run on one configuration. A run took up to 15 GB of
+# the machine's 48 in run 17.7, and most of its hour goes to one-thread timing audits, so two runs go side by side,
+# each on a lock of its own (slot a or b).
 sign_off() {
-  local name=$1 config=$2
-  shift 2
+  local slot=$1 name=$2 config=$3
+  shift 3
   local log=$out/$name.log
   local queued start verdict
   queued=$(date +%s)
@@ -82,9 +83,9 @@ sign_off() {
       start=$(date +%s)
       taskset -c "$signoff_cpus" signoff run "$config" "$@" > "$log" 2>&1 9>&-
     else
-      echo "no lock on $out/signoff.lock" > "$log"
+      echo "no lock on $out/signoff_$slot.lock" > "$log"
     fi
-  } 9> "$out/signoff.lock"
+  } 9> "$out/signoff_$slot.lock"
   verdict=$(grep -E -o '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
   [ -n "$verdict" ] || verdict="SIGNOFF (no verdict line)"
   record "sign-off $name" signoff "$start" "$verdict"
@@ -190,28 +191,28 @@ r14_build=$!
 # routed database.
 finished "$base_build" build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb signoff/nardoo_mcb.toml ${SIGNOFF_BASE_ARGS:-$signoff_args} &
+sign_off a nardoo_mcb signoff/nardoo_mcb.toml ${SIGNOFF_BASE_ARGS:-$signoff_args} &
 signoff_runs=($!)
 in_lane "$base_cpus" step eco-build run_make eco1-synth eco-layout eco-gds eco1-views
 eco_build=$!
 
 finished "$r13_build" r13-build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb_r13 signoff/nardoo_mcb_r13.toml ${SIGNOFF_R13_ARGS:-$signoff_args} &
+sign_off a nardoo_mcb_r13 signoff/nardoo_mcb_r13.toml ${SIGNOFF_R13_ARGS:-$signoff_args} &
 signoff_runs+=($!)
 in_lane "$r13_cpus" r13_checks
 r13_lane=$!
 
 finished "$r14_build" r14-build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb_1g5 signoff/nardoo_mcb_1g5.toml ${SIGNOFF_R14_ARGS:-$signoff_args} &
+sign_off b nardoo_mcb_1g5 signoff/nardoo_mcb_1g5.toml ${SIGNOFF_R14_ARGS:-$signoff_args} &
 signoff_runs+=($!)
 in_lane "$r14_cpus" r14_checks
 r14_lane=$!
 
 finished "$eco_build" eco-build
 # shellcheck disable=SC2086
-sign_off nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args} &
+sign_off b nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args} &
 signoff_runs+=($!)
 in_lane "$base_cpus" base_checks
 base_lane=$!
