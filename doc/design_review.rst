@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases through i
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding
 below was shown with a failing case, and the plan was fixed before the specification was written. A second pass over the
 fixed plan found four more cases, S1 to S4. Release 1.2, a metal-only change of release 1.1, adds E1. The plan's Power
-section for release 1.3 was reviewed the same way, from the specification and the plan alone, and adds P1 to P8.
+section for release 1.3 was reviewed the same way, from the specification and the plan alone, and adds P1 to P8. The
+Speed grade section for release 1.4, the 1.5 GHz grade, adds G1 to G8. P6 is closed by release 1.4's spare clocks.
 
 Run names in the last column are runs of the testbench (``+test=NAME``), with their figures from the latest bench run
 (*Nardoo-MCB verification*). The others are stages of the flow or checks of
@@ -250,9 +251,11 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Spare flip-flops join the leaf of their nearest register, and with 1,300 fine gates that leaf is often behind a
        gate of synthesis, so a spare runs only when an unrelated set loads and adds load to a small gated net.
      - Moderate
-     - Not changed in this release. Spares are left out of the Vt recovery by name. Their clocks are counted by
-       ``make r13-spare-clocks`` and listed in the run record.
-     - ``make r13-spare-clocks``; listed as open.
+     - Not changed in release 1.3. Spares are left out of the Vt recovery by name. Their clocks are counted by
+       ``make r13-spare-clocks`` and listed in the run record. Release 1.4's new base layers hang every spare pair on a
+       buffer of its own on a free-running net (Spare cells in the plan).
+     - ``make r13-spare-clocks``; release 1.4: ``make r14-spare-clocks`` fails on any spare behind a gate, and
+       ``make r14-spare-clocks-free-bad`` shows it failing on release 1.3's layout.
    * - P7
      - Swapping flip-flops after the last clock repair changes the load on gated nets after the final sizing, and the
        5 ps hold rule names no corner.
@@ -268,3 +271,56 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Minor
      - The section now gives the net saving (about 0.8 mW) and leaves the credit counters out.
      - Plan, Power.
+   * - G1
+     - The hold-buffer plan did not add up: release 1.3's 7,760 less the savings that the section named (ingress at two
+       cells a bit, scan halved at the tree stage, carrier ports to none) still leaves about 4,900, over the goal of
+       3,851. The stated causes did not match the counts either: 11 ps of lateness and 8 ps of uncertainty make two
+       buffers a bit, not six, and 338 buffers are fewer than the 1,056 carrier output bits.
+     - Serious
+     - The section now counts every class of release 1.3 and release 1.4 side by side, and each cause with the flow's
+       own hold margins (10 ps at the tree stage, 8 ps on extracted wires) and the register's hold time, about 30 ps
+       a tdata bit. The carrier figure is 330 outputs of the 1,056. The macro read data, which rose, are named.
+     - ``make r14-hold-buffers`` (at most 3,851, run 17.6: 3,370) and its bad case on release 1.3's count.
+   * - G2
+     - An RTL gate drives a tree of its own, so its enable loses up to three insertions (about 60 ps), not one, and
+       has about 401 ps where the section implied 439.
+     - Serious
+     - The section gives the lead for each kind of gate and the 401 ps budget of an RTL gate's enable. The RTL's
+       enables come from registers through a few gates. No gate was cloned, since every enable closes.
+     - Sign-off's gating setup check at SS in the record run (run 17.7).
+   * - G3
+     - The port delay buffers were given at FF only. A buffer that moves a leaf by 18 ps at FF moves it by about
+       twice that at SS, which can take a leaf that was at the mean at SS over the 33.3 ps port bound, and the moved
+       registers' own pins then need more hold delay.
+     - Minor
+     - The section gives release 1.4's figures: twelve buffers at gates and leaves 3 to 4 ps early at FF, and the
+       reference port register 11 ps after the mean at SS, and says that hold repair runs after the move.
+     - Sign-off's port skew at SS, TT and FF (run 17.7), and hold at FF.
+   * - G4
+     - The cycle budget assumed 20 ps of skew while the tree builder is bounded at 30 ps: 448 ps, not 458.
+     - Minor
+     - Both figures are in the budget table.
+     - Plan, Speed grade; setup at SS in sign-off.
+   * - G5
+     - No budget row for paths into the macros, whose read address had about 45 ps to spare at 711.1 ps and so a few
+       ps at 666.7 ps, with the macro's 55 ps of derated hold padded at every corner.
+     - Minor
+     - The table has the row (434 ps), and the section names the macro paths as the ones to watch.
+     - Setup at SS and hold at FF at the macro pins in sign-off (run 17.7).
+   * - G6
+     - The macros' power was given as 21.3 mW with their pins, which is their figure without the pins.
+     - Minor
+     - 21.33 mW and 0.53 mW more at their clock pins.
+     - The power breakdown of release 1.4 (``make r14-power``).
+   * - G7
+     - The Vt bullet mixed two rules (within 28 ps of the period and 20 ps of flow slack) and said the period came
+       20 ps closer where it shrank by 44.4 ps.
+     - Minor
+     - One rule: a swap only where the setup slack through the cell stays above 20 ps at SS in the flow's timing.
+     - ``make r14-vt-recovery`` (the stage's report ``5_route_vt.tsv``).
+   * - G8
+     - The section said the limits change in two places but named the power, leakage and hold-buffer figures as if
+       they were limits, and left open whether the port skew bound follows the period.
+     - Minor
+     - The bound is the command's, 5% of the period (33.3 ps), and the three figures are the release's own goals.
+     - Plan, Speed grade; sign-off's clocks check.

@@ -638,6 +638,81 @@ record (runs 09, 11 and 15).
 Release 1.3's hand-off SDC names a port register for ``core_clk`` (see Hand-off constraints), so a metal fix of a later
 release may use any spare flip-flop.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.5 GHz speed grade of release 1.3 (*Nardoo-MCB plan*, Speed grade): the same function, outline,
+pins, bands, feed points, grid and abstract, laid out anew for a core clock of 666.7 ps. Its LEF is release 1.1's byte
+for byte (``make r14-lef``), so a top built on any earlier release keeps its floorplan and takes only release 1.4's
+timing and power views. ``make r14-views`` writes them into ``build/r14/views``; the files are those of the table
+under Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Grade
+     - Views
+     - Built by
+   * - 1.1
+     - 1.40625 GHz
+     - ``build/views/``
+     - ``make views``
+   * - 1.2
+     - 1.40625 GHz
+     - ``build/eco1/views/``
+     - ``make eco1-views``
+   * - 1.3
+     - 1.40625 GHz
+     - ``build/r13/views/``
+     - ``make r13-views``
+   * - 1.4
+     - 1.5 GHz
+     - ``build/r14/views/``
+     - ``make r14-views``
+
+A top must take every view from the one release that it builds with. Release 1.4's hand-off SDC gives ``core_clk`` at
+666.666 ps. Its port budgets are the specification's in ns, as for the base grade, so the block's share at each port is
+44.4 ps less (*Nardoo-MCB plan*, Speed grade, Period and budgets). The ``core_clk`` reference is the port register
+``u_out_xbar.g_port[2].port_data[98]$_DFF_P_/CLK``, 11.66 ps off the per-corner registers unmoved, with the budgets
+moved by -10.27 ps early and -11.47 ps late (run 17.6). The carrier port registers stand about 11 ps after the mean at
+SS, because the tree stage delays the port gates that it clocked early (plan, Speed grade). ``make
+r14-check-handoff-sdc`` passed with a largest port difference of 0.27 ps within its 1.27 ps limit, and ``make
+r14-model-compare`` passed.
+
+Power at 1.5 GHz, our own breakdown of the final layout (``make r14-power``, the bench's workload and idle_fill runs
+at 0.666666 ns, macros at the grade's figures, 21.33 mW and 0.57 mW at their pins), and the sign-off command's workload
+figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release (grade)
+     - Workload at TT (mW, own)
+     - Idle at TT (mW, own)
+     - Leakage at TT (mW)
+     - Leakage at SS (mW)
+     - Workload at TT (mW, sign-off)
+     - Run
+   * - 1.4 (1.5 GHz)
+     - 75.28
+     - 34.51
+     - 0.108
+     - 0.879
+     - 73.50
+     - 17.6 (own), 17.7
+
+By group, release 1.4 at 1.5 GHz draws 13.44 mW in the clock network against release 1.3's 17.95 mW at 1.40625 GHz,
+21.61 mW in the sequential cells, 18.33 mW in the combinational cells and 21.90 mW in the macros. The per-rail current
+is about 108 mA at 0.7 V, as for release 1.3.
+
+Release 1.4 at the base clock. The same layout timed and powered at 1.40625 GHz with the base limits
+(``signoff/nardoo_mcb_1g5_base_clock.toml``, ``make r14-base-clock``, which runs the sign-off command with ``--only
+slack,power``; it is no release configuration):
+
+The figures follow with the release run's record (``runs/17_release_1_4.rst``), since ``make r14-base-clock`` is run
+beside it.
+
 Stack set-up script
 -------------------
 

@@ -798,6 +798,18 @@ of logic, where there are any (``reports/spare_clocks.tsv`` beside the layout). 
 on no net or a driver that is not a clock buffer, inverter, clock gate or the ``clk`` port. ``make spare-clocks-bad``
 shows this on a copy of the layout with one spare flip-flop's clock pin open.
 
+A release whose spares must all run freely sets the layout flow's spare clock setting (``LAYOUT_SPARE_CLOCK``) to
+``free``, as release 1.4 does. A spare flip-flop there can take no register's leaf, since near the banks and in the
+engines most registers sit behind gates and the free-running leaves are few and far apart. Each group's pair instead
+hangs on a small clock buffer (BUFx2) of its own, placed beside the load of the tree nearest to the group's first
+flip-flop on a net with no clock gate above it and at least three buffers below the clock port: a leaf of free-running
+registers, or a net that feeds gates or buffers. The net above carries one more pin and no long wire, so the tree keeps
+its timing, and the spares run on the full clock about one gate delay before the gated registers around them, which a
+metal fix that takes one can live with. In release 1.4 the 97 groups are at most 27.2 um from the load beside their
+buffer (run 17.6). ``make spare-clocks-free`` is the report above, failing on every spare flip-flop behind a clock gate,
+and ``make spare-clocks-free-bad`` shows it naming all of them on release 1.3's layout (``SPARE_CLOCKS_GATED_LAYOUT``
+names that layout's folder). With the setting empty the stage places the spares as described above.
+
 The floorplan check holds the placed spares to this plan: the contents of every group, inputs on their own ties,
 outputs open, flip-flop clocks on the tree of the core clock, none on a scan chain or in a channel, the group count of
 each region, their area against the synthesized cells, and every point of the cell area within 18 um of a group.
@@ -991,17 +1003,23 @@ is still over the target after sizing goes back onto the read clock's buffer. Wi
 away had left 12 clock pins at 61 to 74 ps, over the 60 ps limit (run 13.3). The write pins of a register file fed so
 lose the two levels, and the hold repair covers them.
 
-Vt. After routing, every logic cell off the clock network takes the RVT twin of its master where the slow corner's
-setup slack through it stays above 20 ps in the flow's timing, which sign-off reads about 10 ps better, and SLVT cells
-the LVT twin. The swaps go in rounds from
-the most slack down, and a swap that takes a path below the worst slack before the recovery is taken back. The twins
-differ only in their implant layers, so no wire moves. Flip-flops on a running clock keep LVT, because an RVT
-flip-flop takes about a third more energy at its clock pin. Those behind a gate of synthesis are clocked only when they
-load and may take RVT like logic, if their hold at D stays above 5 ps. Before the recovery the ECO stage repairs hold
-to 8 ps in the flow's timing, because sign-off read a scan link at FF 1.8 ps under the flow's figure (run 14) and the
-target is 5 ps. Clock gates are kept off SLVT: the tree builder
-sized 595 of them up to SLVT in run 13.2, which cost about 0.15 mW of leakage at SS. SLVT stays below 25% of the cells
-(checked on the final DEF).
+Vt. After routing, every logic cell off the clock network takes the RVT twin of its master where the slow corner's setup
+slack through it stays above 20 ps in the flow's timing, which sign-off reads about 10 ps better, and SLVT cells the LVT
+twin. The swaps go in rounds from the most slack down, and a swap that takes a path below the worst slack before the
+recovery is taken back. An RVT input pin is 2 to 5% smaller than its LVT twin, so a swap never slows the cell that
+drives it, but the timer gives a cell's output the slowest transition of all its inputs. A slower cell in the fan-in of
+a path's cells therefore slows the path without lying on it: in run 13.3 four RVT cells on the side inputs of an adder
+chain cost that chain 1.7 ps, and the worst slack fell from 11.7 to 8.0 ps. Release 1.4's rounds take back the swaps in
+that fan-in, while release 1.3's rounds are kept as they were. At the end of the stage the swaps that can slow a path
+below the start are taken back, from one level of drivers up to eight and then whole rounds from the last one, until the
+worst setup slack of both corners is no lower than before the recovery. The stage fails if it cannot get there, and it
+writes both figures for each corner to its report ``5_route_vt.tsv``. The twins differ only in their implant layers, so
+no wire moves. Flip-flops on a running clock keep LVT, because an RVT flip-flop takes about a third more energy at its
+clock pin. Those behind a gate of synthesis are clocked only when they load and may take RVT like logic, if their hold
+at D stays above 5 ps. Before the recovery the ECO stage repairs hold to 8 ps in the flow's timing, because sign-off
+read a scan link at FF 1.8 ps under the flow's figure (run 14) and the target is 5 ps. Clock gates are kept off SLVT:
+the tree builder sized 595 of them up to SLVT in run 13.2, which cost about 0.15 mW of leakage at SS. SLVT stays below
+25% of the cells (checked on the final DEF).
 
 Rules for the gates
 ~~~~~~~~~~~~~~~~~~~
@@ -1043,6 +1061,180 @@ less what they would still draw behind a shut gate (0.13 uW a bit) and the gates
 The carrier credit counters (``u_out_xbar.credit``, 128 bits, 0.24 mW) are not on the list: a busy carrier's counter
 changes in about half the cycles, so a gate would save about 6 uW a carrier.
 
+Speed grade
+-----------
+
+Release 1.4 is the 1.5 GHz speed grade of release 1.3, for the modem generation that samples at 3.0 GS/s. Its core
+clock runs at 666.7 ps, 44.4 ps less than the base grade's 711.1 ps. The function is release 1.2's (the patched RTL,
+``ID`` 0x4E4D_0101), and outline, pins, reserved bands, feed points, grid and abstract are release 1.1's, so the top
+sees only new timing and power views. The grade's limits are the base limits with two changes: ``core_clk`` at
+0.666666 ns in ``func``, and the macros' power scaled with the clock, 1.28 mW for a buffer macro and 0.854 mW for the
+ACM table. Its functional constraints (``constraints/nardoo_mcb_1g5_func.sdc``) differ from the base grade's in the
+period alone, and shift mode is the same. Release 1.4 is built by ``r14/r14.mk`` and signed off with
+``signoff/nardoo_mcb_1g5.toml``.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+The port budgets stay the same in ns, because the top's external delays do not shrink with the block's clock. The
+block's own share at each port therefore shrinks by the whole 44.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (ps, SS)
+     - 1.40625 GHz
+     - 1.5 GHz
+   * - Logic and wire in one cycle: period less 21 uncertainty, 89 clock to output, 30 setup, 25 clock OCV and 20 skew,
+       derated by 5%
+     - 500
+     - 458
+   * - The same at the tree builder's skew bound of 30 ps
+     - 491
+     - 448
+   * - From a macro's read output to its register: 240 clock to output with the 10% derate in place of the 89
+     - 356
+     - 314
+   * - From a register to a macro's address, data or enable pin: 55 ps of derated setup in place of the 30
+     - 476
+     - 434
+   * - Ingress inputs (320 ps outside), block's share less uncertainty
+     - 370
+     - 326
+   * - Frame requests and credits (390 ps outside)
+     - 300
+     - 256
+   * - Carrier outputs (356 ps outside)
+     - 334
+     - 290
+   * - APB (4 ns each way of 10 ns) and scan (a fifth of the 10 ns shift period)
+     - unchanged
+     - unchanged
+
+458 ps is about 16 loaded LVT gates where the base grade had 18. Port skew is held to 5% of the period, 33.3 ps, the
+command's bound for ASAP7 (the larger of 5% and 30 ps). A macro input also needs 55 ps of derated hold at every
+corner, so its hold cells, about five buffers at FF and twice their delay at SS, come out of the 434 ps. The read
+address, with about 45 ps to spare at 711.1 ps, keeps a few ps at 666.7 ps and is watched with the macro paths below.
+The power, leakage and hold-buffer figures of the Targets below are goals of the release, not limits of the lock.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Timed at 666.7 ps, release 1.1's routed layout still meets the grade by 0.5 ps at SS, with no RVT cell and its worst
+paths half SLVT (run 17.0b). Release 1.3's misses by 25.7 ps, with 1,445 failing endpoints and 10.0 ns of TNS (run
+17.0). Release 1.3 spent the 26 ps on power: 27% of the cells on its failing paths are RVT, and 1,387 of the 1,487
+paths carry at least one. Wires are 2.5% of the data arrival on these paths, so placement is not where the time went.
+By kind of path the shortfalls in release 1.3 were: bank arbiters 25.8 ps, allocator and descriptor queue 21.8 ps,
+ports 21.4 ps (car\ *i*\ _profile into the scheduler through three or four hold buffers), beat assembly 20.5 ps,
+allocator grant into an engine's plan 19.5 ps, an engine's plan and fetch 19.1 ps, clock-gate enables 16.3 ps, credit
+counters 12.4 ps and the fill-count loop 12.2 ps. Each is less than one stage of a 14-stage path.
+
+What closes each group
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every group closes at the cell level, with no change to the RTL or the floorplan:
+
+* Synthesis maps for 666.7 ps (80,835 cells where release 1.3 had 79,718), and placement, tree and route repair the
+  grade's period with LVT and SLVT. SLVT stays a few per cent of the cells, well under the 25% limit.
+* The Vt recovery after routing keeps its rule: a cell takes RVT only where the setup slack through it stays above
+  20 ps at SS in the flow's timing, about 30 ps in sign-off's. The period is 44.4 ps shorter, so the cells that took RVT
+  on release 1.3's failing paths keep LVT here. The recovery's rounds take back swaps in the fan-in of late paths, and
+  the stage ends with the worst slack no lower than it started (see Power, Vt).
+* The single-cycle loops (fill count, bank arbiters, credit counters, allocator update) keep their places in the
+  floorplan. Their shortfall at 666.7 ps was 12 to 26 ps, one stage or less, which sizing and Vt give back.
+* A clock gate's enable must settle a setup time before the clock reaches the gate, and the gate is clocked ahead of
+  its registers by what lies between them. For a gate of synthesis, which drives its 5 to 16 flip-flops itself, that is
+  one gate insertion, about 20 ps at SS. An RTL gate drives a tree of its own (an engine's gate two levels of buffers
+  and the slot bytes' gates of synthesis below them), so its enable loses up to three insertions, about 60 ps, and has
+  (666.7 - 21 - 89 - 30 - 25 - 20 - 60) x 0.95 = 401 ps. The RTL's gate enables come from registers through a few
+  gates, and sign-off times every gate's enable (its gating check). The tree stage keeps the gates at ICGx1 to ICGx5,
+  whose clock pins hold 2.13 fF against 5.75 fF for the DC gates, so the insertion above the gates stays short.
+* Useful skew is spent at the output port registers alone. A gate or leaf whose output port registers the tree clocks
+  more than 3 ps before the mean arrival at FF gets one buffer (BUFx2) at its clock input, and the check repeats up to
+  three times. One buffer moves its registers by 13 to 18 ps at FF and about twice that at SS. In release 1.4's tree
+  (run 17.6) twelve buffers went in, at the eight carrier port gates, which stood 3 to 4 ps early at FF, and at four
+  leaves, and the hand-off's reference port register then stands 11 ps after the mean at SS, inside the port bound of
+  33.3 ps, which sign-off judges at every corner (its port skew figure). The moved registers' own D and scan-in pins
+  need that much more hold delay, which the hold repair after the move covers. Every other skew is left to the tree
+  builder's 30 ps bound.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.3's final layout has 7,760 hold buffers (623.6 um2) against release 1.2's 3,851 (``make hold-report`` on the
+run 15 layout, run 17.1). Each needs padding for a cause in the gated tree rather than in its data path, and the
+causes are cut where they arise:
+
+* The ingress input registers sit behind the RTL's input gate, and release 1.3's tree clocked them 11 ps after the mean
+  at FF. Each ``s_axis_tdata`` bit then needs that, the 8 ps uncertainty, the register's hold time and the flow's
+  hold margin (10 ps at the tree stage, 8 ps on extracted wires) less its own short path, about 30 ps, or six
+  BUFx2. In release 1.4's tree they stand 3 ps after the mean, and the hold repair may use the kit's delay cells
+  (HB1xp67 to HB4xp67) besides buffers, each with two to four times a buffer's delay in the same area, so a bit takes
+  about two cells.
+* Scan links cross clock leaves about 2,650 times, where release 1.1's chains crossed 800, because gated leaves are
+  small. At the fast corner a link must cover the 5% derate on the part of the tree that its ends do not share. The
+  chains keep their flip-flops and ends, and within every six leaf runs each step takes the run that shares the most of
+  the tree with the run before it. This halved the scan hold buffers at the tree stage (712 to 351, run 17.4).
+* The carrier port registers were clocked 14 ps before the mean at FF, so their outputs changed early and 330 outputs
+  took hold buffers. The port delay buffers above move them to the mean.
+* Macro write pins keep the write-clock feed of release 1.3. A macro whose nearest free leaf is far is fed at least
+  two buffers below the clock port, through a chain of first buffers at most 30 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (hold buffers)
+     - Release 1.3 (run 15 layout)
+     - Release 1.4 (run 17.6)
+   * - Ingress inputs (tdata, tkeep, tlast, tvalid)
+     - 3,592
+     - 1,247
+   * - Frame requests, profiles, APB and scan inputs
+     - 387
+     - 156
+   * - Scan links
+     - 2,131
+     - 944
+   * - Macro inputs
+     - 921
+     - 456
+   * - Macro outputs to registers
+     - 142
+     - 405
+   * - Output ports
+     - 338
+     - 0
+   * - Register to register
+     - 249
+     - 162
+   * - Total
+     - 7,760
+     - 3,370
+
+The macro read data rose, because a bank's read registers now sit on leaves that the tree clocks later than the macros,
+and no measure was aimed at them. Hold repair on extracted wires after routing adds about a third to the tree stage's
+count, most of it on scan links.
+
+Power at 1.5 GHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.3's 75.41 mW at 1.40625 GHz would be 80.4 mW at 1.5 GHz, and the macros
+take the grade's figures, 16 x 1.28 + 0.854 = 21.33 mW, and 0.53 mW more at their clock pins. The budget is release 1.2's 84.29 mW, which leaves about
+4 mW for the sizing that the period needs. Leakage at SS may be up to release 1.2's 1.567 mW: release 1.3 spent half of
+that, so the grade can keep LVT on its late paths and still have room. The clock group falls where the gates stay
+small, since each DC gate's clock pin loads the tree above the gates like 12 flip-flops, and it rises by the spare and
+port delay buffers (about 100 BUFx2 cells).
+
+Clock tree at SS
+~~~~~~~~~~~~~~~~
+
+The tree is built to 60 ps at every pin at SS, the limit that sign-off applies at TT, with 3 ps in hand for the routed
+wires. Every clock net with a pin over 57 ps is driven a size up, to BUFx24 at most, and the spare and port delay
+buffers drive one short net each. Two faults of the grade's first trees stand recorded: a macro's first buffer 86 um
+from the root buffer's net (135 ps at its input, run 17.3) and an engine gate held to ICGx3, whose subtree's first
+buffers saw 65 ps (run 17.5). The first is mended by the chain of first buffers, and the second by barring only the
+DC gates, since ICGx4 and ICGx5 have the small clock pin too.
+
 Protocol model
 --------------
 
@@ -1064,7 +1256,8 @@ Targets
      - Value
      - Checked by
    * - Core clock
-     - 1.40625 GHz (711.1 ps), setup at SS 0.63 V 100 C, hold at SS and FF
+     - 1.40625 GHz (711.1 ps), setup at SS 0.63 V 100 C, hold at SS and FF; 1.5 GHz (666.7 ps) for the speed grade
+       of release 1.4
      - Sign-off timing
    * - APB and scan shift clocks
      - 100 MHz
@@ -1111,6 +1304,10 @@ Targets
    * - Scan
      - 16 chains, full scan, clock gating
      - Scan shift simulation, placement check
+   * - Speed grade goals (release 1.4)
+     - Workload power at most 84.29 mW at 1.5 GHz, leakage at SS at most 1.567 mW, at most 3,851 hold buffers, hold
+       +5 ps at every corner
+     - Sign-off power and goals, ``make r14-leakage``, ``make r14-hold-buffers``
 
 Sign-off
 --------

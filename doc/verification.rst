@@ -763,3 +763,15 @@ What changes is the netlist, which now has 1,297 clock gates that synthesis adde
   bench on the layout's netlist with the cell models, so that the gates' latches also start from x.
   ``make xprop-netlist-bad`` shuts carrier 0's output gate for good in a copy of a netlist and must fail on
   ``car0_valid is unknown``.
+
+Release 1.4
+-----------
+
+Release 1.4, the 1.5 GHz grade, changes no RTL and no bench either. Sign-off runs the patched bench on the RTL and on
+release 1.4's netlists, and its workload run at the grade's period (``+period_ns=0.666666``, given in the
+configuration's power settings ahead of the design file's period) gives the activity for power. The netlist has the
+same 1,297 gates as release 1.3's, and the layout adds the kit's delay cells, spare clock buffers and port delay
+buffers. The same checks run on it (``make r14-checks``): the equivalence of both netlists to the patched RTL, the
+gate-open case that must not pass, the select-register case that must be proven different with its waves (run 17.6:
+different at ``pready``), the scan shift through all 16 chains (the floorplan check follows scan links through the
+delay cells), and the four-state runs on the RTL and on the layout's netlist.

@@ -176,4 +176,4 @@ r14-leakage-bad: eco1-power tests/cases/leakage_raised.awk
 # Release 1.4's layout timed and its power taken at release 1.1's clock, for the integration notes. This is no
 # release configuration, and only these checks are run on it.
 r14-base-clock: r14-gds
-	signoff run signoff/$(TOP)_1g5_base_clock.toml --only slack,clocks,power -j 4 --out build/signoff/r14_base_clock
+	signoff run signoff/$(TOP)_1g5_base_clock.toml --only slack,power -j 4 --out build/signoff/r14_base_clock

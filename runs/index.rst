@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Slack is the worst at SS for setup and at SS or FF for hold, in ps; TNS for
 setup. Area is standard-cell area: runs 03 to 05 as the flow's final report gives it, run 06 as sign-off counts it
-(no fill, decap or tap cell), as are runs 07 to 10. From run 09 on it includes the 177.8 um2 of spare cells.
+(no fill, decap or tap cell), as are runs 07 to 10. From run 09 on it includes the 177.8 um2 of spare cells. Runs 17.1
+to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design area less the 4,845 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +234,84 @@ setup. Area is standard-cell area: runs 03 to 05 as the flow's final report give
      - 0
      - 16,530
      - :doc:`13_release_1_3`
+   * - 17.0
+     - release 1.3's layout at 666.7 ps (release 1.4's constraints), ``--only slack,clocks``
+     - -25.7
+     - -9,966
+     - +10.4
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17_release_1_4`
+   * - 17.0b
+     - release 1.1's layout at 666.7 ps (release 1.4's constraints), ``--only slack,clocks``
+     - +0.5
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17_release_1_4`
+   * - 17.1
+     - GDS, release 1.3's settings at 666.7 ps (flow timing)
+     - +13.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - n/a
+     - :doc:`17_release_1_4`
+   * - 17.2
+     - GDS, delay cells, port clocks, spares as sinks (flow timing)
+     - +8.9
+     - 0
+     - +9.1
+     - 0
+     - 570
+     - 15,985 (flow)
+     - :doc:`17_release_1_4`
+   * - 17.3
+     - GDS, gates barred from the tree on, scan by arrival (flow timing)
+     - +5.6
+     - 0
+     - +10.2
+     - 0
+     - 82
+     - 16,038 (flow)
+     - :doc:`17_release_1_4`
+   * - 17.4
+     - GDS, scan by shared tree, violations rerouted (flow timing)
+     - +3.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 16,000 (flow)
+     - :doc:`17_release_1_4`
+   * - 17.5
+     - GDS, macro feeds and chains (flow timing)
+     - +12.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 15,875 (flow)
+     - :doc:`17_release_1_4`
+   * - 17.6
+     - GDS, DC gates barred, Vt recovery on the fan-in (flow timing)
+     - +16.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 15,897 (flow)
+     - :doc:`17_release_1_4`
+   * - 17.7
+     - release 1.4, GDS, ``--record``, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,729
+     - :doc:`17_release_1_4`

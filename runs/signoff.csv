@@ -24,6 +24,31 @@ nardoo_mcb,setup_slack_ns,0.044956
 nardoo_mcb,synth_cells,85843
 nardoo_mcb,timed_endpoints,84406
 nardoo_mcb,wire_length_um,932845
+nardoo_mcb_1g5,bench_backlog_1500_all_engines_bytes_per_cycle,13.14
+nardoo_mcb_1g5,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
+nardoo_mcb_1g5,bench_backlog_65_all_engines_bytes_per_cycle,7.3
+nardoo_mcb_1g5,bench_backlog_65_one_engine_bytes_per_cycle,15.595
+nardoo_mcb_1g5,bench_backlog_9216_all_engines_bytes_per_cycle,16
+nardoo_mcb_1g5,bench_block_bytes_per_cycle,64.424
+nardoo_mcb_1g5,bench_cycles,43529
+nardoo_mcb_1g5,bench_engine_bytes_per_cycle,15.915
+nardoo_mcb_1g5,bench_first_byte_latency_cycles,11
+nardoo_mcb_1g5,bench_frame_start_idle_beats,0
+nardoo_mcb_1g5,bench_ingress_bytes_per_cycle,61.506
+nardoo_mcb_1g5,bench_small_frames_bytes_per_cycle,13.6
+nardoo_mcb_1g5,cell_area_um2,15728.5
+nardoo_mcb_1g5,core_area_um2,34463.3
+nardoo_mcb_1g5,die_area_um2,36102.3
+nardoo_mcb_1g5,excepted_endpoints,340
+nardoo_mcb_1g5,exceptions,14
+nardoo_mcb_1g5,hold_slack_ns,0.009712
+nardoo_mcb_1g5,max_delays_ns,10.6667
+nardoo_mcb_1g5,period_ns,0.666666
+nardoo_mcb_1g5,power_mw,73.501
+nardoo_mcb_1g5,setup_slack_ns,0.016964
+nardoo_mcb_1g5,synth_cells,80818
+nardoo_mcb_1g5,timed_endpoints,86982
+nardoo_mcb_1g5,wire_length_um,981374
 nardoo_mcb_eco1,bench_backlog_1500_all_engines_bytes_per_cycle,13.14
 nardoo_mcb_eco1,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
 nardoo_mcb_eco1,bench_backlog_65_all_engines_bytes_per_cycle,7.3

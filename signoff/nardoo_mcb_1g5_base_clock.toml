@@ -1,5 +1,5 @@
 # Nardoo-MCB release 1.4's layout judged at release 1.1's clock (1.40625 GHz), for the integration notes. It is no
-# release configuration, and is run only with --only slack,clocks,power (make r14-base-clock).
+# release configuration, and is run only with --only slack,power (make r14-base-clock).
 include = "signoff/nardoo_mcb.limits.toml"
 design = "build/eco1/design.json"
 patience = 3

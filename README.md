@@ -4,50 +4,80 @@ Nardoo-MCB is the multi-carrier bonding distributor of a split-mount backhaul ba
 stream from the traffic manager on a 512-bit AXI4-Stream, holds it in a 16 KiB byte buffer and cuts it into fragments
 that up to eight E-band and D-band modems carry in fixed-size frames, so that the far end can rebuild the packets from
 the fragment headers. The block is one flat level, `nardoo_mcb`, on ASAP7 with a seven-layer stack (M1 to M7) at
-1.40625 GHz, with five packing engines, 85,843 synthesized cells and 17 SRAM macros.
+1.40625 GHz, with five packing engines, 85,843 synthesized cells and 17 SRAM macros. Release 1.4 is its 1.5 GHz speed
+grade.
 
-![Routed layout of nardoo_mcb release 1.3, 218.5 x 165.2 um](doc/r13_layout.png)
+![Routed layout of nardoo_mcb release 1.4, 218.5 x 165.2 um](doc/r14_layout.png)
 
-The picture is the routed design of release 1.3 (run 13.8, made by `make r13-picture`): the sixteen byte-buffer
+The picture is the routed design of release 1.4 (run 17.6, made by `make r14-picture`): the sixteen byte-buffer
 macros in two rows along the north and south edges, the ACM table in the south-east corner, the seven reserved M7
-bands shaded and the groups of spare cells outlined in grey. `doc/layout.png` shows release 1.1 the same way, and
-`doc/eco1.png` the 45 nets of release 1.2's change alone. `doc/placement.png` shows release 1.1's placed design with
-the wires hidden, and `doc/congestion.png` its detailed route's track use by tile.
+bands shaded and the groups of spare cells outlined in grey. `doc/r13_layout.png` shows release 1.3 and
+`doc/layout.png` release 1.1 the same way, and `doc/eco1.png` the 45 nets of release 1.2's change alone.
+`doc/placement.png` shows release 1.1's placed design with the wires hidden, and `doc/congestion.png` its detailed
+route's track use by tile.
 
-**Signed off.** Release 1.3 is a new layout of release 1.2's function that draws 10.5% less power (*Nardoo-MCB
-plan*, Power). Run 16 is `make signoff` from a fresh clone of 017b49e with an empty `build/`: it rebuilt release 1.1
-from the RTL to GDS and views, made release 1.2's change on it, built release 1.3 from synthesis to GDS and views, and
-ran the sign-off command with the release bars on all three configurations (`signoff/nardoo_mcb.toml`,
-`signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`), then every own check on all three layouts. All three
-ended in SIGNOFF PASS under `--release` (29, 30 and 29 checks passed, the lock and the record among them), all 43 own
-checks passed, and the script printed SIGNED OFF (`runs/13_release_1_3.rst`). Releases 1.1 and 1.2 rebuilt bit for
-bit (DEF sha256 `14aa1d56...` and `3bfdbeed...`), and release 1.3's LEF is release 1.1's. The table gives the
-specification's targets and the release's own against the figures of run 15, which recorded release 1.3 and whose
-layout run 16 rebuilt exactly. Estimates and limits of these figures are listed under Caveats.
+**Release 1.4 recorded; sign-off from a clean checkout under way.** Release 1.4 is the 1.5 GHz speed grade of release
+1.3 (*Nardoo-MCB plan*, Speed grade). Run 17.7, the sign-off command's whole run with `--record` on its configuration
+(`signoff/nardoo_mcb_1g5.toml`), ended in SIGNOFF PASS with 28 checks passed and all six goals met. The table gives the
+specification's targets and the release's goals against run 17.7's figures and release 1.3's (run 15). Releases 1.1
+to 1.3 keep their sign-off (run 16). Estimates and limits of these figures are listed under Caveats.
 
-| Target | Specification | Release 1.3 (run 15) | Run |
+| Target | Specification and release goal | Release 1.4 (run 17.7) | Release 1.3 (run 15) |
 |---|---|---|---|
-| Workload power at TT (the sign-off command's) | at most 75.8 mW, 10% under release 1.2's 84.29 mW (run 11) | 75.41 mW | 15 |
-| Leakage of the standard cells at SS (our breakdown, workload activity) | at most half of release 1.2's 1.567 mW | 0.766 mW, 48.9% | 13.8 |
-| Core clock, setup at SS (0.63 V, 100 C) | 1.40625 GHz (711.1 ps), release target +15 ps | WNS +18.8 ps (func); TT +106.2, FF +152.8 | 15 |
-| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty, release target +5 ps | +27.1 (SS), +15.8 (TT), +10.4 ps (FF), both modes | 15 |
-| Scan shift at 100 MHz | setup and hold met | setup +5,768 ps (SS), hold as above | 15 |
-| Port budgets | ingress 320 ps, requests and credits 390 ps, carriers 356 ps, APB 4 ns | met; port registers within 15.0 ps of the mean clock arrival (limit 35.6 ps) | 15 |
-| Throughput | >= 15.8 B/cycle per engine | 15.915 B/cycle | 15 |
-| First-byte latency | <= 14 cycles | 11 cycles | 15 |
-| Instances | about 85,000 (ceiling 170,000) | 79,701 synthesized with 1,297 clock gates; 99,840 placed, spare cells included | 15 |
-| Outline, pins, abstract | release 1.1's | same die (36,102 um2), same pins; LEF byte for byte release 1.1's; 62.5% utilization at the end | own check, 15 |
-| Static IR drop | <= 3% per rail | VDD 1.44% (10.1 mV), VSS 2.01% (14.1 mV) at 75.4 mW | 15 |
-| Vt mix | SLVT <= 25% of cells | 1.4% SLVT | own check, 13.8 |
-| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; reserved M7 bands empty | stack checks pass | own check, 13.8 |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations (75 of 374 windows); LVS passes | 15 |
-| Scan | 16 chains, full scan | 16 chains shift end to end, the 8,756 flip-flops behind synthesis' gates included | own check, 13.8 |
-| Clock-pin slew | <= 60 ps at TT (sign-off), every tree pin under 60 ps at SS (own) | 38.9 ps at TT; worst tree pin 59.1 ps at SS | 15, 13.8 |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.5 GHz (666.7 ps), slack >= 0 | WNS +17.0 ps (func); TT +87.2, FF +125.7 | 1.40625 GHz: +18.8 ps (about -25.7 ps at 666.7 ps, run 17.0) |
+| Hold at SS, TT and FF | >= 0 with 8 ps uncertainty, release goal +5 ps | +24.0 (SS), +15.4 (TT), +9.7 ps (FF), both modes | +27.1 / +15.8 / +10.4 ps |
+| Workload power at TT (the sign-off command's) | at most 84.29 mW at 1.5 GHz (release 1.2's at 1.40625 GHz) | 73.50 mW at 1.5 GHz | 75.41 mW at 1.40625 GHz |
+| Leakage of the standard cells at SS (our breakdown) | at most release 1.2's 1.567 mW | 0.879 mW, 56.1% (run 17.6) | 0.766 mW |
+| Hold buffers (our count on the final layout) | at most release 1.2's 3,851 | 3,370 (246.3 um2, run 17.6) | 7,760 (623.6 um2) |
+| Scan shift at 100 MHz | setup and hold met | setup +5,790 ps (SS), hold as above | +5,768 ps |
+| Port budgets | specification's, in ns; port registers within 5% of the period of the mean | met; port registers within 19.1 ps of the mean clock arrival (limit 33.3 ps) | within 15.0 ps (limit 35.6 ps) |
+| Static IR drop | <= 3% per rail | VDD 1.49% (10.4 mV), VSS 1.90% (13.3 mV) at 73.5 mW | 1.44% / 2.01% |
+| Vt mix | SLVT <= 25% of cells | 3.7% SLVT (own check) | 1.4% |
+| Clock-pin slew | <= 60 ps at TT (sign-off), every tree pin under 60 ps at SS (own) | 38.7 ps at TT; every tree pin under 60 ps at SS (route gate) | 38.9 ps at TT; 59.1 ps at SS |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations (75 of 374 windows); LVS passes | 0 (75 of 374 windows); LVS passes |
+| Outline, pins, abstract | release 1.1's | same die, same pins; LEF byte for byte release 1.1's | same |
+| Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; bands empty | stack checks pass | pass |
+| Scan, equivalence | 16 chains; the netlist equal to the patched RTL | 16 chains shift end to end; eqcheck proves both netlists equal, and its bad case proven different | same |
+| Throughput, latency | >= 15.8 B/cycle per engine; <= 14 cycles | 15.915 B/cycle; 11 cycles | 15.915 B/cycle; 11 cycles |
+
+## Release 1.4
+
+Release 1.4 is the 1.5 GHz speed grade of release 1.3, for modems that sample at 3.0 GS/s: the core clock at
+666.7 ps, release 1.2's function (the patched RTL, `ID` 0x4E4D_0101), and release 1.1's outline, pins, bands, feed
+points, grid and abstract, so a top changes only the timing and power views that it reads (*Nardoo-MCB plan*, Speed
+grade; `runs/17_release_1_4.rst`). Its limits are `signoff/nardoo_mcb_1g5.limits.toml`, the base limits with the
+grade's clock and the macros' power scaled with it, and its configuration is `signoff/nardoo_mcb_1g5.toml`.
+
+- **Where the time came from.** Timed at 666.7 ps, release 1.1's layout meets the grade by 0.5 ps and release 1.3's
+  misses by 25.7 ps, with 27% of the cells on its failing paths RVT (runs 17.0 and 17.0b). Release 1.4 is synthesized
+  and repaired at the grade's period, and the Vt recovery keeps its 20 ps margin against the shorter period.
+- **Vt recovery.** A swap in the fan-in of a late path slows the path through the slowest input transition, which
+  the rounds of release 1.3 did not take back (run 13.3 fell from 11.7 to 8.0 ps so). Release 1.4's rounds take those back, and
+  the stage ends with the worst slack no lower than it started (`make r14-vt-recovery`).
+- **Hold buffers.** 3,370 against release 1.3's 7,760: the kit's delay cells in the hold repair, scan links ordered
+  by the part of the clock tree that their ends share, and the carrier port registers' clock moved to the mean.
+- **Clock power.** The tree stage bars the DC clock gates, whose clock pins load the tree above the gates with
+  5.75 fF against 2.13 fF; our clock group at 1.5 GHz is 13.44 mW against release 1.3's 17.95 mW at 1.40625 GHz.
+- **Spare flip-flops.** Every spare flip-flop runs on a free-running clock net through a small buffer of its own, so
+  that a metal fix that takes one gets the running clock (design review, P6; `make r14-spare-clocks`).
+- **Checks.** eqcheck proves the synthesized and routed netlists equal to the patched RTL, and a new bad case ends in
+  a proven difference with the waves of an input sequence (`make r14-equiv-differs`); scan shift, four-state runs on
+  the RTL and the layout's netlist, floorplan and spares, stack, Vt, route gate with the clock slew at SS, leakage
+  and hold-buffer count pass on the grade's layout.
+
+`make r14-gds` builds it into `build/r14`, `make r14-views` writes its views, `make r14-checks` runs its own checks and
+`make r14-base-clock` times the same layout at 1.40625 GHz. `make signoff` signs off all four releases.
+
+Run 17.7 recorded release 1.4's figures in `runs/signoff.csv`. The release run from a fresh clone is recorded in
+`runs/17_release_1_4.rst`.
 
 ## Release 1.3
 
 Release 1.3 is commit 017b49e. It is a new layout of release 1.2's function, from synthesis to GDS, that draws
-less power. The RTL is release 1.2's patched copy (`ID` still reads `0x4E4D_0101`), and the outline, every pin, the
+less power. Run 16 was `make signoff` from a fresh clone of 017b49e with an empty `build/`: releases 1.1, 1.2 and 1.3
+each ended in SIGNOFF PASS under `--release` (29, 30 and 29 checks passed), all 43 own checks passed, and the script
+printed SIGNED OFF (`runs/13_release_1_3.rst`). Its hold-buffer count was first given as 7,112 from run 13.7's layout;
+the released layout of run 15 has 7,760 (run 17.1). The RTL is release 1.2's patched copy (`ID` still reads `0x4E4D_0101`), and the outline, every pin, the
 reserved bands, the feed points and the power grid are release 1.1's, so its LEF abstract is release 1.1's byte for
 byte and a top changes only the timing and power views that it reads (*Nardoo-MCB plan*, Power, and
 `runs/13_release_1_3.rst`):
@@ -151,7 +181,7 @@ The views handed over, built by `make views` into `build/views/` (*Nardoo-MCB in
 | `doc/protocol_model.rst` | The protocol models and what they found |
 | `doc/constraints.rst` | Derivation of the constraints |
 | `doc/integration.rst` | Notes for the chip integration team: views of each release, pins, power of each release, power feed, bands, clocks, scan |
-| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2; runs 13 to 16: release 1.3) |
+| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2; runs 13 to 16: release 1.3; run 17: release 1.4, the layouts of releases 1.3 and 1.1 timed at its period) |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Build and test
@@ -177,10 +207,16 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make eco-layout eco-gds`, `make eco-compare` | Release 1.2's metal-only change on release 1.1's final database, to GDS in `build/eco1/layout`; the two layouts compared net by net and mask by mask (GDS XOR) |
 | `make eco1-synth`, `make eco1-views`, `make eco1-checks` | The patched RTL synthesized as the reference netlist; release 1.2's hand-off views in `build/eco1/views`; every own check on release 1.2's layout, the equivalence to the patched RTL and its bad case against release 1.1's RTL among them |
 | `make spare-clocks` | Spare flip-flops by region on ungated and gated clock leaves (`-bad` fails on an open clock pin) |
-| `make signoff` | Release 1.1 rebuilt to GDS and views with its whole sign-off run and own checks, then release 1.2's change and release 1.3's layout, each with its views, its whole sign-off run (`signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`) and its own checks; it ends with SIGNED OFF only when all three configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all three, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS` and `SIGNOFF_R13_ARGS` to one) |
+| `make spare-clocks-free` | The same, failing on any spare flip-flop behind a clock gate (`-bad` fails on a layout with gated spares, `SPARE_CLOCKS_GATED_LAYOUT`) |
+| `make signoff` | Releases 1.1 (then release 1.2's change on it), 1.3 and 1.4 built to GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run (`signoff/nardoo_mcb.toml`, `signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`, `signoff/nardoo_mcb_1g5.toml`) as soon as its layout is built, two runs at a time; and every own check on every layout. It ends with SIGNED OFF only when all four configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all four, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS`, `SIGNOFF_R13_ARGS` and `SIGNOFF_R14_ARGS` to one), with the wall time of each part in `build/signoff/times.tsv` |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
-| `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line) |
+| `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, and the clock by part of its tree with the flip-flops' clock pins and the gates' sinks, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line, `power-breakdown-clock-bad` on a clock net that reaches a data pin) |
+| `make grade-paths` | Setup at SS of a routed layout (`GRADE_LAYOUT`, release 1.3's by default) against a speed grade's functional SDC (`GRADE_SDC`, release 1.4's by default): every failing endpoint by unit and kind of path, and the worst paths with their stages, Vt, wire share and hold buffers, in `build/grade/paths_NAME/` |
+| `make r14-gds`, `make r14-views`, `make r14-checks` | Release 1.4, the 1.5 GHz grade, to GDS in `build/r14`, its hand-off views in `build/r14/views`, and every own check on its layout |
+| `make r14-leakage`, `make r14-hold-buffers` | Release 1.4's leakage at SS against release 1.2's, and its hold buffers against release 1.2's count (each with a `-bad` case) |
+| `make r14-base-clock` | Release 1.4's layout timed and powered at 1.40625 GHz with the base limits (`--only slack,power`) |
+| `make check-vt-recovery` | The Vt recovery's worst setup slack against its start (`-bad` fails on run 13.3's figures) |
 | `make model` | The protocol models (outside CI) |
 
 Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
@@ -229,11 +265,26 @@ run 12.
   power is left out. Our own breakdown reads about 2% above the sign-off command's (77.08 mW against its 75.41 mW for
   the same layout), and the leakage target is judged with ours. The bench has no run without traffic; the idle figure is
   its idle_fill run.
-- Release 1.3 has 7,112 hold buffers (574 um2) against release 1.1's 3,851. The scan links that cross clock leaf nets
-  grew with the gates (scan inputs 1,691 buffers against 492), the write clocks that went back onto the read clock's
-  buffer lost two levels at eight register files (macro inputs 899 against 548), and the ECO stage repairs hold to 8 ps
-  (run 13.8). Fewer hold buffers through the clock arrival at the macros and port registers was not tried.
-- In release 1.3, 115 of the 212 spare flip-flops run behind a clock gate that synthesis added, because they join the
+- Release 1.3 has 7,760 hold buffers (623.6 um2) against release 1.1's 3,851, counted again on its released layout in
+  run 17.1 (7,112 and 574 um2 had been read from run 13.7's layout). The scan links that cross clock leaf nets grew
+  with the gates (scan inputs 2,131 buffers against 492), the write clocks that went back onto the read clock's buffer
+  lost two levels at eight register files (macro inputs 921 against 548), and the ECO stage repairs hold to 8 ps.
+  Release 1.4 cuts these causes (3,370).
+- In release 1.3, 182 of the 212 spare flip-flops of its released layout run behind a clock gate, because they join the
   leaf of the nearest register (design review, P6). Synthesis' own cost model picks the gated sets, and 25 of them
   have 2 or 3 bits, under the plan's break-even (P4). The equivalence check's bad case for release 1.3, a gate opened
-  for good, ends with no answer (exit 2), not with a proof of difference.
+  for good, ends with no answer (exit 2), not with a proof of difference. Its second bad case, the APB completer's
+  select register cut off from reset (`make r13-equiv-differs`), ends with a proven difference at `pready` and the
+  waves of an input sequence that shows it.
+- Release 1.4's hold buffers are counted by name (the cells that hold repair adds). The repair also slows existing
+  buffers by taking a delay cell for them, about 350 at the tree stage of run 17.3, which the count leaves out. Hold
+  between a bank's macro and its read registers rose from 142 to 405 buffers, and no measure was aimed at it.
+- Release 1.4's Vt recovery ends no lower than it started on the worst setup slack of both corners together, not of
+  each corner: the fast corner's worst setup may fall (run 17.6: 134.2 to 132.4 ps), which no target reads.
+- Our timing of a layout against the grade's constraints (`make grade-paths`) agrees with the sign-off command's within
+  0.1 ps on release 1.3's worst path with the command's own extraction, but single endpoints differ by up to 8.7 ps,
+  and one AO332 cell is timed 3.7 ps slower by ours; the layout's own SPEF reads 7 to 11 ps worse (run 17.0).
+- Release 1.3's flow has left CI, which runs release 1.4's flow in its place beside release 1.1's; release 1.3's layout
+  and its checks stay in `make signoff`. CI keeps release 1.3's lock, design and bench checks, which need no layout.
+- Synthesis' gates of 2 or 3 bits (P4) are still in release 1.4. The equivalence case with a gate opened for good still
+  ends with no answer; it shows that the proof fails, while the select register case shows a proven difference.
