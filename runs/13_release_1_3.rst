@@ -215,7 +215,7 @@ Against release 1.2 (run 11, and our own breakdown of both in runs 13 and 13.8):
      - 1,542 / 1,330
    * - Hold buffers (um2)
      - 3,851 (335.1)
-     - 7,112 (574.2)
+     - 7,760 (623.6), counted on run 15's layout in run 17.1; 7,112 (574.2) had been read from run 13.7's layout
    * - Cell area (um2) / utilization
      - 15,940 / 60.8%
      - 16,530 / 62.5%
