@@ -1090,7 +1090,7 @@ block's own share at each port therefore shrinks by the whole 44.4 ps:
      - 500
      - 458
    * - The same at the tree builder's skew bound of 30 ps
-     - 491
+     - 490
      - 448
    * - From a macro's read output to its register: 240 clock to output with the 10% derate in place of the 89
      - 356
@@ -1114,7 +1114,8 @@ block's own share at each port therefore shrinks by the whole 44.4 ps:
 458 ps is about 16 loaded LVT gates where the base grade had 18. Port skew is held to 5% of the period, 33.3 ps, the
 command's bound for ASAP7 (the larger of 5% and 30 ps). A macro input also needs 55 ps of derated hold at every
 corner, so its hold cells, about five buffers at FF and twice their delay at SS, come out of the 434 ps. The read
-address, with about 45 ps to spare at 711.1 ps, keeps a few ps at 666.7 ps and is watched with the macro paths below.
+address, with about 45 ps to spare at 711.1 ps, keeps a few ps at 666.7 ps, and the sign-off record reads it with
+every other path (run 17.7).
 The power, leakage and hold-buffer figures of the Targets below are goals of the release, not limits of the lock.
 
 Where the time goes
@@ -1135,7 +1136,8 @@ What closes each group
 Every group closes at the cell level, with no change to the RTL or the floorplan:
 
 * Synthesis maps for 666.7 ps (80,835 cells where release 1.3 had 79,718), and placement, tree and route repair the
-  grade's period with LVT and SLVT. SLVT stays a few per cent of the cells, well under the 25% limit.
+  grade's period with LVT and SLVT. SLVT is 3.7% of the cells in run 17.6, well under the 25% limit, and 62,974 cells
+  still take RVT. The record run reads +17.0 ps of setup at SS (run 17.7).
 * The Vt recovery after routing keeps its rule: a cell takes RVT only where the setup slack through it stays above
   20 ps at SS in the flow's timing, about 30 ps in sign-off's. The period is 44.4 ps shorter, so the cells that took RVT
   on release 1.3's failing paths keep LVT here. The recovery's rounds take back swaps in the fan-in of late paths, and

@@ -181,7 +181,7 @@ The views handed over, built by `make views` into `build/views/` (*Nardoo-MCB in
 | `doc/protocol_model.rst` | The protocol models and what they found |
 | `doc/constraints.rst` | Derivation of the constraints |
 | `doc/integration.rst` | Notes for the chip integration team: views of each release, pins, power of each release, power feed, bands, clocks, scan |
-| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2; runs 13 to 16: release 1.3; run 17: release 1.4, the layouts of releases 1.3 and 1.1 timed at its period) |
+| `runs/index.rst` | The table of runs and a record of each run that decided something (runs 07 and 08: release 1.0; runs 09 and 10: release 1.1; runs 11 and 12: release 1.2; runs 13 to 16: release 1.3; run 17: release 1.4, the 1.5 GHz grade, with the layouts of releases 1.3 and 1.1 timed at its period) |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Build and test
