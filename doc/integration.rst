@@ -710,8 +710,29 @@ Release 1.4 at the base clock. The same layout timed and powered at 1.40625 GHz 
 (``signoff/nardoo_mcb_1g5_base_clock.toml``, ``make r14-base-clock``, which runs the sign-off command with ``--only
 slack,power``; it is no release configuration):
 
-The figures follow with the release run's record (``runs/17_release_1_4.rst``), since ``make r14-base-clock`` is run
-beside it.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 at 1.5 GHz (run 17.7)
+     - Release 1.4 at 1.40625 GHz (run 17.9)
+     - Release 1.3 at 1.40625 GHz (run 15)
+   * - Setup func SS / TT / FF (ps)
+     - +17.0 / +87.2 / +125.7
+     - +61.4 / +131.6 / +170.2
+     - +18.8 / +106.2 / +152.8
+   * - Hold SS / TT / FF (ps)
+     - +24.0 / +15.4 / +9.7
+     - +24.0 / +15.4 / +9.7
+     - +27.1 / +15.8 / +10.4
+   * - Workload power at TT, sign-off (mW)
+     - 73.50
+     - 69.31
+     - 75.41
+
+So one part serves both clocks: release 1.4 meets the base grade with 61.4 ps of setup to spare and draws less than
+release 1.3 there. Its views describe the part at 1.5 GHz; a top that runs it at 1.40625 GHz takes the same views with
+its own clock, and the port budgets then leave the block the base grade's share.
 
 Stack set-up script
 -------------------

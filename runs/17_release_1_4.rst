@@ -1060,4 +1060,16 @@ slower clock. Leakage rose by 0.11 mW at SS with more LVT and SLVT on the late p
 
 Not checked or left open: the hold of the macros' read data into their registers rose (142 to 405 buffers), and no
 measure was aimed at it. The fast corner's setup may fall in the Vt recovery, whose end rule reads both corners
-together. Release 1.4 at 1.40625 GHz and the release run from a fresh clone follow below.
+together. The release run from a fresh clone follows below.
+
+Run 17.9: release 1.4 at the base clock
+---------------------------------------
+
+``make r14-base-clock`` (``signoff run signoff/nardoo_mcb_1g5_base_clock.toml --only slack,power -j 4``), run 17.6's
+layout with the base limits and the base functional constraints, ran beside the release run::
+
+    figures: power_mw=69.308 period_ns=0.71111 setup_slack_ns=0.06141 hold_slack_ns=0.009712
+    SIGNOFF PARTIAL nardoo_mcb_1g5_base_clock (not signed off): 2 passed; ...
+
+Setup at SS / TT / FF is +61.4 / +131.6 / +170.2 ps and hold +24.0 / +15.4 / +9.7 ps at 1.40625 GHz, and the workload
+draws 69.31 mW (clock network 12.26, macros 20.49 mW at the base figures). The part serves both clocks.

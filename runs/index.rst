@@ -315,3 +315,12 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - 0
      - 15,729
      - :doc:`17_release_1_4`
+   * - 17.9
+     - release 1.4's layout at 1.40625 GHz, ``--only slack,power``
+     - +61.4
+     - 0
+     - +9.7
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17_release_1_4`
