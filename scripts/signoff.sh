@@ -1,8 +1,8 @@
 #!/bin/bash
 # Sign-off of release 1.1, of release 1.2 (its metal-only change), of release 1.3 (release 1.2's function in a new
 # layout) and of release 1.4 (the 1.5 GHz grade of release 1.3). The layouts are built side by side, each on cores of
-# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, two runs
-# at a time, while the project's own checks run beside them. Signed off only when all four configurations give SIGNOFF PASS
+# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, one run
+# at a time (two with SIGNOFF_SLOTS=2), while the project's own checks run beside them. Signed off only when all four configurations give SIGNOFF PASS
 # and every own check passes; SIGNOFF OPEN is not signed off.
 set -u
 cd "$(dirname "$0")/.."
@@ -67,12 +67,15 @@ finished() {
   wait "$1" || broken+=("$2")
 }
 
-# sign_off SLOT NAME CONFIG ARGS...: the sign-off command's whole run on one configuration. A run took up to 15 GB of
-# the machine's 48 in run 17.7, and most of its hour goes to one-thread timing audits, so two runs go side by side,
-# each on a lock of its own (slot a or b).
+# sign_off SLOT NAME CONFIG ARGS...: the sign-off command's whole run on one configuration, on the lock of its slot
+# (a or b). Most of a run's hour goes to one-thread timing audits, and two runs side by side took run 17.8 through in
+# 90 minutes, but together they ran out of the machine's 48 GB and release 1.2's run was ended. By default every
+# run therefore takes the one lock (SIGNOFF_SLOTS=1); SIGNOFF_SLOTS=2 lets two go side by side.
+signoff_slots=${SIGNOFF_SLOTS:-1}
 sign_off() {
   local slot=$1 name=$2 config=$3
   shift 3
+  [ "$signoff_slots" -ge 2 ] || slot=a
   local log=$out/$name.log
   local queued start verdict
   queued=$(date +%s)
