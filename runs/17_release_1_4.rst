@@ -1073,3 +1073,42 @@ layout with the base limits and the base functional constraints, ran beside the 
 
 Setup at SS / TT / FF is +61.4 / +131.6 / +170.2 ps and hold +24.0 / +15.4 / +9.7 ps at 1.40625 GHz, and the workload
 draws 69.31 mW (clock network 12.26, macros 20.49 mW at the base figures). The part serves both clocks.
+
+Run 17.8: the release run from a fresh clone
+--------------------------------------------
+
+A fresh clone of 8cb5643 beside the locked limits, with an empty ``build/``, ran ``make signoff SIGNOFF_ARGS='-j 6
+--release' THREADS=8 LAYOUT_THREADS=8`` with two sign-off runs side by side. Releases 1.1 (then release 1.2's change
+on it), 1.3 and 1.4 were built side by side in 15 minutes (``times.tsv``: build 236 s, release 1.2's change 133 s,
+release 1.3 888 s, release 1.4 871 s), and the four final DEFs equal the working layouts':
+
+::
+
+    14aa1d56d8137be2  build/nardoo_mcb/layout/6_final.def   (release 1.1, as runs 09 to 16)
+    3bfdbeedb6819e04  build/eco1/layout/6_final.def         (release 1.2)
+    26a827c6f0642bd4  build/r13/layout/6_final.def          (release 1.3, as runs 15 and 16)
+    4c81770ce59c6593  build/r14/layout/6_final.def          (release 1.4, as runs 17.6 and 17.7)
+
+::
+
+    sign-off command, nardoo_mcb: SIGNOFF PASS
+    sign-off command, nardoo_mcb_eco1: SIGNOFF (no verdict line)
+    sign-off command, nardoo_mcb_r13: SIGNOFF PASS
+    sign-off command, nardoo_mcb_1g5: SIGNOFF PASS
+    own checks: 67 passed, 0 failed
+    wall time: 90 min for the whole run; every part in build/signoff/times.tsv
+    NOT SIGNED OFF: only SIGNOFF PASS on all four configurations with every own check passing is signed off
+
+Releases 1.1, 1.3 and 1.4 passed under ``--release`` with 29 checks each, the lock and the record (27 of 27 figures)
+among them. Release 1.2's run was ended 282 s in by the kernel for memory ("Out of memory: Killed process ... python3
+... anon-rss:10623024kB"), while release 1.3's run, 1,592 s into its own, ran beside it. No own check ran then (the
+last ended 3,226 s into the run, release 1.2's sign-off started at 3,981 s), so two sign-off runs together took the
+machine's 48 GB. ``make signoff`` now takes one sign-off run at a time by default (``SIGNOFF_SLOTS=2`` keeps two),
+which was not run again in full in this session; with one at a time its wall time is about 15 minutes of builds and
+four runs of 45 to 50 minutes, about three and a half hours.
+
+Release 1.2's sign-off run was then repeated alone in the same clone, on the layout that the run had built::
+
+    signoff run signoff/nardoo_mcb_eco1.toml -j 6 --release
+
+Its verdict is added below once the run has ended.

@@ -324,3 +324,12 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - :doc:`17_release_1_4`
+   * - 17.8
+     - releases 1.1 to 1.4 from a fresh clone, ``--release``, SIGNOFF PASS on 1.1, 1.3 and 1.4, release 1.2's run ended for memory
+     - +17.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,729
+     - :doc:`17_release_1_4`

@@ -208,7 +208,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make eco1-synth`, `make eco1-views`, `make eco1-checks` | The patched RTL synthesized as the reference netlist; release 1.2's hand-off views in `build/eco1/views`; every own check on release 1.2's layout, the equivalence to the patched RTL and its bad case against release 1.1's RTL among them |
 | `make spare-clocks` | Spare flip-flops by region on ungated and gated clock leaves (`-bad` fails on an open clock pin) |
 | `make spare-clocks-free` | The same, failing on any spare flip-flop behind a clock gate (`-bad` fails on a layout with gated spares, `SPARE_CLOCKS_GATED_LAYOUT`) |
-| `make signoff` | Releases 1.1 (then release 1.2's change on it), 1.3 and 1.4 built to GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run (`signoff/nardoo_mcb.toml`, `signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`, `signoff/nardoo_mcb_1g5.toml`) as soon as its layout is built, two runs at a time; and every own check on every layout. It ends with SIGNED OFF only when all four configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all four, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS`, `SIGNOFF_R13_ARGS` and `SIGNOFF_R14_ARGS` to one), with the wall time of each part in `build/signoff/times.tsv` |
+| `make signoff` | Releases 1.1 (then release 1.2's change on it), 1.3 and 1.4 built to GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run (`signoff/nardoo_mcb.toml`, `signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`, `signoff/nardoo_mcb_1g5.toml`) as soon as its layout is built, one run at a time (two with `SIGNOFF_SLOTS=2`); and every own check on every layout. It ends with SIGNED OFF only when all four configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all four, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS`, `SIGNOFF_R13_ARGS` and `SIGNOFF_R14_ARGS` to one), with the wall time of each part in `build/signoff/times.tsv` |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
 | `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, and the clock by part of its tree with the flip-flops' clock pins and the gates' sinks, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line, `power-breakdown-clock-bad` on a clock net that reaches a data pin) |
