@@ -1111,4 +1111,11 @@ Release 1.2's sign-off run was then repeated alone in the same clone, on the lay
 
     signoff run signoff/nardoo_mcb_eco1.toml -j 6 --release
 
-Its verdict is added below once the run has ended.
+    PASS  frozen       8 of 8 items passed, 345 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS nardoo_mcb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So all four configurations gave SIGNOFF PASS under ``--release`` on layouts built from one fresh clone, and every
+own check passed. The script itself printed NOT SIGNED OFF, because release 1.2's verdict came from the repeated run,
+and no single ``make signoff`` run has printed SIGNED OFF for the four releases.

@@ -325,7 +325,7 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - :doc:`17_release_1_4`
    * - 17.8
-     - releases 1.1 to 1.4 from a fresh clone, ``--release``, SIGNOFF PASS on 1.1, 1.3 and 1.4, release 1.2's run ended for memory
+     - releases 1.1 to 1.4 from a fresh clone, ``--release``, SIGNOFF PASS on 1.1, 1.3 and 1.4, release 1.2's run ended for memory and passed when repeated alone
      - +17.0
      - 0
      - +9.7
