@@ -116,3 +116,8 @@ r13-leakage-bad: eco1-power
 	@if python3 scripts/leakage_check.py $(ECO_POWER_DIR)/summary.tsv $(ECO_POWER_DIR)/summary.tsv \
 	  --max-share $(R13_LEAKAGE_SHARE); then echo "the leakage check passed release 1.2 against itself"; exit 1; fi
 	@echo "the leakage check failed release 1.2 against itself, as it should"
+
+# Report: each macro's read clock against its read registers (scripts/scripts.mk, macro-read-clocks)
+.PHONY: r13-macro-read-clocks
+r13-macro-read-clocks: r13-layout
+	$(MAKE) $(r13_vars) macro-read-clocks

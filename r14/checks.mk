@@ -177,3 +177,8 @@ r14-leakage-bad: eco1-power tests/cases/leakage_raised.awk
 # release configuration, and only these checks are run on it.
 r14-base-clock: r14-gds
 	signoff run signoff/$(TOP)_1g5_base_clock.toml --only slack,power -j 4 --out build/signoff/r14_base_clock
+
+# Report: each macro's read clock against its read registers (scripts/scripts.mk, macro-read-clocks)
+.PHONY: r14-macro-read-clocks
+r14-macro-read-clocks: r14-layout
+	$(MAKE) $(r14_vars) macro-read-clocks

@@ -105,3 +105,15 @@ grade-paths: $(GRADE_LAYOUT)/6_final.odb $(GRADE_SPEF) $(GRADE_SDC) scripts/path
 	  LAYOUT_THREADS=$(LAYOUT_THREADS) $(layout_pin) $(LAYOUT) -exit scripts/path_groups.tcl > $(GRADE_OUT)/paths.log 2>&1 \
 	  || { tail -20 $(GRADE_OUT)/paths.log; exit 1; }
 	@sed -n -e '/^Setup at SS/p' -e '/^By /,/^$$/p' $(GRADE_OUT)/report.txt
+
+# Clock arrival at each SRAM macro against its read registers, with the hold cells on its read and input paths and
+# the worst setup slack from it: a report of the final layout, at the fast corner and then the slow one
+MACRO_READ_TABLE ?= $(LAYOUT_DIR)/reports/6_final_macro_read_clocks.tsv
+.PHONY: macro-read-clocks
+macro-read-clocks: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/macro_read_clocks.tcl flow/views.tcl
+	@mkdir -p $(dir $(MACRO_READ_TABLE))
+	$(call layout_stage_env,flow/macro_read_clocks.tcl,macro_read_clocks_arrival,MACRO_READ_STEP=arrival \
+	  MACRO_READ_TABLE='$(MACRO_READ_TABLE)')
+	$(call layout_stage_env,flow/macro_read_clocks.tcl,macro_read_clocks_setup,MACRO_READ_STEP=setup \
+	  MACRO_READ_TABLE='$(MACRO_READ_TABLE)')
+	@column -t -s '	' $(MACRO_READ_TABLE)
