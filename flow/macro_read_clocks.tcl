@@ -5,7 +5,8 @@
 # its read clock pin (rclk, or clk of a single-clock macro), the registers
 # reached from its outputs through at most six cells and the mean, least and
 # most clock arrival at their clock pins, the hold cells on those paths and
-# the hold cells ahead of its inputs. MACRO_READ_STEP=setup (slow corner):
+# the hold cells ahead of its inputs, and the buffers from its clock pin up to
+# the clock port. MACRO_READ_STEP=setup (slow corner):
 # the worst setup slack of the paths that start at each macro, added to the
 # first step's table. Times in ps. A report, not a check: it fails on an
 # arrival or a slack that it cannot read, and on a macro without registers.
@@ -29,6 +30,26 @@ proc clock_arrival {pin_name} {
   return $early
 }
 
+# The buffers from a clock pin up to the clock port, nearest first
+proc clock_buffers {iterm} {
+  set names {}
+  set net [$iterm getNet]
+  while {[$net getBTermCount] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[$net getName] has neither a driver nor a port"
+    }
+    set inst [$driver getInst]
+    lappend names [$inst getName]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "[$inst getName] on the clock path has no input A"
+    }
+    set net [$input getNet]
+  }
+  return $names
+}
+
 proc is_hold {inst} {
   return [string match hold* [$inst getName]]
 }
@@ -46,7 +67,7 @@ if {[llength $macros] == 0} {
 if {$step eq "arrival"} {
   set out [open $table w]
   puts $out [join {macro read_clock_pin read_clock_ps registers register_mean_ps register_min_ps register_max_ps \
-    early_ps hold_cells_read hold_cells_inputs} "\t"]
+    early_ps hold_cells_read hold_cells_inputs buffers_from_port clock_buffers} "\t"]
   foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
     set name [$macro getName]
     set clock_term [$macro findITerm rclk]
@@ -134,7 +155,8 @@ if {$step eq "arrival"} {
     }
     puts $out [join [list $name $clock_pin $macro_arrival [llength $arrivals] [format %.2f $mean] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [format %.2f [expr {$mean - $macro_arrival}]] \
-      [dict size $holds] [dict size $input_holds]] "\t"]
+      [dict size $holds] [dict size $input_holds] [llength [clock_buffers $clock_term]] \
+      [join [clock_buffers $clock_term] ","]] "\t"]
   }
   close $out
   puts "Macro read clocks: [llength $macros] macros in $table"
