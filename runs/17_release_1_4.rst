@@ -1059,7 +1059,7 @@ ICGx5 (1,188 of the 1,330 x1 or x2 after the tree stage), and the tree above the
 slower clock. Leakage rose by 0.11 mW at SS with more LVT and SLVT on the late paths, still 56.1% of release 1.2's.
 
 Not checked or left open: the hold of the macros' read data into their registers rose (142 to 405 buffers), and no
-measure was aimed at it. The fast corner's setup may fall in the Vt recovery, whose end rule reads both corners
+measure was aimed at it (traced in run 17.11). The fast corner's setup may fall in the Vt recovery, whose end rule reads both corners
 together. The release run from a fresh clone follows below.
 
 Run 17.9: release 1.4 at the base clock
@@ -1119,6 +1119,64 @@ Release 1.2's sign-off run was then repeated alone in the same clone, on the lay
 So all four configurations gave SIGNOFF PASS under ``--release`` on layouts built from one fresh clone, and every
 own check passed. The script itself printed NOT SIGNED OFF, because release 1.2's verdict came from the repeated run,
 and no single ``make signoff`` run has printed SIGNED OFF for the four releases.
+
+Run 17.11: the macros' read-data hold, traced
+---------------------------------------------
+
+``make r14-macro-read-clocks`` and ``make r13-macro-read-clocks`` (``flow/macro_read_clocks.tcl``) time the final
+layouts of releases 1.4 (run 17.6's, DEF ``4c81770c``) and 1.3 (run 15's, ``26a827c6``), one corner a session: at FF,
+the clock arrival at each macro's read clock pin against the mean arrival at the 64 registers that its read data
+reaches (16 for the ACM table), and the hold cells on those paths; at SS, the worst setup slack of the paths that
+start at the macro. Times in ps; "early" is the registers' mean arrival less the macro's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.3: read clock / early / hold cells / setup slack
+     - Release 1.4: read clock / early / hold cells / setup slack
+   * - bank 4 high
+     - 190.2 / -0.4 / 0 / 407.5
+     - 107.4 / 64.4 / 0 / 458.9
+   * - bank 5 high
+     - 105.1 / 78.8 / 142 / 407.9
+     - 171.3 / 7.4 / 0 / 347.4
+   * - bank 5 low
+     - 193.7 / -10.4 / 0 / 364.5
+     - 104.4 / 73.8 / 102 / 365.7
+   * - bank 6 high
+     - 135.9 / 53.2 / 0 / 491.9
+     - 105.2 / 66.9 / 175 / 376.4
+   * - bank 6 low
+     - 136.4 / 52.3 / 0 / 482.6
+     - 105.5 / 67.5 / 128 / 372.8
+   * - the other twelve
+     - -0.8 to 52.8 early, 0 hold cells, 369.7 to 482.7
+     - -4.2 to 44.7 early, 0 hold cells, 346.0 to 441.7
+
+Every read-data hold cell of both layouts sits behind the macros whose read clock arrives more than 64.4 ps before
+their registers: release 1.3's 142 behind one macro (78.8 ps early), release 1.4's 405 behind three (66.9 to 73.8 ps;
+102 + 175 + 128 = 405, the hold report's "macro output to register" class). Bank 4 high, 64.4 ps early, needs none, so
+the need starts between 64.4 and 66.9 ps at FF. The report's last columns give each clock pin's buffers up to the
+port: the four macros over 64 ps early in release 1.4 have five (the port's buffer, ``clkbuf_0_clk``,
+``clkbuf_1_0__f_clk`` and the macro's own pair), as release 1.3's bank 5 high has, where the macros 34 to 53 ps early
+have seven or eight and the others nine to eleven. Their nearest leaves, ``clkbuf_leaf_3_clk`` and ``clkbuf_leaf_4_clk``,
+hang right below ``clknet_1_0__f_clk`` (``4_cts.log``: "write clock ... from clknet_1_0__f_clk, 0 levels above its
+read clock's feed"), and the macro feed, which starts one level above the nearest leaf's driver, takes the leaf's own
+input net where the net above is shallower than the feed depth of two. The feed is chosen by distance alone, not by
+the arrival at the macro's registers. The early clock buys nothing on the read side: the paths from these macros keep
+365 to 459 ps of setup slack at SS.
+
+On the input side the same table counts the hold cells directly ahead of each macro's input pins (424 in release 1.4,
+of the 456 of the report's "macro input" class; 281 of 921 in release 1.3, where the chains branch through other
+cells before reaching the pins, so the column does not reach the class total there). They lie ahead of the macros
+clocked within 13 ps of their registers (104 and 79 cells at bank 7, 75 at bank 1 high, 76 at bank 2 low), and at most
+two ahead of a macro 34 to 79 ps early.
+
+A measure for a later layout, not tried here: choose each macro's feed by the clock arrival that it gives, within
+about 20 to 60 ps before the mean of its read registers at FF, rather than by distance; the macros 34 to 53 ps
+early have no read hold cells and at most two input hold cells each. Release 1.4's layout is signed off as it is, and the count of 3,370
+already meets its target; the measure would change the tree and needs a new layout and sign-off.
 
 CI
 --

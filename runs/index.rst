@@ -333,3 +333,12 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - 0
      - 15,729
      - :doc:`17_release_1_4`
+   * - 17.11
+     - releases 1.3 and 1.4, each macro's read clock against its read registers (``make r14-macro-read-clocks``): all read-data hold cells behind macros clocked over 64.4 ps early
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17_release_1_4`

@@ -222,6 +222,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make grade-paths` | Setup at SS of a routed layout (`GRADE_LAYOUT`, release 1.3's by default) against a speed grade's functional SDC (`GRADE_SDC`, release 1.4's by default): every failing endpoint by unit and kind of path, and the worst paths with their stages, Vt, wire share and hold buffers, in `build/grade/paths_NAME/` |
 | `make r14-gds`, `make r14-views`, `make r14-checks` | Release 1.4, the 1.5 GHz grade, to GDS in `build/r14`, its hand-off views in `build/r14/views`, and every own check on its layout |
 | `make r14-leakage`, `make r14-hold-buffers` | Release 1.4's leakage at SS against release 1.2's, and its hold buffers against release 1.2's count (each with a `-bad` case) |
+| `make r14-macro-read-clocks`, `make r13-macro-read-clocks` | Each SRAM macro's read clock at FF against the registers that its read data reaches, the hold cells on its read paths and ahead of its inputs, the buffers up to the clock port, and the setup slack from it at SS, in the layout's `reports/6_final_macro_read_clocks.tsv` |
 | `make r14-base-clock` | Release 1.4's layout timed and powered at 1.40625 GHz with the base limits (`--only slack,power`) |
 | `make check-vt-recovery` | The Vt recovery's worst setup slack against its start (`-bad` fails on run 13.3's figures) |
 | `make model` | The protocol models (outside CI) |
@@ -285,7 +286,10 @@ run 17.8.
   waves of an input sequence that shows it.
 - Release 1.4's hold buffers are counted by name (the cells that hold repair adds). The repair also slows existing
   buffers by taking a delay cell for them, about 350 at the tree stage of run 17.3, which the count leaves out. Hold
-  between a bank's macro and its read registers rose from 142 to 405 buffers, and no measure was aimed at it.
+  between a bank's macro and its read registers rose from 142 to 405 buffers, and no measure was aimed at it. Run
+  17.11 traced them: all 405 sit behind the three macros whose read clock arrives 67 to 74 ps before their
+  registers at FF, fed three buffers below the clock port because their nearest leaves hang there; the macro feed is
+  chosen by distance, not by arrival. Choosing it by arrival is a measure for a later layout, not tried.
 - Release 1.4's Vt recovery ends no lower than it started on the worst setup slack of both corners together, not of
   each corner: the fast corner's worst setup may fall (run 17.6: 134.2 to 132.4 ps), which no target reads.
 - Our timing of a layout against the grade's constraints (`make grade-paths`) agrees with the sign-off command's within
