@@ -1104,8 +1104,7 @@ among them. Release 1.2's run was ended 282 s in by the kernel for memory ("Out 
 ... anon-rss:10623024kB"), while release 1.3's run, 1,592 s into its own, ran beside it. No own check ran then (the
 last ended 3,226 s into the run, release 1.2's sign-off started at 3,981 s), so two sign-off runs together took the
 machine's 48 GB. ``make signoff`` now takes one sign-off run at a time by default (``SIGNOFF_SLOTS=2`` keeps two),
-which was not run again in full in this session; with one at a time its wall time is about 15 minutes of builds and
-four runs of 45 to 50 minutes, about three and a half hours.
+which run 17.10 ran in full.
 
 Release 1.2's sign-off run was then repeated alone in the same clone, on the layout that the run had built::
 
@@ -1117,8 +1116,74 @@ Release 1.2's sign-off run was then repeated alone in the same clone, on the lay
     SIGNOFF PASS nardoo_mcb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 So all four configurations gave SIGNOFF PASS under ``--release`` on layouts built from one fresh clone, and every
-own check passed. The script itself printed NOT SIGNED OFF, because release 1.2's verdict came from the repeated run,
-and no single ``make signoff`` run has printed SIGNED OFF for the four releases.
+own check passed. The script itself printed NOT SIGNED OFF, because release 1.2's verdict came from the repeated run.
+Run 17.10 is the whole run again, one sign-off run at a time.
+
+Run 17.10: the release run, one sign-off run at a time
+------------------------------------------------------
+
+A fresh clone of b1d5bab beside the locked limits, with an empty ``build/``, ran ``make signoff SIGNOFF_ARGS='-j 6
+--release' THREADS=8 LAYOUT_THREADS=8`` with the script's default of one sign-off run at a time. b1d5bab differs from
+8cb5643 (run 17.8) only in run records, documents, release 1.4 at the base clock (run 17.9) and the sign-off script's
+one-at-a-time default. The script's end::
+
+    sign-off command, nardoo_mcb: SIGNOFF PASS
+    sign-off command, nardoo_mcb_eco1: SIGNOFF PASS
+    sign-off command, nardoo_mcb_r13: SIGNOFF PASS
+    sign-off command, nardoo_mcb_1g5: SIGNOFF PASS
+    own checks: 67 passed, 0 failed
+    wall time: 163 min for the whole run; every part in build/signoff/times.tsv
+    SIGNED OFF: all four configurations give SIGNOFF PASS and every own check passes
+
+The 67 passed steps count the shared inputs and the four builds among them, as in run 17.8. Each configuration passed
+under ``--release`` with the lock and the record (27 of 27 figures) among its checks:
+nardoo_mcb 29 passed (goals 4/4), nardoo_mcb_eco1 30 (frozen 8/8, goals 8/8), nardoo_mcb_r13 29 (goals 7/7) and
+nardoo_mcb_1g5 29 (goals 6/6; setup +17.0 ps at SS, hold +9.7 ps, 73.501 mW, 15,729 um2, as run 17.7).
+``signoff/pending`` has no row (the file is absent), and ``signoff lock`` passes in the clone. The four final DEFs are those of run 17.8::
+
+    14aa1d56d8137be2  build/nardoo_mcb/layout/6_final.def   (release 1.1)
+    3bfdbeedb6819e04  build/eco1/layout/6_final.def         (release 1.2)
+    26a827c6f0642bd4  build/r13/layout/6_final.def          (release 1.3)
+    4c81770ce59c6593  build/r14/layout/6_final.def          (release 1.4)
+
+Wall times from ``build/signoff/times.tsv`` (s from the start, and length):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start
+     - Length
+   * - release 1.1 build / release 1.2's change
+     - 10 / 252
+     - 242 / 118
+   * - release 1.3 build / release 1.4 build
+     - 10 / 10
+     - 808 / 723
+   * - sign-off nardoo_mcb
+     - 252
+     - 2,103
+   * - sign-off nardoo_mcb_1g5
+     - 2,355
+     - 2,676
+   * - sign-off nardoo_mcb_r13
+     - 5,031
+     - 2,605
+   * - sign-off nardoo_mcb_eco1
+     - 7,636
+     - 2,174
+   * - own checks, from the shared inputs to release 1.4's leakage bad case
+     - 0
+     - 2,926
+   * - whole run
+     - 0
+     - 9,810 (163.5 min)
+
+The sign-off runs follow each other with no gap, so the whole run is the first build (4 minutes) and the four
+sign-off runs (2 h 39 min); every own check ends inside the second sign-off run. That meets the three-hour aim by
+about 16 minutes. Used memory, sampled every 20 s with ``free``, peaked at 27.2 GB of the 48 GB during release 1.2's
+sign-off run, whose largest process held 11.8 GB: two runs side by side, as in run 17.8, would have needed about twice
+that.
 
 Run 17.11: the macros' read-data hold, traced
 ---------------------------------------------

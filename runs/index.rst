@@ -333,6 +333,15 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - 0
      - 15,729
      - :doc:`17_release_1_4`
+   * - 17.10
+     - releases 1.1 to 1.4 from a fresh clone of b1d5bab, ``make signoff`` with ``--release``, one sign-off run at a time: SIGNOFF PASS on all four, 67 passed, SIGNED OFF in 163 min
+     - +17.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,729
+     - :doc:`17_release_1_4`
    * - 17.11
      - releases 1.3 and 1.4, each macro's read clock against its read registers (``make r14-macro-read-clocks``): all read-data hold cells behind macros clocked over 64.4 ps early
      - n/a

@@ -16,13 +16,13 @@ bands shaded and the groups of spare cells outlined in grey. `doc/r13_layout.png
 `doc/placement.png` shows release 1.1's placed design with the wires hidden, and `doc/congestion.png` its detailed
 route's track use by tile.
 
-**Release 1.4 passes sign-off from a clean checkout, with one run repeated.** Release 1.4 is the 1.5 GHz speed grade
-of release 1.3 (*Nardoo-MCB plan*, Speed grade), commit 8cb5643. Run 17.8 was `make signoff` from a fresh clone of it
-with an empty `build/`: it built all four releases (releases 1.1, 1.2 and 1.3 bit for bit, DEF sha256 `14aa1d56...`,
-`3bfdbeed...` and `26a827c6...`), and releases 1.1, 1.3 and 1.4 gave SIGNOFF PASS under `--release` (29 checks each,
-lock and record among them), with all 67 own checks passing. Release 1.2's sign-off run was ended for memory beside
-release 1.3's, so the script printed NOT SIGNED OFF; repeated alone in the same clone, it gave SIGNOFF PASS under
-`--release` (30 passed). `make signoff` now runs one sign-off at a time, and has not run again in full since.
+**Release 1.4 is signed off from a clean checkout.** Release 1.4 is the 1.5 GHz speed grade of release 1.3
+(*Nardoo-MCB plan*, Speed grade), commit b1d5bab, whose design, flow and check files are those of 8cb5643. Run 17.10
+was `make signoff` from a fresh clone of b1d5bab with an empty `build/`: it built all four releases (releases 1.1, 1.2
+and 1.3 bit for bit, DEF sha256 `14aa1d56...`, `3bfdbeed...` and `26a827c6...`; release 1.4 `4c81770c...`, as in
+the record run), all four configurations gave SIGNOFF PASS under `--release` (29, 30, 29 and 29 checks, lock and
+record among them), all 67 own steps passed, and the script printed SIGNED OFF after 163 minutes, one sign-off run at
+a time. Run 17.8 before it, with two sign-off runs side by side, ran out of memory (`runs/17_release_1_4.rst`).
 Release 1.4's LEF is release 1.1's byte for byte. The table gives the specification's targets and the release's
 goals against the record run's figures (run 17.7) and release 1.3's (run 15). Estimates and limits of these figures
 are listed under Caveats.
@@ -73,10 +73,11 @@ grade's clock and the macros' power scaled with it, and its configuration is `si
 `make r14-gds` builds it into `build/r14`, `make r14-views` writes its views, `make r14-checks` runs its own checks and
 `make r14-base-clock` times the same layout at 1.40625 GHz. `make signoff` signs off all four releases.
 
-Run 17.7 recorded release 1.4's figures in `runs/signoff.csv`, and run 17.8 is the release run from a fresh clone of
-8cb5643 (`runs/17_release_1_4.rst`). The commits after 8cb5643 add run records, documents, release 1.4 at the base
-clock (run 17.9) and the sign-off script's return to one sign-off run at a time, and change no design, flow or check
-file.
+Run 17.7 recorded release 1.4's figures in `runs/signoff.csv`, and run 17.10 is the release run from a fresh clone of
+b1d5bab (`runs/17_release_1_4.rst`). The commits between 8cb5643 and b1d5bab add run records, documents, release 1.4
+at the base clock (run 17.9) and the sign-off script's return to one sign-off run at a time; those after b1d5bab add
+run records, documents and the macro read-clock report (`make r14-macro-read-clocks`, run 17.11), and change no design,
+flow stage or check.
 
 ## Release 1.3
 
@@ -228,7 +229,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make model` | The protocol models (outside CI) |
 
 Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
-run 17.8.
+run 17.10.
 
 ## Caveats
 
@@ -299,7 +300,7 @@ run 17.8.
   and its checks stay in `make signoff`. CI keeps release 1.3's lock, design and bench checks, which need no layout.
 - Synthesis' gates of 2 or 3 bits (P4) are still in release 1.4. The equivalence case with a gate opened for good still
   ends with no answer; it shows that the proof fails, while the select register case shows a proven difference.
-- `make signoff` has not printed SIGNED OFF for the four releases in one run. Run 17.8 took 90 minutes with two
-  sign-off runs side by side, and two together ran out of memory, which ended release 1.2's run (it passed when
-  repeated alone). The script now runs one sign-off at a time by default; that form, about three and a half hours by
-  the parts' times, was not run in this session.
+- `make signoff` runs one sign-off run at a time (163 minutes in run 17.10, within the three-hour aim by about 16
+  minutes). Two side by side took run 17.8 through in 90 minutes but ran out of the machine's 48 GB and ended release
+  1.2's run; one run at a time peaked at 27.2 GB of used memory. `SIGNOFF_SLOTS=2` keeps the faster form for a
+  machine with more memory.
