@@ -1248,6 +1248,7 @@ CI
 
 ``.ci/run`` on a clean clone with an empty HOME: every step one after another took 37.2 minutes on 0405f8f (55 passed)
 while a sign-off run held six cores. With the eleven function steps in the background beside the layout steps it took
-17.6 minutes on 38b6434 and 17.8 minutes on faa3a54, 55 passed and 0 failed each time, with release 1.4's flow in the
+17.6 minutes on 38b6434, 17.8 minutes on faa3a54 and 17.1 minutes on 0b25555 (after run 17.10), 55 passed and 0
+failed each time, with release 1.4's flow in the
 background on cores 7 to 14 and done before it was waited for. Release 1.3's flow has left CI and stays in ``make
 signoff``.
