@@ -30,6 +30,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include r13/r13.mk
 -include r14/r14.mk
+-include e2/e2.mk
 -include scripts/power.mk
 
 .DEFAULT_GOAL := help

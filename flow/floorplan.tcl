@@ -13,13 +13,14 @@ read_sdc $::env(SDC_FUNC)
 
 # Outline
 #
-# The outline was frozen with the RTL (the specification's plan, RTL freeze):
+# The outline is frozen with the RTL (the specification's plan, RTL freeze):
 # the netlist of the frozen RTL, with every flip-flop at its scan twin's
-# area, over this core gives the 56% starting utilization. The core is a
+# area, over the core gives the 56% starting utilization. The core is a
 # whole number of row pairs (0.54 um) and 0.054 um sites, and the margin of
-# 2.16 um puts rows, sites and the die corner on one grid.
-set die_width 218.484
-set die_height 165.240
+# 2.16 um puts rows, sites and the die corner on one grid. The die comes from
+# the flow's settings: the five-engine part's 218.484 x 165.240 um unless a
+# derivative names its own.
+lassign $::env(DIE) die_width die_height
 set margin 2.16
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]

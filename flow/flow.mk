@@ -46,6 +46,8 @@ LAYOUT_VT_RECOVERY_MARGIN_PS ?=
 LAYOUT_VT_RECOVERY_FANIN ?=
 # Floorplan DEF whose pins a new layout keeps; empty: the pins are placed here
 LAYOUT_PIN_DEF ?=
+# Die width and height (um), frozen with the RTL: the five-engine part's outline unless a derivative sets its own
+LAYOUT_DIE ?= 218.484 165.240
 # Sinks and span (um) of the clock tree's lowest clusters; empty: the tree builder's own
 LAYOUT_CTS_CLUSTER ?=
 # Delay cells that hold repair may use besides buffers; empty: buffers only
@@ -79,7 +81,7 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   LIBS_TYPICAL='$(strip $(LAYOUT_LIBS_TYPICAL))' \
   TRACKS_TCL='$(LAYOUT_TRACKS_TCL)' RC_TCL='$(LAYOUT_RC_TCL)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' \
+  VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' DIE='$(LAYOUT_DIE)' \
   CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)' ECO_HOLD_MARGIN_PS='$(LAYOUT_ECO_HOLD_MARGIN_PS)' \
   VT_RECOVERY_FANIN='$(LAYOUT_VT_RECOVERY_FANIN)' CTS_MAX_SKEW='$(LAYOUT_CTS_MAX_SKEW)' HOLD_CELLS='$(LAYOUT_HOLD_CELLS)' \
   PORT_CLOCK_BOUND_PS='$(LAYOUT_PORT_CLOCK_BOUND_PS)' SPARE_CLOCK='$(LAYOUT_SPARE_CLOCK)' \
@@ -109,6 +111,7 @@ endef
 floorplan_inputs = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/views.tcl flow/scan_cells.tcl \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
   $(LAYOUT_TRACKS_TCL) $(LAYOUT_PIN_DEF)
+floorplan_settings = $(if $(LAYOUT_DIE), die=$(LAYOUT_DIE))
 pdn_inputs = flow/pdn.tcl flow/views.tcl
 scan_inputs = flow/scan.tcl flow/scan_cells.tcl flow/views.tcl
 place_inputs = flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/place_reports.tcl flow/views.tcl \
