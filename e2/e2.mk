@@ -75,6 +75,8 @@ e2_vars = $(e2_synth_vars) SDC_FUNC=$(E2_SDC_FUNC) \
 	LAYOUT_TREE_DONT_USE='$(E2_TREE_DONT_USE)' LAYOUT_SCAN_ORDER=$(E2_SCAN_ORDER) \
 	LAYOUT_MACRO_FEED_DEPTH=$(E2_MACRO_FEED_DEPTH) LAYOUT_MACRO_TRUNK_REACH=$(E2_MACRO_TRUNK_REACH)
 
+-include e2/checks.mk
+
 .PHONY: e2-floorplan e2-place e2-cts e2-route e2-layout e2-gds e2-picture
 
 e2-floorplan: e2-synth
