@@ -44,6 +44,9 @@ LAYOUT_VT_RECOVERY_MARGIN_PS ?=
 # Any value: the recovery's rounds take back the swaps in the fan-in of paths
 # below their floor; empty: those on the paths' nets, as in release 1.3
 LAYOUT_VT_RECOVERY_FANIN ?=
+# each: the recovery ends with every corner's worst setup slack no lower than
+# that corner's own before; empty: the worst over all corners, as in release 1.4
+LAYOUT_VT_RECOVERY_CORNERS ?=
 # Floorplan DEF whose pins a new layout keeps; empty: the pins are placed here
 LAYOUT_PIN_DEF ?=
 # Die width and height (um), frozen with the RTL: the five-engine part's outline unless a derivative sets its own
@@ -83,7 +86,8 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   TAP_CELL='$(LAYOUT_TAP_CELL)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   VT_RECOVERY_MARGIN_PS='$(LAYOUT_VT_RECOVERY_MARGIN_PS)' PIN_PLACEMENT_DEF='$(LAYOUT_PIN_DEF)' DIE='$(LAYOUT_DIE)' \
   CTS_CLUSTER='$(LAYOUT_CTS_CLUSTER)' ECO_HOLD_MARGIN_PS='$(LAYOUT_ECO_HOLD_MARGIN_PS)' \
-  VT_RECOVERY_FANIN='$(LAYOUT_VT_RECOVERY_FANIN)' CTS_MAX_SKEW='$(LAYOUT_CTS_MAX_SKEW)' HOLD_CELLS='$(LAYOUT_HOLD_CELLS)' \
+  VT_RECOVERY_FANIN='$(LAYOUT_VT_RECOVERY_FANIN)' VT_RECOVERY_CORNERS='$(LAYOUT_VT_RECOVERY_CORNERS)' \
+  CTS_MAX_SKEW='$(LAYOUT_CTS_MAX_SKEW)' HOLD_CELLS='$(LAYOUT_HOLD_CELLS)' \
   PORT_CLOCK_BOUND_PS='$(LAYOUT_PORT_CLOCK_BOUND_PS)' SPARE_CLOCK='$(LAYOUT_SPARE_CLOCK)' \
   SCAN_ORDER='$(LAYOUT_SCAN_ORDER)' TREE_DONT_USE='$(LAYOUT_TREE_DONT_USE)' \
   MACRO_FEED_DEPTH='$(LAYOUT_MACRO_FEED_DEPTH)' MACRO_TRUNK_REACH='$(LAYOUT_MACRO_TRUNK_REACH)'
@@ -198,7 +202,8 @@ route_settings = $(hold_cells_setting)
 cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 eco_settings = $(if $(LAYOUT_ECO_HOLD_MARGIN_PS), hold_margin=$(LAYOUT_ECO_HOLD_MARGIN_PS))$(hold_cells_setting)$(if \
-  $(LAYOUT_VT_RECOVERY_FANIN), vt_fanin=$(LAYOUT_VT_RECOVERY_FANIN))
+  $(LAYOUT_VT_RECOVERY_FANIN), vt_fanin=$(LAYOUT_VT_RECOVERY_FANIN))$(if \
+  $(LAYOUT_VT_RECOVERY_CORNERS), vt_corners=$(LAYOUT_VT_RECOVERY_CORNERS))
 eco_inputs = flow/eco.tcl flow/vt_recovery.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 finish_inputs = flow/finish.tcl flow/typical.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_RC_TCL) \
   $(LAYOUT_LIBS_TYPICAL)
@@ -223,16 +228,32 @@ $(LAYOUT_DIR)/5_route_eco.stamp: $(LAYOUT_DIR)/eco.hash $(LAYOUT_DIR)/5_route.st
 	$(call layout_stage,flow/eco.tcl,5_route_eco)
 	@touch $@
 
-# Worst setup slack after the Vt recovery, against its value before
-.PHONY: check-vt-recovery check-vt-recovery-bad
+# Worst setup slack after the Vt recovery, against its value before, and each corner's against its own where the
+# recovery holds each corner
+.PHONY: check-vt-recovery check-vt-recovery-bad check-vt-recovery-each-bad
 check-vt-recovery: $(LAYOUT_DIR)/5_route_eco.stamp
-	$(LAYOUT_PYTHON) scripts/check_vt_recovery.py $(LAYOUT_DIR)/reports/5_route_vt.tsv
+	$(LAYOUT_PYTHON) scripts/check_vt_recovery.py $(if $(LAYOUT_VT_RECOVERY_CORNERS),--each-corner )$(LAYOUT_DIR)/reports/5_route_vt.tsv
 
 # The check must fail on the recovery of run 13.3, which lost 3.8 ps of setup at SS
 check-vt-recovery-bad:
 	@if $(LAYOUT_PYTHON) scripts/check_vt_recovery.py tests/cases/vt_recovery_fell.tsv; then \
 	  echo "check_vt_recovery passed a recovery that lost setup slack"; exit 1; \
 	else echo "check_vt_recovery failed the recovery that lost setup slack, as it should"; fi
+
+# Release 1.4's report, whose fast corner fell from 134.24 to 132.44 ps under the slow corner's gain, passes the
+# worst-slack rule and must fail the rule of each corner, at FF alone
+VT_RECOVERY_EACH_BAD_LOG := build/vt_recovery_each_bad.log
+check-vt-recovery-each-bad: scripts/check_vt_recovery.py tests/cases/vt_recovery_fast_fell.tsv
+	@mkdir -p $(dir $(VT_RECOVERY_EACH_BAD_LOG))
+	@$(LAYOUT_PYTHON) scripts/check_vt_recovery.py tests/cases/vt_recovery_fast_fell.tsv \
+	  || { echo "check_vt_recovery failed the worst-slack rule on release 1.4's report"; exit 1; }
+	@$(LAYOUT_PYTHON) scripts/check_vt_recovery.py --each-corner tests/cases/vt_recovery_fast_fell.tsv \
+	  > $(VT_RECOVERY_EACH_BAD_LOG) 2>&1; status=$$?; cat $(VT_RECOVERY_EACH_BAD_LOG); \
+	[ $$status -ne 0 ] || { echo "check_vt_recovery passed a recovery whose fast corner lost setup slack"; exit 1; }; \
+	[ "$$(grep -c '^FAIL' $(VT_RECOVERY_EACH_BAD_LOG))" -eq 1 ] \
+	  && grep -q '^FAIL vt_recovery: func fast setup +132.44 ps after the recovery, +134.24 ps before$$' \
+	  $(VT_RECOVERY_EACH_BAD_LOG) || { echo "check_vt_recovery failed for another reason"; exit 1; }; \
+	echo "check_vt_recovery failed the fast corner's lost setup slack alone, as it should"
 
 # The typical corner's clock checks follow in a session of their own.
 $(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/finish.hash $(LAYOUT_DIR)/5_route_eco.stamp

@@ -10,11 +10,16 @@
 # Swaps go in rounds from the most slack down. After each round the cells of
 # that round whose slack fell below the margin, or whose net broke a slew or
 # capacitance limit, take their master back. At the end the worst setup slack
-# of both corners must be no lower than before the first round.
+# of both corners must be no lower than before the first round, or with the
+# setting each, that of every corner no lower than its own before.
 
 set vt_margin_ps $::env(VT_RECOVERY_MARGIN_PS)
 set vt_flip_flops 1
 set vt_fanin [expr {$::env(VT_RECOVERY_FANIN) ne ""}]
+if {$::env(VT_RECOVERY_CORNERS) ni {"" each}} {
+  error "Vt recovery: VT_RECOVERY_CORNERS is '$::env(VT_RECOVERY_CORNERS)', neither empty nor each"
+}
+set vt_each_corner [expr {$::env(VT_RECOVERY_CORNERS) eq "each"}]
 set vt_rounds {300 200 140 100 70 50 35 28}
 
 proc vt_twin {master_name vt} {
@@ -163,11 +168,17 @@ proc cells_on_late_paths {floor} {
 # of an adder chain cost its path 1.7 ps. The flip-flops beside the capturing
 # one on its clock net count too, since their smaller clock pins bring the
 # capturing edge forward. levels counts the drivers back from the path's
-# cells, and stops at registers and clock gates.
-proc cells_slowing_late_paths {floor levels} {
+# cells, and stops at registers and clock gates. With a corner given, only
+# that corner's paths count.
+proc cells_slowing_late_paths {floor levels {corner ""}} {
   set cells {}
   set front {}
-  foreach end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+  set scope {}
+  if {$corner ne ""} {
+    set scope [list -scenes $corner]
+  }
+  foreach end [find_timing_paths -path_delay max {*}$scope -slack_max $floor -group_path_count 2000 \
+      -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell ne "" && ![dict exists $cells [get_full_name $cell]]} {
@@ -308,14 +319,42 @@ foreach threshold $vt_rounds {
 # there, whole rounds from the last one. A cell can be in two rounds, SLVT to
 # LVT and later LVT to RVT, so it takes back the master that it had before the
 # first round. Slack is compared in hundredths of a picosecond, so that taking
-# back every swap always passes.
+# back every swap always passes. With the setting each, every corner is held to
+# its own start, and the swaps taken back are those that can slow the late
+# paths of the corners below theirs.
+proc corners_below_start {} {
+  set below {}
+  dict for {corner slack} [setup_by_corner] {
+    if {round($slack * 100) < round([dict get $::setup_before $corner] * 100)} {
+      lappend below $corner
+    }
+  }
+  return $below
+}
+proc setup_text {} {
+  set words {}
+  dict for {corner slack} [setup_by_corner] {
+    lappend words [format "%s %.2f ps" $corner $slack]
+  }
+  return [join $words ", "]
+}
 proc below_start {} {
+  if {$::vt_each_corner} {
+    return [expr {[llength [corners_below_start]] > 0}]
+  }
   return [expr {round([sta::worst_slack_cmd max] * 1e14) < round($::start_wns_ps * 100)}]
 }
 set held 0
 set levels 1
 while {[below_start] && [llength $kept_rounds] > 0} {
-  set late [cells_slowing_late_paths $start_wns_ps $levels]
+  if {$vt_each_corner} {
+    set late {}
+    foreach corner [corners_below_start] {
+      set late [dict merge $late [cells_slowing_late_paths [dict get $setup_before $corner] $levels $corner]]
+    }
+  } else {
+    set late [cells_slowing_late_paths $start_wns_ps $levels]
+  }
   set back 0
   set standing {}
   foreach round $kept_rounds {
@@ -348,8 +387,12 @@ while {[below_start] && [llength $kept_rounds] > 0} {
   }
   incr held $back
   incr swapped_total -$back
-  puts [format "Vt recovery: %d swaps %s taken back, worst setup %.2f ps" \
-    $back $what [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$vt_each_corner} {
+    puts "Vt recovery: $back swaps $what taken back, setup [setup_text]"
+  } else {
+    puts [format "Vt recovery: %d swaps %s taken back, worst setup %.2f ps" \
+      $back $what [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
 }
 
 # Before and after, for the stage's report and its check
@@ -363,7 +406,9 @@ close $handle
 set end_wns_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
 puts [format "Vt recovery: worst setup %.2f ps before, %.2f ps after, %d swaps taken back at the end" \
   $start_wns_ps $end_wns_ps $held]
-if {[below_start]} {
+if {[below_start] && $vt_each_corner} {
+  error "Vt recovery: setup [setup_text] with every swap taken back, below the start at [corners_below_start]"
+} elseif {[below_start]} {
   error [format "Vt recovery: worst setup %.2f ps with every swap taken back, %.2f ps before" $end_wns_ps $start_wns_ps]
 }
 

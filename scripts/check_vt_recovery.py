@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup slack after the Vt recovery against its value before, from the ECO stage's report."""
+"""Setup slack after the Vt recovery against its value before, the worst or each corner's, from the ECO stage's report."""
 
 import argparse
 import sys
@@ -25,11 +25,24 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="reports/5_route_vt.tsv of a layout")
+    parser.add_argument("--each-corner", action="store_true",
+                        help="hold every corner to its own setup slack before the recovery")
     args = parser.parse_args()
 
     rows = read_report(args.report)
     for mode, corner, before, after in rows:
         print(f"  {mode} {corner}: {before:+.2f} ps before, {after:+.2f} ps after")
+
+    # The stage compares in hundredths of a picosecond, as the report gives them
+    if args.each_corner:
+        fell = [(mode, corner, before, after) for mode, corner, before, after in rows
+                if round(after * 100) < round(before * 100)]
+        for mode, corner, before, after in fell:
+            print(f"FAIL vt_recovery: {mode} {corner} setup {after:+.2f} ps after the recovery, {before:+.2f} ps before")
+        if not fell:
+            print(f"PASS vt_recovery: setup no lower than before at each of {len(rows)} corners")
+        return 1 if fell else 0
+
     before = min(row[2] for row in rows)
     after = min(row[3] for row in rows)
     status = "PASS" if after >= before else "FAIL"

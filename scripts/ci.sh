@@ -82,6 +82,7 @@ step_fails route-gate-bad python3 scripts/check_route.py --reports tests/cases/r
   --pending tests/cases/route_gate_bad/pending
 step check-floorplan-bad make check-floorplan-bad
 step check-vt-recovery-bad make check-vt-recovery-bad
+step check-vt-recovery-each-bad make check-vt-recovery-each-bad
 # The function steps need no layout, and run in the background beside the layout steps below. Their results are
 # counted when they end.
 function_steps() {

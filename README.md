@@ -225,7 +225,7 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make r14-leakage`, `make r14-hold-buffers` | Release 1.4's leakage at SS against release 1.2's, and its hold buffers against release 1.2's count (each with a `-bad` case) |
 | `make r14-macro-read-clocks`, `make r13-macro-read-clocks` | Each SRAM macro's read clock at FF against the registers that its read data reaches, the hold cells on its read paths and ahead of its inputs, the buffers up to the clock port, and the setup slack from it at SS, in the layout's `reports/6_final_macro_read_clocks.tsv` |
 | `make r14-base-clock` | Release 1.4's layout timed and powered at 1.40625 GHz with the base limits (`--only slack,power`) |
-| `make check-vt-recovery` | The Vt recovery's worst setup slack against its start (`-bad` fails on run 13.3's figures) |
+| `make check-vt-recovery` | The Vt recovery's worst setup slack against its start, or each corner's against its own with `LAYOUT_VT_RECOVERY_CORNERS=each` (`-bad` fails on run 13.3's figures, `-each-bad` on release 1.4's fast corner) |
 | `make model` | The protocol models (outside CI) |
 
 Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
