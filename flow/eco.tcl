@@ -1,4 +1,4 @@
-# ECO on the routed database: the last setup and hold misses
+# ECO on the routed database: the last setup, hold, slew and capacitance misses
 #
 # The routed design is timed as sign-off times it: the wires are extracted,
 # written as SPEF and read for each corner, with the constraints read after
@@ -45,12 +45,19 @@ proc misses {lines margin} {
   return 0
 }
 
+# Nets over a slew or capacitance limit. The router stage's hold repair can
+# leave a weak delay cell at the far end of a long wire from its load, which
+# the extracted wires show over the limit.
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 extract_to_spef $spef
 read_routed_timing $spef $::env(SDC_FUNC)
 set slack [corner_slack 5_route]
 
 set rounds 0
-while {[misses [lrange $slack end-1 end] $hold_margin] && $rounds < 2} {
+while {([misses [lrange $slack end-1 end] $hold_margin] || [limit_violations] > 0) && $rounds < 2} {
   incr rounds
 
   # Cells as they stand, to find what the repair touched
@@ -62,7 +69,13 @@ while {[misses [lrange $slack end-1 end] $hold_margin] && $rounds < 2} {
   # Only new and resized cells may move in legalization. With setup met,
   # only hold is repaired, so that the rest of the routed design stays.
   global_route -start_incremental
-  repair_timing_both $hold_margin [setup_missed [lrange $slack end-1 end]]
+  if {[limit_violations] > 0} {
+    puts "ECO round $rounds: [limit_violations] pins over a slew or capacitance limit"
+    repair_design
+  }
+  if {[misses [lrange $slack end-1 end] $hold_margin]} {
+    repair_timing_both $hold_margin [setup_missed [lrange $slack end-1 end]]
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -125,9 +138,9 @@ while {[misses [lrange $slack end-1 end] $hold_margin] && $rounds < 2} {
   lappend slack {*}[corner_slack 5_route_eco_$rounds]
 }
 if {$rounds == 0} {
-  puts "ECO: setup met and hold above $hold_margin ps at both corners, database passed on unchanged"
-} elseif {[misses [lrange $slack end-1 end] $hold_margin]} {
-  puts "ECO: still short after $rounds rounds"
+  puts "ECO: setup met, hold above $hold_margin ps at both corners and no pin over a limit, database passed on unchanged"
+} elseif {[misses [lrange $slack end-1 end] $hold_margin] || [limit_violations] > 0} {
+  puts "ECO: still short after $rounds rounds, [limit_violations] pins over a limit"
 }
 
 # Vt recovery, where the flow's settings ask for it
