@@ -81,10 +81,13 @@ $(POWER_OUT)/%.saif: $(POWER_OUT)/sim/sim
 $(POWER_OUT)/%.tsv: $(POWER_OUT)/%.saif scripts/saif_activity.py
 	python3 scripts/saif_activity.py $< $(POWER_SCOPE) $@
 
-power-breakdown: $(POWER_OUT)/workload.tsv $(POWER_OUT)/idle_fill.tsv scripts/power.tcl flow/views.tcl $(SDC_FUNC)
+# The bench's run that gives the workload's activity; a design whose bench stops the workload run names another
+POWER_WORKLOAD_RUN ?= workload
+
+power-breakdown: $(POWER_OUT)/$(POWER_WORKLOAD_RUN).tsv $(POWER_OUT)/idle_fill.tsv scripts/power.tcl flow/views.tcl $(SDC_FUNC)
 	@echo "power at TT of $(POWER_LAYOUT): $(POWER_OUT)/report.txt"
 	@start=$$(date +%s); \
-	$(call power_report,workload=$(POWER_OUT)/workload.tsv idle=$(POWER_OUT)/idle_fill.tsv,$(POWER_OUT),$(POWER_OUT)/power.log) \
+	$(call power_report,workload=$(POWER_OUT)/$(POWER_WORKLOAD_RUN).tsv idle=$(POWER_OUT)/idle_fill.tsv,$(POWER_OUT),$(POWER_OUT)/power.log) \
 	  || { tail -30 $(POWER_OUT)/power.log; exit 1; }; \
 	echo "power report: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(Run|Total at TT)' $(POWER_OUT)/report.txt
