@@ -301,6 +301,124 @@ proc new_clock_buffer {name master feed x y} {
   return $buffer
 }
 
+# Feeds by clock arrival
+#
+# Where the flow's settings ask for it (MACRO_FEED=arrival), each macro's
+# feed is the net that clocks the macro a set time before the registers that
+# take its read data, rather than the nearest one. Arrivals are read at the
+# fast corner, where the hold repair pays for an early macro clock, on the
+# built tree with propagated clocks and wires estimated from the placement.
+# Any buffer of the tree whose input has no inversion from the root can feed
+# a macro, at any level allowed by MACRO_FEED_DEPTH: the leaves' own feeds
+# alone are mostly one level above the leaves and arrive too late or, near
+# the banks, on the branches right below the root, far too early.
+set feed_by_arrival 0
+if {[info exists ::env(MACRO_FEED)] && $::env(MACRO_FEED) ne ""} {
+  if {$::env(MACRO_FEED) ne "arrival"} {
+    error "MACRO_FEED is '$::env(MACRO_FEED)': empty or arrival"
+  }
+  set feed_by_arrival 1
+}
+#
+# The macro clock pin should lead the mean of its read registers by 40 ps,
+# and by 20 to 60 ps at worst: from about 65 ps on the read data need hold
+# buffers, and the read address has little setup slack to give away. The two
+# buffers of a macro's clock and their wires add about 35 ps at the fast
+# corner, and each buffer of a chain about 15 ps more (release 1.4's tree).
+# The estimate misses the built clock by up to about 12 ps, because the new
+# branches load the tree, so a feed is taken within 10 ps of the lead.
+set feed_lead 40
+set feed_window 10
+set pair_delay 35
+set chain_delay 15
+
+# Buffers of the tree that can feed a macro, each with its input net
+proc tree_feeds {root} {
+  set feeds {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [repeater_kind $inst]
+      if {$kind eq ""} {
+        continue
+      }
+      if {$kind eq "buffer" && $inversions % 2 == 0 && [$net getBTermCount] == 0
+          && !([info exists ::env(MACRO_FEED_DEPTH)] && $::env(MACRO_FEED_DEPTH) ne ""
+               && [net_depth $net] < $::env(MACRO_FEED_DEPTH))} {
+        lappend feeds [list $inst $iterm $inst $net]
+      }
+      set parity [expr {$inversions + ($kind eq "inverter")}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $parity]
+        }
+      }
+    }
+  }
+  return $feeds
+}
+
+# Registers that a macro's read data reaches through at most six cells
+proc read_registers {macro} {
+  set registers {}
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [list [$iterm getNet] 0]
+    }
+  }
+  set seen {}
+  while {[llength $front] > 0} {
+    set front [lassign $front item]
+    lassign $item net depth
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[$sink findITerm CLK] ne "NULL"} {
+        dict set registers [$sink getName] 1
+        continue
+      }
+      if {$depth >= 6} {
+        continue
+      }
+      foreach output [$sink getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc mean_register_arrival {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [fast_arrival $register/CLK]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+# Timing of the built tree
+if {$feed_by_arrival} {
+  read_estimated_timing -placement $::env(SDC_FUNC) 0
+}
+set feeds_of {}
+set feed_arrivals {}
+set read_pins {}
+
 dict for {macro pairs} $pins_of {
   lassign [lindex $pairs 0] first_pin root
   set root_name [$root getName]
@@ -310,23 +428,88 @@ dict for {macro pairs} $pins_of {
   lassign [centre [$first_pin getBBox]] x y
   set best ""
   set best_distance ""
-  foreach leaf [dict get $leaves_of $root_name] {
-    if {[repeater_kind [lindex $leaf 0]] ne "buffer"} {
-      continue
+  if {$feed_by_arrival} {
+    set registers [read_registers [$first_pin getInst]]
+    if {[llength $registers] == 0} {
+      error "$macro: no register behind its read data"
     }
-    set feed [leaf_feed [lindex $leaf 1]]
-    if {$feed eq ""} {
-      continue
+    set register_mean [mean_register_arrival $registers]
+    set read_pin $first_pin
+    foreach pair $pairs {
+      if {[[[lindex $pair 0] getMTerm] getName] ne "wclk"} {
+        set read_pin [lindex $pair 0]
+        break
+      }
     }
-    set feed_name [[lindex $feed 1] getName]
-    if {[dict exists $macro_buffers_on $feed_name] && [dict get $macro_buffers_on $feed_name] >= $most_per_net} {
-      continue
+    dict set read_pins $macro [list $macro/[[$read_pin getMTerm] getName] $registers]
+    set spot [channel_spot $read_pin]
+    if {![dict exists $feeds_of $root_name]} {
+      dict set feeds_of $root_name [tree_feeds $root]
     }
-    lassign [centre [[lindex $leaf 0] getBBox]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best [list {*}$leaf {*}$feed]
-      set best_distance $distance
+    set best_miss ""
+    foreach candidate [dict get $feeds_of $root_name] {
+      lassign $candidate leaf_inst leaf_input driver feed
+      if {[dict exists $macro_buffers_on [$feed getName]] && [dict get $macro_buffers_on [$feed getName]] >= $most_per_net} {
+        continue
+      }
+
+      # Chain buffers as the trunk below will place them. A chain starts at
+      # the feed's driver and a lone first buffer beside the candidate, so
+      # the arrival is read there: on a long net the two differ by 20 ps.
+      set chain 0
+      set tap $leaf_input
+      if {[info exists ::env(MACRO_TRUNK_REACH)] && $::env(MACRO_TRUNK_REACH) ne ""} {
+        lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+        set feed_span [expr {abs($feed_x - [lindex $spot 0]) + abs($feed_y - [lindex $spot 1])}]
+        set reach [expr {$::env(MACRO_TRUNK_REACH) * [$block getDbUnitsPerMicron]}]
+        set chain [expr {max(0, int(ceil($feed_span / double($reach))) - 2)}]
+        if {$chain > 0} {
+          set tap [$feed getFirstOutput]
+        }
+      }
+      set tap_name [[$tap getInst] getName]/[[$tap getMTerm] getName]
+      if {![dict exists $feed_arrivals $tap_name]} {
+        dict set feed_arrivals $tap_name [fast_arrival $tap_name]
+      }
+      set lead [expr {$register_mean - [dict get $feed_arrivals $tap_name] - $pair_delay - $chain * $chain_delay}]
+      set miss [expr {abs($lead - $feed_lead)}]
+      lassign [centre [$driver getBBox]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+
+      # Nearest within the window, else nearest to the lead
+      set inside [expr {$miss <= $feed_window}]
+      set best_inside [expr {$best_miss ne "" && $best_miss <= $feed_window}]
+      if {$best eq "" || ($inside && (!$best_inside || $distance < $best_distance))
+          || (!$inside && !$best_inside && $miss < $best_miss)} {
+        set best $candidate
+        set best_distance $distance
+        set best_miss $miss
+        set best_lead $lead
+      }
+    }
+    if {$best ne ""} {
+      puts [format "Clock tree: %s fed from %s, %.1f ps ahead of its %d read registers (estimate at FF)" $macro \
+        [[lindex $best 3] getName] $best_lead [llength $registers]]
+    }
+  } else {
+    foreach leaf [dict get $leaves_of $root_name] {
+      if {[repeater_kind [lindex $leaf 0]] ne "buffer"} {
+        continue
+      }
+      set feed [leaf_feed [lindex $leaf 1]]
+      if {$feed eq ""} {
+        continue
+      }
+      set feed_name [[lindex $feed 1] getName]
+      if {[dict exists $macro_buffers_on $feed_name] && [dict get $macro_buffers_on $feed_name] >= $most_per_net} {
+        continue
+      }
+      lassign [centre [[lindex $leaf 0] getBBox]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best [list {*}$leaf {*}$feed]
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
@@ -621,6 +804,15 @@ source [file join [file dirname [info script]] restitch.tcl]
 # and extraction moves it a few more, so hold is repaired to 10 ps.
 read_estimated_timing -placement $::env(SDC_FUNC)
 
+# Macro clock leads as built
+if {$feed_by_arrival} {
+  dict for {macro read} $read_pins {
+    lassign $read pin registers
+    puts [format "Clock tree: %s read clock %.1f ps ahead of its read registers at FF" $macro \
+      [expr {[mean_register_arrival $registers] - [fast_arrival $pin]}]]
+  }
+}
+
 # Clock nets over the slew target
 #
 # The macros' first buffers join nets that the tree builder sized without
@@ -787,13 +979,6 @@ if {[info exists ::env(PORT_CLOCK_BOUND_PS)] && $::env(PORT_CLOCK_BOUND_PS) ne "
   }
 }
 
-report_clock_skew > [file join $report_dir 4_cts_skew.rpt]
-set hold_margin 10
-repair_timing_both $hold_margin
-detailed_placement
-size_clock_drivers [expr {$clock_slew - 3}]
-detailed_placement
-
 # Write clocks still over the slew target
 #
 # A write clock fed from higher up whose first buffer's input is still over
@@ -831,6 +1016,29 @@ proc refeed_write_clocks {target} {
   }
   return $moved
 }
+
+# With feeds by arrival, the read feeds sit higher in the tree, and so do the
+# write clocks above them. Those over the slew target go back before the
+# repair as well, so that the hold repair sees the clock that their write
+# pins keep: taken back only after it, they left write data short of hold.
+if {$feed_by_arrival} {
+  set refed [refeed_write_clocks [expr {$clock_slew - 3}]]
+  if {[llength $refed] > 0} {
+    puts "Clock tree: write clocks back on their read clock's first buffer before the repair: $refed"
+    estimate_parasitics -placement
+    size_clock_drivers [expr {$clock_slew - 3}]
+    detailed_placement
+  }
+}
+
+report_clock_skew > [file join $report_dir 4_cts_skew.rpt]
+set hold_margin 10
+repair_timing_both $hold_margin
+detailed_placement
+size_clock_drivers [expr {$clock_slew - 3}]
+detailed_placement
+
+# Write clocks over the slew target after the repair
 set refed [refeed_write_clocks [expr {$clock_slew - 3}]]
 if {[llength $refed] > 0} {
   puts "Clock tree: write clocks back on their read clock's first buffer: $refed"

@@ -66,6 +66,9 @@ LAYOUT_TREE_DONT_USE ?=
 LAYOUT_MACRO_FEED_DEPTH ?=
 # Longest wire (um) between the first buffers of a macro's clock, which a far leaf gets a chain of; empty: one buffer
 LAYOUT_MACRO_TRUNK_REACH ?=
+# Choice of each macro's clock feed: arrival takes the net that clocks the macro about 40 ps before its read registers
+# at FF; empty: the nearest leaf's
+LAYOUT_MACRO_FEED ?=
 # Order of the scan chains' leaf runs after the tree: arrival also follows the clock arrival, tree the part of the tree
 # that two runs share; empty: chain order
 LAYOUT_SCAN_ORDER ?=
@@ -90,7 +93,8 @@ layout_env = DESIGN='$(LAYOUT_DESIGN)' LAYOUT_DIR='$(LAYOUT_DIR)' \
   CTS_MAX_SKEW='$(LAYOUT_CTS_MAX_SKEW)' HOLD_CELLS='$(LAYOUT_HOLD_CELLS)' \
   PORT_CLOCK_BOUND_PS='$(LAYOUT_PORT_CLOCK_BOUND_PS)' SPARE_CLOCK='$(LAYOUT_SPARE_CLOCK)' \
   SCAN_ORDER='$(LAYOUT_SCAN_ORDER)' TREE_DONT_USE='$(LAYOUT_TREE_DONT_USE)' \
-  MACRO_FEED_DEPTH='$(LAYOUT_MACRO_FEED_DEPTH)' MACRO_TRUNK_REACH='$(LAYOUT_MACRO_TRUNK_REACH)'
+  MACRO_FEED_DEPTH='$(LAYOUT_MACRO_FEED_DEPTH)' MACRO_TRUNK_REACH='$(LAYOUT_MACRO_TRUNK_REACH)' \
+  MACRO_FEED='$(LAYOUT_MACRO_FEED)'
 layout_settings = $(LAYOUT_DESIGN) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) $(LAYOUT_LIBS_SLOW) \
   $(LAYOUT_LIBS_FAST) $(LAYOUT_TAP_CELL) $(LAYOUT_DONT_USE)$(if $(LAYOUT_VT_RECOVERY_MARGIN_PS), vt_recovery=$(LAYOUT_VT_RECOVERY_MARGIN_PS))$(if $(LAYOUT_CTS_CLUSTER), cts_cluster=$(LAYOUT_CTS_CLUSTER))
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
@@ -197,7 +201,8 @@ LAYOUT_GDS_ALLOW_EMPTY ?= fake.*
 VIEWS_DIR ?= build/views
 
 hold_cells_setting = $(if $(LAYOUT_HOLD_CELLS), hold_cells=$(LAYOUT_HOLD_CELLS))$(if $(LAYOUT_TREE_DONT_USE), tree_dont_use=$(LAYOUT_TREE_DONT_USE))
-cts_settings = $(if $(LAYOUT_CTS_MAX_SKEW), max_skew=$(LAYOUT_CTS_MAX_SKEW))$(hold_cells_setting)$(if $(LAYOUT_PORT_CLOCK_BOUND_PS), port_clock_bound=$(LAYOUT_PORT_CLOCK_BOUND_PS))$(if $(LAYOUT_SPARE_CLOCK), spare_clock=$(LAYOUT_SPARE_CLOCK))$(if $(LAYOUT_SCAN_ORDER), scan_order=$(LAYOUT_SCAN_ORDER))$(if $(LAYOUT_MACRO_FEED_DEPTH), macro_feed_depth=$(LAYOUT_MACRO_FEED_DEPTH))$(if $(LAYOUT_MACRO_TRUNK_REACH), macro_trunk_reach=$(LAYOUT_MACRO_TRUNK_REACH))
+cts_settings = $(if $(LAYOUT_CTS_MAX_SKEW), max_skew=$(LAYOUT_CTS_MAX_SKEW))$(hold_cells_setting)$(if $(LAYOUT_PORT_CLOCK_BOUND_PS), port_clock_bound=$(LAYOUT_PORT_CLOCK_BOUND_PS))$(if $(LAYOUT_SPARE_CLOCK), spare_clock=$(LAYOUT_SPARE_CLOCK))$(if $(LAYOUT_SCAN_ORDER), scan_order=$(LAYOUT_SCAN_ORDER))$(if $(LAYOUT_MACRO_FEED_DEPTH), macro_feed_depth=$(LAYOUT_MACRO_FEED_DEPTH))$(if $(LAYOUT_MACRO_TRUNK_REACH), macro_trunk_reach=$(LAYOUT_MACRO_TRUNK_REACH))$(if \
+  $(LAYOUT_MACRO_FEED), macro_feed=$(LAYOUT_MACRO_FEED))
 route_settings = $(hold_cells_setting)
 cts_inputs = flow/cts.tcl flow/restitch.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
 route_inputs = flow/route.tcl flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_RC_TCL)
