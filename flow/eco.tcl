@@ -52,8 +52,49 @@ proc limit_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Clock pins over the tree's 60 ps target. The tree stage sizes the clock
+# drivers against estimated wires, and a long clock net can read several ps
+# more once it is routed: its driver is sized up a step here.
+set clock_slew 60
+set clock_buffer_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffer_sizes BUFx${size}_ASAP7_75t_L
+}
+proc clock_drivers_over {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net getFirstOutput] ne "NULL"} {
+      dict set drivers [[$net getFirstOutput] getInst] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+proc size_up_clock_drivers {} {
+  foreach driver [clock_drivers_over] {
+    set size [lsearch $::clock_buffer_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1} {
+      continue
+    }
+    set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+    puts "ECO: clock driver [$driver getName] sized up to $larger"
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    replace_cell [get_cells [$driver getName]] $larger
+    $driver setDoNotTouch $held
+  }
+}
+
 extract_to_spef $spef
 read_routed_timing $spef $::env(SDC_FUNC)
+set_max_transition $clock_slew -clock_path [all_clocks]
 set slack [corner_slack 5_route]
 
 set rounds 0
@@ -71,6 +112,7 @@ while {([misses [lrange $slack end-1 end] $hold_margin] || [limit_violations] > 
   global_route -start_incremental
   if {[limit_violations] > 0} {
     puts "ECO round $rounds: [limit_violations] pins over a slew or capacitance limit"
+    size_up_clock_drivers
     repair_design
   }
   if {[misses [lrange $slack end-1 end] $hold_margin]} {
@@ -135,6 +177,7 @@ while {([misses [lrange $slack end-1 end] $hold_margin] || [limit_violations] > 
 
   extract_to_spef $spef
   read_routed_timing $spef $::env(SDC_FUNC)
+  set_max_transition $clock_slew -clock_path [all_clocks]
   lappend slack {*}[corner_slack 5_route_eco_$rounds]
 }
 if {$rounds == 0} {
