@@ -199,6 +199,8 @@ def main():
                         "(the clock tree stage writes LAYOUT/4_cts_scan_chains.txt)")
     parser.add_argument("--used-spares", type=pathlib.Path, help="spare cells that a metal-only change connected, one a line")
     parser.add_argument("--base-def", type=pathlib.Path, help="layout before the change, default LAYOUT/6_final.def")
+    parser.add_argument("--outline", type=pathlib.Path, help="frozen die, M7 bands and feed points in the form of "
+                        "LAYOUT/bands.txt, which the layout's must equal")
     parser.add_argument("--spare-groups", help="the release's own allowed groups per region, such as "
                         "west_ingress=11-17,middle_band=34-46,east_engines=49-61 (default: release 1.1's)")
     args = parser.parse_args()
@@ -215,6 +217,8 @@ def main():
     needed = [def_path, args.layout / "floorplan.txt", args.layout / "bands.txt", chains_path, args.tech_lef]
     if args.used_spares:
         needed += [args.used_spares, args.base_def or args.layout / "6_final.def"]
+    if args.outline:
+        needed.append(args.outline)
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         check("inputs", False, "missing " + ", ".join(missing))
@@ -237,6 +241,15 @@ def main():
     aspect = core_width / core_height
     check("outline 4:3, wider than tall", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
           f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}")
+    if args.outline:
+        frozen = read_settings(args.outline)
+        drawn = read_settings(args.layout / "bands.txt")
+        changed = [key for key in ("die", "band", "feed") if not frozen[key] or frozen[key] != drawn[key]]
+        frozen_die = [float(v) for v in frozen["die"][0]] if frozen["die"] else []
+        if frozen_die != [round(die[2] - die[0], 3), round(die[3] - die[1], 3)]:
+            changed.append("DEF die")
+        check("die, M7 bands and feed points as frozen", not changed,
+              f"{len(frozen['band'])} bands, {len(frozen['feed'])} feed points" + (", differ: " + ", ".join(changed) if changed else ""))
 
     # macros
     components = read_components(text)
@@ -317,6 +330,10 @@ def main():
     check("pin sides and layers", count > 0 and not wrong, f"{count} pins" + (", wrong: " + ", ".join(wrong[:5]) if wrong else ""))
     order = [sum(carrier_y[c]) / len(carrier_y[c]) for c in sorted(carrier_y)]
     check("carriers in modem order, carrier 0 at the north end", len(order) == 8 and order == sorted(order, reverse=True))
+    spans = [(min(carrier_y[c]), max(carrier_y[c])) for c in sorted(carrier_y)]
+    overlapping = [f"{c} and {c + 1}" for c in range(len(spans) - 1) if spans[c][0] <= spans[c + 1][1]]
+    check("each carrier's pins in a span that no other carrier's pins enter", len(spans) == 8 and not overlapping,
+          ", ".join(overlapping))
 
     # scan chains
     chains = []

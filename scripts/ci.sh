@@ -58,11 +58,18 @@ r14_signoff_step() {
   SIGNOFF_CONFIG=signoff/nardoo_mcb_1g5.toml signoff_step "$@"
 }
 
-# the background flow's exit status
-r14_flow_done() {
-  wait "$r14_flow"
-  tail -n 20 build/ci/r14-flow.log
-  [ "$(cat build/ci/r14-flow.status 2>/dev/null)" = 0 ]
+e2_signoff_step() {
+  SIGNOFF_CONFIG=signoff/nardoo_mcb_e2.toml signoff_step "$@"
+}
+
+# flow_done NAME: the exit status of a flow in the background lane, once it has written one or the lane has ended
+flow_done() {
+  local status=build/ci/$1-flow.status
+  while [ ! -s "$status" ] && kill -0 "$flow_lane" 2> /dev/null; do
+    sleep 5
+  done
+  tail -n 20 "build/ci/$1-flow.log"
+  [ "$(cat "$status" 2>/dev/null)" = 0 ]
 }
 
 # technology set-up and the project's own checks on known inputs
@@ -70,11 +77,18 @@ step tech make tech
 
 # Release 1.4's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
 # the other steps, at the thread count of make signoff and on cores of its own. It takes release 1.2's patched sources
-# and release 1.1's pins, so both come first. Release 1.3's flow is left to make signoff.
+# and release 1.1's pins, so both come first. The two-engine derivative's shorter flow follows it on the same cores.
+# Release 1.3's flow is left to make signoff.
 step eco-sources make eco-sources
 step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-6}
-( make r14-layout LAYOUT_THREADS=8 LAYOUT_CPUS=${R14_CPUS:-7-14} > build/ci/r14-flow.log 2>&1; echo $? > build/ci/r14-flow.status ) &
-r14_flow=$!
+rm -f build/ci/r14-flow.status build/ci/e2-flow.status
+(
+  make r14-layout LAYOUT_THREADS=8 LAYOUT_CPUS=${R14_CPUS:-7-14} > build/ci/r14-flow.log 2>&1
+  echo $? > build/ci/r14-flow.status
+  make e2-layout LAYOUT_THREADS=8 LAYOUT_CPUS=${R14_CPUS:-7-14} > build/ci/e2-flow.log 2>&1
+  echo $? > build/ci/e2-flow.status
+) &
+flow_lane=$!
 step stack-check-cases python3 tests/stack_check_cases.py
 step vt-mix-good python3 scripts/check_vt_mix.py tests/cases/vt_mix_ok.def
 step_fails vt-mix-bad python3 scripts/check_vt_mix.py tests/cases/vt_mix_over.def
@@ -103,6 +117,7 @@ function_steps() {
 
   step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
   step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
+  step e2-signoff-function e2_signoff_step build/signoff/ci_e2_function --only lock,design,bench
 }
 ( function_steps ) > build/ci/function-steps.out 2>&1 &
 function_lane=$!
@@ -163,18 +178,26 @@ passed=$((passed + lane_passed))
 failed=$((failed + lane_failed))
 mapfile -t lane_failures < <(awk '/^FAIL / { print $2 }' build/ci/function-steps.out)
 failures+=("${lane_failures[@]}")
-if [ "$((lane_passed + lane_failed))" -ne 11 ]; then
+if [ "$((lane_passed + lane_failed))" -ne 12 ]; then
   failed=$((failed + 1))
   failures+=("function-steps")
-  echo "FAIL function-steps: $((lane_passed + lane_failed)) of 11 steps reported"
+  echo "FAIL function-steps: $((lane_passed + lane_failed)) of 12 steps reported"
 fi
 
 # release 1.4: its flow's result, the gate on its routed design, and its last netlist proved equal to the patched RTL,
 # clock gates included, with the bad case proved different
-step r14-flow r14_flow_done
+step r14-flow flow_done r14
 step r14-route-gate make r14-route-gate
 step r14-equivalence make r14-equiv
 step r14-equivalence-differs make r14-equiv-differs
+
+# the two-engine derivative: its flow's result, the gate on its routed design, the early sign-off on its placed design,
+# its floorplan and its last netlist proved equal to its RTL
+step e2-flow flow_done e2
+step e2-route-gate make e2-route-gate
+step e2-signoff-early e2_signoff_step build/signoff/ci_e2_early --early build/e2/layout/3_place.def
+step e2-floorplan make e2-check-floorplan
+step e2-equivalence make e2-equiv-layout
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Sign-off of release 1.1, of release 1.2 (its metal-only change), of release 1.3 (release 1.2's function in a new
-# layout) and of release 1.4 (the 1.5 GHz grade of release 1.3). The layouts are built side by side, each on cores of
-# its own, and the sign-off command's whole run on each configuration starts as soon as its layout is built, one run
-# at a time (two with SIGNOFF_SLOTS=2), while the project's own checks run beside them. Signed off only when all four configurations give SIGNOFF PASS
-# and every own check passes; SIGNOFF OPEN is not signed off.
+# layout), of release 1.4 (the 1.5 GHz grade of release 1.3) and of the two-engine derivative. The layouts are built
+# side by side, each on cores of its own, and the sign-off command's whole run on each configuration starts as soon as
+# its layout is built, one run at a time (two with SIGNOFF_SLOTS=2), while the project's own checks run beside them.
+# Signed off only when all five configurations give SIGNOFF PASS and every own check passes; SIGNOFF OPEN is not
+# signed off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -166,6 +167,22 @@ r14_checks() {
 # Checks that read two releases: the abstracts against release 1.1's, the free-running spare rule's bad case on
 # release 1.3's layout, and the leakage against release 1.2's. Each leakage target runs release 1.2's power breakdown
 # again, so they run one after the other.
+e2_checks() {
+  step e2-floorplan run_make e2-check-floorplan
+  step e2-floorplan-bad run_make e2-check-floorplan-bad
+  step e2-spare-clocks run_make e2-spare-clocks
+  step e2-scan-shift run_make e2-scan-sim
+  step e2-four-state run_make e2-xprop
+  step e2-four-state-netlist run_make e2-xprop-netlist
+  step e2-equivalence run_make e2-equiv
+  step e2-equivalence-gate-open run_make e2-equiv-bad
+  step e2-equivalence-differs run_make e2-equiv-differs
+  step e2-stack run_make e2-stack
+  step e2-vt-mix run_make e2-vt-mix
+  step e2-route-gate run_make e2-route-gate
+  step e2-vt-recovery run_make e2-vt-recovery
+}
+
 cross_checks() {
   step r14-spare-clocks-free-bad run_make r14-spare-clocks-free-bad
   step r13-lef run_make r13-lef
@@ -217,12 +234,23 @@ finished "$eco_build" eco-build
 # shellcheck disable=SC2086
 sign_off b nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args} &
 signoff_runs+=($!)
+in_lane "$base_cpus" step e2-build run_make e2-gds
+e2_build=$!
 in_lane "$base_cpus" base_checks
 base_lane=$!
+
+# The two-engine derivative, on its own outline, after release 1.2's change on the same cores
+finished "$e2_build" e2-build
+# shellcheck disable=SC2086
+sign_off a nardoo_mcb_e2 signoff/nardoo_mcb_e2.toml ${SIGNOFF_E2_ARGS:-$signoff_args} &
+signoff_runs+=($!)
+in_lane "$base_cpus" e2_checks
+e2_lane=$!
 
 finished "$base_lane" "release 1.1 and 1.2 checks"
 finished "$r13_lane" "release 1.3 checks"
 finished "$r14_lane" "release 1.4 checks"
+finished "$e2_lane" "derivative checks"
 in_lane "$base_cpus,$r13_cpus,$r14_cpus" cross_checks
 finished $! "checks across releases"
 
@@ -232,7 +260,7 @@ done
 
 echo
 passes=0
-for name in nardoo_mcb nardoo_mcb_eco1 nardoo_mcb_r13 nardoo_mcb_1g5; do
+for name in nardoo_mcb nardoo_mcb_eco1 nardoo_mcb_r13 nardoo_mcb_1g5 nardoo_mcb_e2; do
   verdict=$(awk -F '\t' -v part="sign-off $name" '$1 == part && $2 == "signoff" { print $5 }' "$times")
   echo "sign-off command, $name: ${verdict:-no run}"
   [ "$verdict" = "SIGNOFF PASS" ] && passes=$((passes + 1))
@@ -249,7 +277,7 @@ if [ -s signoff/pending ]; then
   sed 's/^/    /' signoff/pending
 fi
 
-if [ "$passes" -eq 4 ] && [ "$failed" -eq 0 ] && [ "${#broken[@]}" -eq 0 ]; then
+if [ "$passes" -eq 5 ] && [ "$failed" -eq 0 ] && [ "${#broken[@]}" -eq 0 ]; then
   result="SIGNED OFF"
 else
   result="NOT SIGNED OFF"
@@ -257,8 +285,8 @@ fi
 record "whole run" run "$run_start" "$result"
 echo "wall time: $(( ($(date +%s) - run_start) / 60 )) min for the whole run; every part in $times"
 if [ "$result" = "SIGNED OFF" ]; then
-  echo "SIGNED OFF: all four configurations give SIGNOFF PASS and every own check passes"
+  echo "SIGNED OFF: all five configurations give SIGNOFF PASS and every own check passes"
   exit 0
 fi
-echo "NOT SIGNED OFF: only SIGNOFF PASS on all four configurations with every own check passing is signed off"
+echo "NOT SIGNED OFF: only SIGNOFF PASS on all five configurations with every own check passing is signed off"
 exit 1

@@ -9,6 +9,13 @@ synth = "build/e2/synth/nardoo_mcb.v"
 def = "build/e2/layout/6_final.def"
 gds = "build/e2/layout/6_final.gds"
 
+# Outline frozen with the derivative's first layout (run 18): die 180.036 x 136.080 um, 56.0% starting utilization
+# of its own netlist, about 4:3 (doc/plan.rst, Two-engine derivative)
+[[goal]]
+figure = "die_area_um2"
+min = 24497
+max = 24502
+
 # the seven-layer set-up, built by make tech from the installed kit
 [platform]
 lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef",
@@ -87,8 +94,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after the floorplan"
 
+# The top feeds the block at M7 points on a 30 um pitch: one VDD and one VSS strap beside each reserved
+# band, a point every 30 um along each. The points follow the derivative's frozen outline (flow/pdn.tcl writes
+# them too).
 [power]
 mode = "func"
+# The locked bench's workload run stops at its backlog windows with two engines (signoff/pending). small_frames keeps
+# both engines at their full rate (15.9 B a cycle each, 64-byte packets in 64-beat frames, the ingress held back in
+# half of its cycles), so its activity stands in for the workload's in the power and IR checks.
+workload = "test=small_frames"
+sources.VDD = [
+  ["M7", 4.496, 23.040],
+  ["M7", 4.496, 53.040],
+  ["M7", 4.496, 83.040],
+  ["M7", 4.496, 113.040],
+  ["M7", 34.496, 23.040],
+  ["M7", 34.496, 53.040],
+  ["M7", 34.496, 83.040],
+  ["M7", 34.496, 113.040],
+  ["M7", 64.496, 23.040],
+  ["M7", 64.496, 53.040],
+  ["M7", 64.496, 83.040],
+  ["M7", 64.496, 113.040],
+  ["M7", 94.496, 23.040],
+  ["M7", 94.496, 53.040],
+  ["M7", 94.496, 83.040],
+  ["M7", 94.496, 113.040],
+  ["M7", 124.496, 23.040],
+  ["M7", 124.496, 53.040],
+  ["M7", 124.496, 83.040],
+  ["M7", 124.496, 113.040],
+  ["M7", 154.496, 23.040],
+  ["M7", 154.496, 53.040],
+  ["M7", 154.496, 83.040],
+  ["M7", 154.496, 113.040]
+]
+sources.VSS = [
+  ["M7", 25.488, 23.040],
+  ["M7", 25.488, 53.040],
+  ["M7", 25.488, 83.040],
+  ["M7", 25.488, 113.040],
+  ["M7", 55.488, 23.040],
+  ["M7", 55.488, 53.040],
+  ["M7", 55.488, 83.040],
+  ["M7", 55.488, 113.040],
+  ["M7", 85.488, 23.040],
+  ["M7", 85.488, 53.040],
+  ["M7", 85.488, 83.040],
+  ["M7", 85.488, 113.040],
+  ["M7", 115.488, 23.040],
+  ["M7", 115.488, 53.040],
+  ["M7", 115.488, 83.040],
+  ["M7", 115.488, 113.040],
+  ["M7", 145.488, 23.040],
+  ["M7", 145.488, 53.040],
+  ["M7", 145.488, 83.040],
+  ["M7", 145.488, 113.040],
+  ["M7", 175.488, 23.040],
+  ["M7", 175.488, 53.040],
+  ["M7", 175.488, 83.040],
+  ["M7", 175.488, 113.040]
+]
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]

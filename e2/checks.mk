@@ -1,0 +1,120 @@
+# The derivative's own checks, each the project's target run in the derivative's folders
+
+E2_SCAN_DIR := $(E2_DIR)/dft/scan
+E2_XPROP_DIR := $(E2_DIR)/xprop
+E2_EQUIV_DIR = $(shell mkdir -p $(E2_DIR)/equiv && readlink -f $(E2_DIR)/equiv)
+e2_check_vars = $(e2_vars) SCAN_DIR=$(E2_SCAN_DIR) XPROP_DIR=$(E2_XPROP_DIR) EQUIV_DIR=$(E2_EQUIV_DIR)
+
+# Spare groups by region: on the derivative's outline the plan's rule places 6, 32 and 35 groups (the placement
+# stage's spares.txt, counted in the regions of its floorplan.txt), with no dense cell in the west strip. Each range
+# allows as much either side as release 1.1's does.
+E2_SPARE_GROUPS := west_ingress=4-10,middle_band=28-40,east_engines=29-41
+
+# every spare flip-flop on a free-running leaf of the core clock
+E2_SPARE_CLOCKS_ARGS := --free-running
+
+# one clock gate of synthesis opened for good
+E2_EQUIV_BAD_SED := tests/cases/equiv_clock_gate_open.sed
+
+# a register's data input taken straight from a pin, which the proof must show different with a counterexample
+E2_EQUIV_DIFFERS_SED := tests/cases/equiv_select_unreset.sed
+
+# The checks are not declared phony, so that a name here without a rule stops make instead of passing.
+E2_CHECKS := e2-check-floorplan e2-check-floorplan-bad e2-spare-clocks e2-scan-sim e2-xprop e2-xprop-netlist \
+	e2-equiv e2-equiv-bad e2-equiv-differs e2-stack e2-vt-mix e2-route-gate e2-vt-recovery
+
+.PHONY: e2-checks e2-equiv-synth e2-equiv-layout e2-hold-report e2-power
+
+e2-checks: $(E2_CHECKS)
+
+# one tool run at a time, each at THREADS
+.NOTPARALLEL: e2-checks e2-equiv
+
+# scan shift and four-state reset
+e2-scan-sim: e2-layout
+	$(MAKE) $(e2_check_vars) scan-sim
+
+e2-xprop: $(E2_SRC)/patched.stamp
+	$(MAKE) $(e2_check_vars) xprop
+
+e2-xprop-netlist: e2-layout
+	$(MAKE) $(e2_check_vars) xprop-netlist
+
+# equivalence to the two-engine RTL, clock gates included
+e2-equiv: e2-equiv-synth e2-equiv-layout
+
+e2-equiv-synth: e2-synth
+	$(MAKE) $(e2_check_vars) equiv-synth
+
+e2-equiv-layout: e2-layout
+	$(MAKE) $(e2_check_vars) equiv-layout
+
+e2-equiv-bad: e2-synth
+	$(MAKE) $(e2_check_vars) equiv-bad EQUIV_BAD_SED=$(E2_EQUIV_BAD_SED)
+
+e2-equiv-differs: e2-synth
+	$(MAKE) $(e2_check_vars) equiv-differs EQUIV_DIFFERS_SED=$(E2_EQUIV_DIFFERS_SED)
+
+# the frozen die, bands and feed points
+E2_OUTLINE := e2/outline.txt
+
+# layout checks on the final files
+e2-check-floorplan: e2-layout
+	$(CHECK_PYTHON) scripts/check_floorplan.py --layout $(E2_LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) --flow flow \
+	  --def $(E2_LAYOUT_DIR)/6_final.def --chains $(E2_LAYOUT_DIR)/4_cts_scan_chains.txt \
+	  --spare-groups $(E2_SPARE_GROUPS) --outline $(E2_OUTLINE)
+
+# A copy of the placed design with an ingress pin on the east edge, a pin of carrier 3 among carrier 2's and the ACM
+# macro turned, against a copy of the frozen outline with one band moved. The four rules must pass on the placed
+# design with the frozen outline and fail on the copies, so that each failure is the spoiling's.
+E2_FLOORPLAN_BAD_DIR := $(E2_LAYOUT_DIR)/floorplan_bad
+E2_FLOORPLAN_SPOILED := 'pin sides and layers' 'macro orientations N or MY only' \
+	"each carrier's pins in a span that no other carrier's pins enter" 'die, M7 bands and feed points as frozen'
+e2_check_placed = $(CHECK_PYTHON) scripts/check_floorplan.py --layout $(E2_LAYOUT_DIR) --tech-lef $(LAYOUT_TECH_LEF) \
+	--flow flow --spare-groups $(E2_SPARE_GROUPS)
+
+e2-check-floorplan-bad: e2-place tests/cases/floorplan_spoiled.py tests/cases/outline_band_moved.sed
+	@mkdir -p $(E2_FLOORPLAN_BAD_DIR)
+	$(CHECK_PYTHON) tests/cases/floorplan_spoiled.py $(E2_LAYOUT_DIR)/3_place.def $(E2_FLOORPLAN_BAD_DIR)/3_place.def
+	sed -f tests/cases/outline_band_moved.sed $(E2_OUTLINE) > $(E2_FLOORPLAN_BAD_DIR)/outline.txt
+	@! cmp -s $(E2_OUTLINE) $(E2_FLOORPLAN_BAD_DIR)/outline.txt \
+	  || { echo "e2-check-floorplan-bad: tests/cases/outline_band_moved.sed changes nothing"; exit 1; }
+	@$(e2_check_placed) --outline $(E2_OUTLINE) > $(E2_FLOORPLAN_BAD_DIR)/placed.log; \
+	$(e2_check_placed) --def $(E2_FLOORPLAN_BAD_DIR)/3_place.def --outline $(E2_FLOORPLAN_BAD_DIR)/outline.txt \
+	  > $(E2_FLOORPLAN_BAD_DIR)/spoiled.log; \
+	status=$$?; grep '^FAIL' $(E2_FLOORPLAN_BAD_DIR)/spoiled.log; rm -f $(E2_FLOORPLAN_BAD_DIR)/3_place.def; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan passed the spoiled floorplan"; exit 1; fi; \
+	for check in $(E2_FLOORPLAN_SPOILED); do \
+	  grep -q "^PASS  $$check" $(E2_FLOORPLAN_BAD_DIR)/placed.log \
+	    || { echo "the floorplan check '$$check' does not pass on the placed design"; exit 1; }; \
+	  grep -q "^FAIL  $$check" $(E2_FLOORPLAN_BAD_DIR)/spoiled.log \
+	    || { echo "the floorplan check '$$check' passed the spoiled floorplan"; exit 1; }; \
+	done; echo "check_floorplan failed the moved pins, the turned macro and the moved band, as it should"
+
+e2-spare-clocks: e2-layout
+	$(MAKE) $(e2_check_vars) spare-clocks SPARE_CLOCKS_ARGS='$(E2_SPARE_CLOCKS_ARGS)'
+
+e2-stack: e2-gds
+	$(CHECK_PYTHON) scripts/check_stack_gds.py $(E2_LAYOUT_DIR)/6_final.gds --bands $(E2_LAYOUT_DIR)/bands.txt
+
+e2-vt-mix: e2-layout
+	$(CHECK_PYTHON) scripts/check_vt_mix.py $(E2_LAYOUT_DIR)/6_final.def
+
+e2-route-gate: e2-layout
+	$(CHECK_PYTHON) scripts/check_route.py --reports $(E2_LAYOUT_DIR)/reports --design $(TOP)_e2
+
+# the Vt recovery ends with the worst setup slack no lower than it started
+e2-vt-recovery: e2-layout
+	$(MAKE) $(e2_vars) check-vt-recovery
+
+# hold cells on the final layout by class (a report, not a check: the derivative has no count of its own to meet)
+e2-hold-report: e2-layout
+	$(MAKE) $(e2_vars) hold-report
+
+# Power at TT by our breakdown. The bench's workload run stops at its backlog windows with two engines, so the
+# small_frames run, both engines at their full rate, gives the workload's activity, as in the sign-off configuration.
+E2_POWER_DIR := build/power/e2
+
+e2-power: e2-layout
+	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(E2_LAYOUT_DIR) POWER_RTL_DESIGN=$(E2_DESIGN) \
+	  POWER_OUT=$(E2_POWER_DIR) POWER_WORKLOAD_RUN=small_frames
