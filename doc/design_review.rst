@@ -6,7 +6,8 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 below was shown with a failing case, and the plan was fixed before the specification was written. A second pass over the
 fixed plan found four more cases, S1 to S4. Release 1.2, a metal-only change of release 1.1, adds E1. The plan's Power
 section for release 1.3 was reviewed the same way, from the specification and the plan alone, and adds P1 to P8. The
-Speed grade section for release 1.4, the 1.5 GHz grade, adds G1 to G8. P6 is closed by release 1.4's spare clocks.
+Speed grade section for release 1.4, the 1.5 GHz grade, adds G1 to G8. P6 is closed by release 1.4's spare clocks. The
+Two-engine derivative section, reviewed from the specification and that section alone, adds D1 to D8.
 
 Run names in the last column are runs of the testbench (``+test=NAME``), with their figures from the latest bench run
 (*Nardoo-MCB verification*). The others are stages of the flow or checks of
@@ -324,3 +325,65 @@ the sign-off. The table says where each case is covered, and the results are kep
      - Minor
      - The bound is the command's, 5% of the period (33.3 ps), and the three figures are the release's own goals.
      - Plan, Speed grade; sign-off's clocks check.
+   * - D1
+     - The section kept the five-engine pin table's 0.192 um a pin as a fallback, saying that a carrier's 70 pins a
+       layer take 13.4 um of its 16.26 um slot. The placer split the carriers 78 to 86 on M4, and 86 pins at 0.192 um
+       take 16.5 um, so at that step carrier 3 would reach into its neighbours' slots and out of modem order.
+     - Serious
+     - The section counts the pins at the step the placer uses (two tracks, 0.096 um on M4 and 0.128 um on M6: the
+       fullest slot layer takes 8.3 um) and says that the 0.192 um step would not hold carrier 3. The floorplan check
+       now also holds each carrier's pins in a span that no other carrier's pins enter.
+     - ``make e2-check-floorplan`` (the carrier span check) and ``make e2-check-floorplan-bad`` (a pin of carrier 3
+       among carrier 2's).
+   * - D2
+     - The IR estimate scaled the five-engine figures by the current a feed point and said the bank channels were
+       unchanged. The 30 um columns are centred on the die, so the fed straps moved 4.2 um west against the channels,
+       and the farthest channel point from a fed VSS strap is 14.4 um, against 11.2 um on the five-engine die. With
+       the drop growing between linearly and with the square of that distance, VSS reads 2.7% to 3.5%.
+     - Serious
+     - The estimate is replaced by the sign-off command's static IR drop on the derivative's routed layout, with the
+       specification's macro powers. The section states the figure and the run.
+     - Sign-off IR drop of the derivative's second layout (run 18.2).
+   * - D3
+     - The configuration holds the outline only by its area. A die of 3,400 sites by 247 row pairs has nearly the same
+       area and moves every band and feed point by 1.8 um, and one 177 um wide has five columns instead of six, and a
+       band check that reads the bands that the flow derives from the same die passes both.
+     - Serious
+     - The die, the six bands and the 48 feed points are frozen in ``e2/outline.txt``, and the floorplan check holds
+       the layout's die and ``bands.txt`` to that file line for line. The configuration's power sources are the same
+       feed points.
+     - ``make e2-check-floorplan`` (the frozen outline check) and ``make e2-check-floorplan-bad`` (one band moved
+       1.8 um).
+   * - D4
+     - "Four rows of feed points, the most that the die height holds" is wrong: five rows at 30 um fit inside the
+       core. The four come from the rule that counts whole 30 um tiles in the height.
+     - Minor
+     - The section states the rule. The fifth row is not taken, so that the rule stays the five-engine part's.
+     - Plan, Two-engine derivative; the feed points of ``e2/outline.txt``.
+   * - D5
+     - The power estimate scaled release 1.3's figure by the ratio of sign-off's reading to ours over the whole,
+       macros included, where the macros are the specification's fixed 20.5 mW: 55.1 mW, not 54.7 mW.
+     - Minor
+     - The sign-off command's power of the derivative's layout replaces the estimate.
+     - Sign-off power of the derivative's second layout (run 18.2).
+   * - D6
+     - The section said that every fed strap lies on an M7 track. 30 um is 468.75 tracks of 0.064 um, so only the
+       first column's straps are on the grid.
+     - Minor
+     - The section says so. The straps and feed points stand where the grid script draws them, and the frozen outline
+       lists those positions, which the configuration's power sources repeat.
+     - Sign-off grid check (the feed points on their straps), runs 18.1 and 18.2.
+   * - D7
+     - The section said that the ingress column keeps its five-engine size and that the middle band takes almost all
+       of the lost height. The column loses 29.16 um of height like the rest, so its density rises from 42.0% to
+       51.2%, and the middle band takes all of the lost height.
+     - Minor
+     - Reworded, with both densities.
+     - Plan, Two-engine derivative; placement densities by region (run 18.1).
+   * - D8
+     - The south pin ranges overlap: chain 7's fifteenth holds the clock pins, and chains 11 to 14 lie under the APB
+       range.
+     - Minor
+     - The section says that the pin placer interleaves overlapping ranges. The 118 south pins take 11.3 um of the
+       edge.
+     - ``make e2-check-floorplan`` (pin sides and layers).

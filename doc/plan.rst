@@ -157,7 +157,8 @@ With five engines the ingress, not the engines, limits the steady rate: packed b
 about 61.5 bytes a cycle. The testbench therefore measures the engines' 16 bytes a cycle over windows in which the buffer
 holds a backlog, and reports the steady block rate beside it (*Nardoo-MCB verification*, Figures). Note that
 two engines cannot carry a full 400GbE link. At 1.40625 GHz a link of 1,518-byte packets needs about 35.4 bytes a cycle
-with three fragment headers a packet, against the 32 that two engines give.
+with three fragment headers a packet, against the 32 that two engines give. A 200GbE link needs half of that, about
+17.7 bytes a cycle, which the two-engine derivative carries (see Two-engine derivative).
 
 Ports
 -----
@@ -1236,6 +1237,450 @@ buffers drive one short net each. Two faults of the grade's first trees stand re
 from the root buffer's net (135 ps at its input, run 17.3) and an engine gate held to ICGx3, whose subtree's first
 buffers saw 65 ps (run 17.5). The first is mended by the chain of first buffers, and the second by barring only the
 DC gates, since ICGx4 and ICGx5 have the small clock pin too.
+
+Two-engine derivative
+---------------------
+
+``nardoo_mcb_e2`` is release 1.2's function with two packing engines, for a 200GbE product that never needs more than
+two. Two engines give 32 bytes a cycle, well above what a 200GbE link needs (see Sizing). The derivative runs at
+1.40625 GHz with the base grade's constraints, port budgets and limits, on an outline of its own at the specification's
+56% starting utilization. Its sources are release 1.2's patched copy with the top's default ``ENGINES`` set to 2, so
+no file under ``rtl/`` changes and the sign-off command's bench, which overrides no parameter, builds two engines.
+Synthesis uses release 1.3's clock gating, and the layout uses release 1.4's methods with the two changes given under
+Clock tree and Vt recovery below. The settings are in ``e2/e2.mk``. The flow scripts are the five-engine part's. They
+find every object by query and take every coordinate from the outline and the netlist, so each figure below comes from
+the derivative's netlist and its first layout (run 18.1, whose floorplan and placement run 18.2 kept).
+
+Netlist
+~~~~~~~
+
+The first synthesis (run 01) counted release 1.1's RTL at two engines without clock gating. The derivative's
+synthesis (run 18) compares with it unit by unit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First synthesis (run 01)
+     - Derivative (run 18)
+   * - Engine 0
+     - 9,830
+     - 9,590
+   * - Engine 1
+     - 9,585
+     - 9,328
+   * - Top level
+     - 1,735
+     - 1,651
+   * - Ingress
+     - 2,980
+     - 3,105
+   * - Byte buffer
+     - 2,467
+     - 2,500
+   * - Read crossbar
+     - 2,631
+     - 2,630
+   * - Descriptor queue
+     - 6,761
+     - 3,451
+   * - Fragment allocator
+     - 1,837
+     - 1,720
+   * - Capacity scheduler
+     - 720
+     - 729
+   * - ACM table
+     - 1,166
+     - 1,164
+   * - Output crossbar
+     - 3,263
+     - 3,376
+   * - Register block
+     - 4,760
+     - 4,181
+   * - APB completer
+     - 221
+     - 158
+   * - Reset synchronizers
+     - 8
+     - 8
+   * - Standard cells
+     - 47,964
+     - 43,591
+   * - Macros
+     - 17
+     - 17
+
+Synthesis' clock gates take the place of the multiplexers that held the registers of the descriptor queue and the
+register block, which shrink by 3,310 and 579 cells. Every other unit moves by less than 7%, apart from the small APB
+completer. The floorplan stage reads the areas from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run 18)
+     - Value
+   * - Flip-flops with a scan twin (the four reset synchronizer stages have none)
+     - 12,634
+   * - Clock gates (763 of synthesis, 24 of the RTL)
+     - 787
+   * - Standard-cell area as synthesized
+     - 7,199.9 um2
+   * - The same with every flip-flop at its scan twin's area
+     - 8,120.9 um2
+   * - Macros, 16 of 8.36 x 33.6 um and one of 8.36 x 42.0 um
+     - 4,845.5 um2
+
+Outline
+~~~~~~~
+
+The core is sized as the five-engine part's was: (8,120.9 + 4,845.5) / 0.56 = 23,154.3 um2, which at 4:3 is 175.71 x
+131.78 um. The height is rounded to the nearest whole row pair (0.54 um, two rows of 0.27 um), 244 pairs, and the
+width, the area over that height, to the nearest whole site (0.054 um), 3,254 sites. Cells and macros fill 56.0% of
+that core. The margin of 2.16 um on each side is 8 rows and 40 sites, so rows, sites and the die corner lie on one
+grid, and the die is a whole 3,334 sites by 252 row pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place (um)
+     - Size (um)
+     - Area (um2)
+     - Aspect
+   * - Core
+     - (2.160, 2.160) to (177.876, 133.920)
+     - 175.716 x 131.760
+     - 23,152.340
+     - 1.334
+   * - Die
+     - (0, 0) to (180.036, 136.080)
+     - 180.036 x 136.080
+     - 24,499.299
+     - 1.323
+
+The die is 68% of the five-engine part's 36,102.3 um2.
+
+Bands and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` applies the rule of Power grid and reserved M7 bands to the new width. The die holds six whole 30 um
+columns (180.036 / 30 = 6.001), centred with 0.018 um left over at each side. Each band aims at 180.036 / 18 = 10.002
+um about the middle of its column, and its edges go to the nearest M7 track (0.064 um pitch). The bands of columns 0
+and 4 come out 10.048 um wide and the other four 9.984 um, 60.032 um in all. That is 33.34% of the die width, 0.020
+um more than a third, which is what rounding to the tracks adds.
+
+The fed VDD strap stands 4.5 um east of each column's start and the fed VSS strap 4.5 um west of its end. The
+straps of the first column lie on M7 tracks, and the others follow at 30 um, which is 468.75 tracks, so they stand up to
+half a track off the grid, as on the five-engine die. The feed points lie along the fed straps every 30 um in rows
+centred on the die. The rule takes as many rows as whole 30 um tiles fit in the height (four here, 136.08 / 30 =
+4.5), where five would fit inside the core, so the derivative has 24 feed points for each net, against 35 on the
+five-engine die. The positions are listed under Frozen outline.
+
+Pins
+~~~~
+
+The ports do not depend on ``ENGINES``, so the derivative has the five-engine part's 1,809 pins on the same edges and
+layers, placed anew on its outline by ``flow/pins.tcl``. Pins keep 3 um clear of the die corners, and the pin placer
+keeps a step of two tracks between neighbours on a layer, one free track between them. The smallest pin-to-pin step
+in the first floorplan is therefore 0.096 um on M4 and M5 (two tracks of 0.048 um) and 0.128 um on M6 (two tracks of
+0.064 um). The pins are 0.118 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - By layer (run 18)
+     - Length at the smallest step
+     - Edge less keep-outs
+   * - East
+     - 1,112 (139 a carrier)
+     - 648 on M4, 464 on M6
+     - 62.2 um on M4, 59.4 um on M6
+     - 130.08 um
+   * - West
+     - 579
+     - 331 on M4, 248 on M6
+     - 31.8 um on M4, 31.7 um on M6
+     - 130.08 um
+   * - South
+     - 118 (4 clock and reset, 81 APB, 33 scan)
+     - 118 on M5
+     - 11.3 um
+     - 174.04 um
+   * - North
+     - 0
+     -
+     -
+     -
+
+The east edge is cut into eight equal slots of (136.080 - 2 x 3) / 8 = 16.26 um in modem order, carrier 0 at the
+north end (116.82 to 133.08 um) and carrier 7 at the south end (3.00 to 19.26 um). The placer split each carrier's
+139 pins into 78 to 86 on M4 and 53 to 61 on M6. At the steps above a slot holds 169 pins on M4 and 127 on M6, 296 in
+all, and the fullest layer of any slot (carrier 3's 86 pins on M4) takes 8.3 um of the 16.26 um. The five-engine
+part's pin table counted 0.192 um a pin on each layer. At that step a slot holds only 84 pins a layer, fewer than the
+86 that the placer put on M4 for carrier 3, so the derivative's east edge relies on the placer's own step of two
+tracks. The floorplan check holds each carrier's pins inside a span that no other carrier's pins enter, in modem
+order.
+
+On the south edge ``clk``, ``rst_n`` and ``scan_en`` sit in the middle (86.0 to 94.0 um). The APB domain and scan
+chain 15 take the edge from 2 um east of the bank rows (128.0 um) to the corner keep-out, and each core scan chain
+sits below its fifteenth of the core width (11.71 um). These ranges overlap (chain 7's fifteenth holds the clock
+pins, and chains 11 to 14 lie under the APB range), and the pin placer interleaves the pins of overlapping ranges. At
+0.096 um a pin the 118 south pins take 11.3 um of the 174 um edge.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places the macros by query from the core edges, as on the five-engine die. Banks 0 to 3 form a row
+flush with the north core edge and banks 4 to 7 a row flush with the south edge, bank 4 below bank 0, starting at the
+east side of the 20 um ingress column. In each bank the first macro (MY) and the second (R0) face each other across a
+channel of 9.028 um. The ACM table sits in the south-east corner, flush with the south edge and 19.9 um in from the
+east core edge. In the first layout of the derivative (run 18.1) they stand as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks (north, south)
+     - First macro, MY (x, um)
+     - Channel (x, um)
+     - Second macro, R0 (x, um)
+   * - 0, 4
+     - 22.464 to 30.824
+     - 30.824 to 39.852
+     - 39.852 to 48.212
+   * - 1, 5
+     - 48.384 to 56.744
+     - 56.744 to 65.772
+     - 65.772 to 74.132
+   * - 2, 6
+     - 74.304 to 82.664
+     - 82.664 to 91.692
+     - 91.692 to 100.052
+   * - 3, 7
+     - 100.224 to 108.584
+     - 108.584 to 117.612
+     - 117.612 to 125.972
+
+The north row spans y = 100.320 to 133.920 um and the south row y = 2.160 to 35.760 um. A bank with its channel is
+25.748 um wide, and the row ends at 125.972 um as on the five-engine die. The ACM table spans x = 149.580 to 157.940 um
+and y = 2.160 to 44.160 um.
+
+Data flows west to east, and that decides what shrinks. The ingress column holds the input registers of the 579 west
+pins and the line rotation, and the bank rows hold the sixteen macros, so neither depends on ``ENGINES`` and both keep
+their five-engine width. The ingress column is 29.16 um lower, so the same cells fill 51.2% of it against 42.0% on the
+five-engine die. The die is 38.448 um narrower than the five-engine die, and all of it comes off the east
+region, which holds the engines' pack stages and output FIFOs, the output crossbar with its credit counters and port
+registers, and the scheduler and register block beside the ACM table. The die is also 29.16 um lower, which the middle
+band between the bank rows takes whole (91.56 to 62.40 um). It holds the read crossbar, the descriptor queue, the allocator and
+the engines' fetch and align stages. Against release 1.1's placement the middle band keeps 68% of its free area for 65%
+of its cell area, and the east region 46% for 44%, so both stay near the average density:
+
+=====================================  ================  ===============  ===============  =================
+Region (run 18)                        Size (um)         Free area (um2)  Cell area (um2)  Density
+=====================================  ================  ===============  ===============  =================
+West ingress column                    20.0 x 131.8      2,639.7          1,351.1          51.2%
+Bank rows, each with its channels      103.8 x 34.7      1,351.9          283.5, 251.7     21.0%, 18.6%
+Bank channels, 8 of 9.028 x 33.6       within the rows   303.3 each       44.8 to 75.3     14.8% to 24.8%
+Middle band                            103.8 x 62.4      6,475.7          3,536.6          54.6%
+East, less the ACM macro               51.9 x 131.8      6,487.8          3,437.4          53.0%
+Block                                                    18,306.9         8,860.3          48.4%
+=====================================  ================  ===============  ===============  =================
+
+Release 1.1's placement had the middle band at 57.1% and the east at 55.1%, so the two engines' stages fit east of the
+banks with about two points of room more. The global route after placement has no overflow in any region, and the
+middle band's M3 is the busiest layer at 81.0% of its tracks, against 90.3% in release 1.1. The channel mouths are the
+8 um at the open end of each channel:
+
+======================================  ====  ====  ====  ====  ====  ====
+Routing demand, % of tracks (run 18)    M2    M3    M4    M5    M6    M7
+======================================  ====  ====  ====  ====  ====  ====
+West ingress column                     36.6  64.7  48.7  32.9  14.0  9.7
+North bank row                          8.7   15.2  17.0  15.1  33.5  12.2
+Middle band                             58.6  81.0  70.7  37.6  26.6  23.5
+South bank row                          5.4   15.2  12.3  19.6  21.7  14.9
+East                                    41.0  63.8  47.4  23.4  13.9  8.8
+Busiest channel on each layer           22.5  48.5  43.9  37.2  25.2  38.5
+Busiest channel mouth on each layer     59.3  77.1  83.6  49.0  44.8  51.8
+======================================  ====  ====  ====  ====  ====  ====
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid follows the five-engine part's rules. Each column k carries two 0.544 um M7 straps of each net outside its
+band, at x = 4.496 + 30k (VDD, fed), 7.376 + 30k (VSS), 22.608 + 30k (VDD) and 25.488 + 30k um (VSS, fed). One more
+strap stands at each edge, VSS 0.8 um inside the west core edge (x = 2.960 um) and VDD 3.5 um inside the east one
+(x = 174.352 um). M6 has 0.288 um straps at 1.8 um for each rail, M5 has 0.12 um straps at 5.4 um with the channel
+pairs, and M1 and M2 carry the followpins. The 26 M7 straps take 7.9% of M7 and the bands a third, so signals keep
+about 59% of it.
+
+Before the derivative's sign-off run we estimated its workload power from release 1.3's, unit by unit. Each unit's
+power in our breakdown of release 1.3's layout, macros aside, is scaled by its cell count in the derivative's
+synthesis against release 1.3's (two engines for five, the read crossbar at 40%), and the macros keep the
+specification's 20.0 mW and the 0.5 mW of their clock pins. That gives 55.9 mW by our breakdown, which read release
+1.3 at 77.08 mW where sign-off read 75.41 mW. Scaling the cells' part alone to sign-off's reading, since the macros'
+figure is fixed, gives about 55.1 mW (the table below scaled the whole, 54.7 mW). The estimate takes release 1.3's
+activity per cell.
+
+The grid of each column is the five-engine part's, so the static drop scales with the current that each feed point
+carries. At 0.7 V, 54.7 mW is 78.1 mA over 24 points, and scaling the sign-off figures of releases 1.3 and 1.4 by the
+current a point gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - Release 1.3 (run 15)
+     - Release 1.4 (run 17.7)
+     - Derivative (estimate)
+   * - Workload power at TT
+     - 75.41 mW
+     - 73.50 mW
+     - 54.7 mW
+   * - Feed points of each net
+     - 35
+     - 35
+     - 24
+   * - Current a feed point
+     - 3.08 mA
+     - 3.00 mA
+     - 3.25 mA
+   * - VDD
+     - 1.44%
+     - 1.49%
+     - 1.52% from release 1.3, 1.62% from release 1.4
+   * - VSS
+     - 2.01%
+     - 1.90%
+     - 2.12% from release 1.3, 2.06% from release 1.4
+
+That is about 1.6% (11 mV) on VDD and 2.1% (15 mV) on VSS, inside the 3% limit. The estimate leaves out that the
+columns are centred on a narrower die, so the fed straps stand about 4.2 um further west against the bank channels
+than on the five-engine die, and the farthest channel point lies 14.4 um from a fed VSS strap instead of 11.2 um
+(design review, D2). The sign-off command measured the second layout (run 18.2) at 45.03 mW on the small_frames run,
+which keeps both engines at their full rate: 1.14% (7.98 mV) on VDD and 1.35% (9.46 mV) on VSS, both worst at a
+macro clock buffer in the north bank row. The locked bench's workload run stops at its backlog windows with two
+engines, so the configuration names small_frames for the power and IR checks.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as release 1.4's, at the base clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the flow
+     - Setting
+   * - Sink clusters
+     - Up to 48 sinks and 80 um
+   * - Clock gates on the tree
+     - ``ICGx1`` to ``ICGx5``, the DC gates barred
+   * - Slew
+     - 60 ps at every pin at SS, any driver over 57 ps sized up a step
+   * - Macro clocks
+     - First buffers in a chain at most 30 um apart, fed at least two levels below the clock port
+   * - Output port registers
+     - No more than 3 ps before the mean arrival at FF, through the port delay buffers
+   * - Hold repair
+     - The kit's delay cells ``HB1xp67`` to ``HB4xp67`` besides buffers, hold repaired to 8 ps before the Vt recovery
+   * - Scan links
+     - Ordered by the part of the tree that their ends share
+   * - Spare flip-flops
+     - On free-running nets, each group's pair through a ``BUFx2`` of its own
+
+One rule changes. In release 1.4 a macro's read clock is fed one level above the driver of the leaf nearest the
+macro, or from that leaf's own input where the net above is less than two levels deep, so distance alone picks the
+feed. Run 17.11 found all 405 read-data hold cells of release 1.4 behind the three macros whose read clock arrived
+67 to 74 ps before the mean arrival at their read registers at FF. The need for hold cells starts at about 65 ps
+(between 64.4 and 66.9 ps). Macros clocked within 13 ps of their registers took 75 to 104 hold cells ahead of their
+inputs instead, and those 34 to 53 ps early took no read-data hold cell and at most two input hold cells each.
+
+The derivative's tree therefore chooses each macro's feed by arrival. Among the nets within reach of the macro's chain
+of first buffers, it takes the one that puts the macro's read clock pin nearest 40 ps before the mean arrival at FF
+of the registers that its read data reaches (64 for a buffer macro, 16 for the ACM table). The write clock keeps its
+rule. Note that an earlier read clock also shortens the setup of the macro's inputs, which the timing after the
+tree reads at SS. The first layout of the derivative (run 18.1) chose its feeds by distance. The second (run 18.2)
+chose them by arrival (``LAYOUT_MACRO_FEED=arrival``), and the tree stage read the 17 read clocks 19.9 to 49.5 ps
+before their registers at FF. Its final layout has no hold cell on the banks' read data and 47 ahead of macro inputs.
+The feeds sit higher in the tree, and one net that carries four macro chains read 62.5 ps at SS once routed, over the
+60 ps target, so the ECO stage sizes up the driver of any clock pin over the target on the extracted wires.
+
+Vt recovery
+~~~~~~~~~~~
+
+The Vt recovery is release 1.4's (RVT only where the setup slack at SS stays above 20 ps in the flow's timing, and the
+swaps in the fan-in of late paths taken back), with a stricter end rule. Release 1.4's stage ends once the worst setup
+slack over both corners together is no lower than before the recovery. The fast corner's own worst slack may then
+fall while the slow corner holds, as in run 17.6 (134.2 to 132.4 ps at FF). The derivative's stage holds each corner
+separately (``LAYOUT_VT_RECOVERY_CORNERS=each``). It takes swaps back until the worst setup slack at SS and at FF are
+each no lower than before the recovery. Its report gives both figures for each corner, and the check of that report
+fails if either corner ends below its start.
+
+Spare cells
+~~~~~~~~~~~
+
+The rule of Spare cells applies on the smaller core. A grid with cells of at most 24 um a side gives 8 x 6 cells of
+22.0 x 22.0 um, with one group at each cell's centre, 15.5 um from the cell's farthest point, and four groups (7.8 um)
+in a cell that holds 40 or more registers of the scheduler, the register block and APB completer or the engines'
+control. In the first layout of the derivative (run 18.1), 12 of the 48 cells were dense and 11 centres fell in macros
+with no free spot near, which gives 73 groups: 1,241 cells and 135.2 um2, 1.7% of the cell area with scan flip-flops.
+The farthest point of the cell area outside the channels lies 15.6 um from a group, at the north-east corner of the
+core. The floorplan check's ranges for the derivative allow as much either side of run 18's counts as release 1.1's
+do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups in run 18
+     - Allowed by the floorplan check
+   * - West ingress column
+     - 6
+     - 4 to 10
+   * - Middle band
+     - 32
+     - 28 to 40
+   * - East
+     - 35
+     - 29 to 41
+   * - Bank rows, channels
+     - 0
+     - 0
+
+Every spare flip-flop runs on a free-running net, as in release 1.4. Each group's pair hangs on a ``BUFx2`` of its own
+beside a load of the tree with no clock gate above it and at least three buffers below the clock port. In run 18 the
+146 spare flip-flops hang on 73 such buffers, each group at most 21.9 um from the load beside its buffer.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The derivative's outline is frozen with its netlist. Its sign-off configuration holds the die by its area (the goal
+``die_area_um2``, 24,497 to 24,502 um2) and lists the feed points as its power sources. The die, the bands and the
+feed points are also written in ``e2/outline.txt``, and the floorplan check holds the layout's to that file line for
+line, since an area alone would let the width move and the bands with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die
+     - 180.036 x 136.080 (aspect 1.32)
+   * - Core
+     - (2.160, 2.160) to (177.876, 133.920), 175.716 x 131.760
+   * - Starting utilization
+     - 56.0% (standard cells with scan flip-flops and macros over the core)
+   * - Reserved M7 bands (x from, x to)
+     - 10.000 20.048, 40.016 50.000, 70.032 80.016, 100.048 110.032, 130.000 140.048, 160.016 170.000
+   * - M7 feed points, VDD
+     - x = 4.496 + 30 k, k = 0 to 5
+   * - M7 feed points, VSS
+     - x = 25.488 + 30 k, k = 0 to 5
+   * - Feed points along each strap
+     - y = 23.040 + 30 j, j = 0 to 3
 
 Protocol model
 --------------

@@ -351,3 +351,57 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - :doc:`17_release_1_4`
+   * - 18.0
+     - two-engine derivative, ``--only lock,design,bench,coverage,mutants``: 12 of 16 bench runs, four judged by four-engine figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`18_derivative_e2`
+   * - 18.1
+     - derivative, first layout to GDS and whole sign-off run: FAIL (one slew, power and IR on the stopped workload)
+     - +29.1
+     - 0
+     - +7.0
+     - 0
+     - 0 (54 of 266 windows)
+     - 9,063
+     - :doc:`18_derivative_e2`
+   * - 18.2
+     - derivative, macro feeds by arrival, Vt held at each corner, ECO slew and clock-slew repair; whole sign-off run: OPEN (only pending items)
+     - +21.3
+     - 0
+     - +9.2
+     - 0
+     - 0 (54 of 266 windows)
+     - 9,003
+     - :doc:`18_derivative_e2`
+   * - 18.3
+     - derivative, own checks on run 18.2's layout (``make e2-checks``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`18_derivative_e2`
+   * - 18.4
+     - releases 1.1 to 1.4 rebuilt from a fresh clone of 7ed5605: the released DEFs bit for bit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`18_derivative_e2`
+   * - 18.5
+     - CI on a clean clone of ff50602 with an empty HOME, the derivative's steps included: 62 passed, 0 failed in 22.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`18_derivative_e2`

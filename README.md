@@ -45,6 +45,21 @@ are listed under Caveats.
 | Scan, equivalence | 16 chains; the netlist equal to the patched RTL | 16 chains shift end to end; eqcheck proves both netlists equal, and its bad case proven different | same |
 | Throughput, latency | >= 15.8 B/cycle per engine; <= 14 cycles | 15.915 B/cycle; 11 cycles | 15.915 B/cycle; 11 cycles |
 
+## Two-engine derivative
+
+`nardoo_mcb_e2` is release 1.2's function with two packing engines (32 bytes a cycle), for a 200GbE product, on an
+outline of its own: 43,591 synthesized cells and a die of 180.036 x 136.080 um (24,499 um2, 68% of the five-engine
+die) at the specification's 56% starting utilization (*Nardoo-MCB plan*, Two-engine derivative). Its sources are
+release 1.2's patched copy with the top's engine count set to two by `e2/engines.patch`, and its configuration is
+`signoff/nardoo_mcb_e2.toml` with the limits `signoff/nardoo_mcb_e2.limits.toml`. **It is laid out, not signed off.**
+Its layout (commit ff50602, run 18.2 in `runs/18_derivative_e2.rst`) meets setup by +21.3 ps at SS and hold by
++9.2 ps at FF in sign-off, with 45.03 mW at TT on the small_frames run and 1.14% / 1.35% of IR drop, and every check
+of the sign-off command that is not open passes. SIGNOFF OPEN stands on the locked bench, which judges two engines by
+four-engine figures in four of its runs, and on what hangs on them (coverage, mutants, gate-level runs, the
+engine-rate goal), each listed in `signoff/pending`. The outline is frozen in `e2/outline.txt` and by the
+configuration's die-area goal. `make e2-gds` builds it into `build/e2`, `make e2-checks` runs its own checks, and
+`doc/e2_layout.png` is its routed layout.
+
 ## Release 1.4
 
 Release 1.4 is the 1.5 GHz speed grade of release 1.3, for modems that sample at 3.0 GS/s: the core clock at
@@ -216,7 +231,8 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make eco1-synth`, `make eco1-views`, `make eco1-checks` | The patched RTL synthesized as the reference netlist; release 1.2's hand-off views in `build/eco1/views`; every own check on release 1.2's layout, the equivalence to the patched RTL and its bad case against release 1.1's RTL among them |
 | `make spare-clocks` | Spare flip-flops by region on ungated and gated clock leaves (`-bad` fails on an open clock pin) |
 | `make spare-clocks-free` | The same, failing on any spare flip-flop behind a clock gate (`-bad` fails on a layout with gated spares, `SPARE_CLOCKS_GATED_LAYOUT`) |
-| `make signoff` | Releases 1.1 (then release 1.2's change on it), 1.3 and 1.4 built to GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run (`signoff/nardoo_mcb.toml`, `signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`, `signoff/nardoo_mcb_1g5.toml`) as soon as its layout is built, one run at a time (two with `SIGNOFF_SLOTS=2`); and every own check on every layout. It ends with SIGNED OFF only when all four configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all four, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS`, `SIGNOFF_R13_ARGS` and `SIGNOFF_R14_ARGS` to one), with the wall time of each part in `build/signoff/times.tsv` |
+| `make signoff` | Releases 1.1 (then release 1.2's change on it, then the two-engine derivative), 1.3 and 1.4 built to GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run (`signoff/nardoo_mcb.toml`, `signoff/nardoo_mcb_eco1.toml`, `signoff/nardoo_mcb_r13.toml`, `signoff/nardoo_mcb_1g5.toml`, `signoff/nardoo_mcb_e2.toml`) as soon as its layout is built, one run at a time (two with `SIGNOFF_SLOTS=2`); and every own check on every layout. It ends with SIGNED OFF only when all five configurations give SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS` passes options such as `--release` to all five, `SIGNOFF_BASE_ARGS`, `SIGNOFF_ECO_ARGS`, `SIGNOFF_R13_ARGS`, `SIGNOFF_R14_ARGS` and `SIGNOFF_E2_ARGS` to one), with the wall time of each part in `build/signoff/times.tsv`. While the derivative is open it ends with NOT SIGNED OFF, and prints each configuration's verdict |
+| `make e2-gds`, `make e2-checks`, `make e2-power`, `make e2-hold-report` | The two-engine derivative to GDS in `build/e2` on its own outline; its own checks (floorplan against the frozen outline, with a spoiled copy, spare clocks, scan shift, four-state runs, equivalence and its two bad cases, stack, Vt mix, route gate, Vt recovery at each corner); its power at TT on the small_frames run; its hold cells by class |
 | `make scan-sim`, `make xprop`, `make equiv` | Scan shift through every chain, four-state reset check, equivalence to the RTL |
 | `make hold-report` | The hold buffers of a layout stage by the kind of path that they repair |
 | `make power-breakdown` | Power at TT of a routed layout (`POWER_LAYOUT`, release 1.2's by default) from the bench's workload and idle_fill runs on its own netlist: totals, groups, units, leakage by Vt at TT and SS, top nets and registers, rarely loaded flip-flops, and the clock by part of its tree with the flip-flops' clock pins and the gates' sinks, in `build/power/` (`-bad` fails on an activity table with a net missing and with a spoiled line, `power-breakdown-clock-bad` on a clock net that reaches a data pin) |
@@ -228,8 +244,8 @@ flow scripts (`FLOW_HOME`), and the sign-off command `signoff`, which judges the
 | `make check-vt-recovery` | The Vt recovery's worst setup slack against its start, or each corner's against its own with `LAYOUT_VT_RECOVERY_CORNERS=each` (`-bad` fails on run 13.3's figures, `-each-bad` on release 1.4's fast corner) |
 | `make model` | The protocol models (outside CI) |
 
-Every output goes to `build/`, which is not committed. Open items would stand in `signoff/pending`; there are none at
-run 17.10.
+Every output goes to `build/`, which is not committed. Open items stand in `signoff/pending`: since run 18 it lists
+the derivative's, and none of releases 1.1 to 1.4.
 
 ## Caveats
 
@@ -304,3 +320,8 @@ run 17.10.
   minutes). Two side by side took run 17.8 through in 90 minutes but ran out of the machine's 48 GB and ended release
   1.2's run; one run at a time peaked at 27.2 GB of used memory. `SIGNOFF_SLOTS=2` keeps the faster form for a
   machine with more memory.
+- The two-engine derivative is not signed off. The locked bench judges two engines by four-engine figures in four runs
+  (workload and backlog windows that never close at 32 B a cycle against 64 offered, paced carriers asking 2.67 beats
+  a cycle of 2.0, a core-reset scene timed for more engines), so coverage, mutants, those gate-level runs and the
+  engine-rate goal stay open (`signoff/pending`, run 18). Its power and IR figures rest on the small_frames run's
+  activity, since the workload run stops, and its DRC ran on 54 of its 266 windows.
