@@ -752,7 +752,7 @@ What changes is the netlist, which now has 1,297 clock gates that synthesis adde
 
 * ``make r13-equiv`` proves the synthesized and the final netlists equal to the patched RTL with ``scan_en`` held
   at 0, and ``make r13-equiv-bad`` runs the same proof with the first added gate's enable tied high, which must not
-  pass (it ends with no answer after about three minutes, and eqcheck names that gate as its suspect). That case
+  pass (it ends with no answer after about three minutes, and the equivalence check names that gate as its suspect). That case
   shows only that the proof fails. ``make r13-equiv-differs`` shows that the check proves a difference: the APB
   completer's select register takes ``psel`` straight from the pin in a copy of the synthesized netlist, so reset
   no longer clears it, and the proof must find the designs different at ``pready``, ``pslverr`` or ``prdata`` and

@@ -281,7 +281,7 @@ Open and unchecked
   open share. The breakdown gives no open share for each gate yet (design review, P4).
 * Spare flip-flops join the leaf of their nearest register, which may now be behind a gate of synthesis (P6).
 * The bad case of the equivalence check, a gate's enable tied high, ends with no answer (exit 2) after about three
-  minutes, not with a proof of difference. eqcheck names the opened gate as its suspect.
+  minutes, not with a proof of difference. The equivalence check names the opened gate as its suspect.
 * The Vt recovery held the worst slack to within 0.5 ps in run 13.3's first rounds, but it still fell from 11.7 to 8.0
   ps in the flow's timing over the later rounds. The swaps that caused it were not traced.
 * Our power figures lie about 2% above the sign-off command's, and the leakage target is judged with ours.

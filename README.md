@@ -42,7 +42,7 @@ are listed under Caveats.
 | DRC, LVS | clean (ASAP7: no class beyond a stock block's) | 0 DRC violations (75 of 374 windows); LVS passes | 0 (75 of 374 windows); LVS passes |
 | Outline, pins, abstract | release 1.1's | same die, same pins; LEF byte for byte release 1.1's | same |
 | Layers and stack | M1 to M7; nothing on M8, M9, V7, V8; bands empty | stack checks pass | pass |
-| Scan, equivalence | 16 chains; the netlist equal to the patched RTL | 16 chains shift end to end; eqcheck proves both netlists equal, and its bad case proven different | same |
+| Scan, equivalence | 16 chains; the netlist equal to the patched RTL | 16 chains shift end to end; the equivalence check proves both netlists equal, and its bad case proven different | same |
 | Throughput, latency | >= 15.8 B/cycle per engine; <= 14 cycles | 15.915 B/cycle; 11 cycles | 15.915 B/cycle; 11 cycles |
 
 ## Two-engine derivative
@@ -80,7 +80,7 @@ grade's clock and the macros' power scaled with it, and its configuration is `si
   5.75 fF against 2.13 fF; our clock group at 1.5 GHz is 13.44 mW against release 1.3's 17.95 mW at 1.40625 GHz.
 - **Spare flip-flops.** Every spare flip-flop runs on a free-running clock net through a small buffer of its own, so
   that a metal fix that takes one gets the running clock (design review, P6; `make r14-spare-clocks`).
-- **Checks.** eqcheck proves the synthesized and routed netlists equal to the patched RTL, and a new bad case ends in
+- **Checks.** The equivalence check proves the synthesized and routed netlists equal to the patched RTL, and a new bad case ends in
   a proven difference with the waves of an input sequence (`make r14-equiv-differs`); scan shift, four-state runs on
   the RTL and the layout's netlist, floorplan and spares, stack, Vt, route gate with the clock slew at SS, leakage
   and hold-buffer count pass on the grade's layout.
@@ -107,7 +107,7 @@ byte and a top changes only the timing and power views that it reads (*Nardoo-MC
 
 - **Clock gating.** Synthesis adds 1,297 clock gates for the registers that hold their value, with a weight on power so
   that each byte lane of the engines' slot buffers gets one. Each gate's test enable is `scan_en`, tied by the layout's
-  scan stage. eqcheck proves the netlist with its gates equal to the patched RTL (`make r13-equiv`), and the scan shift
+  scan stage. The equivalence check proves the netlist with its gates equal to the patched RTL (`make r13-equiv`), and the scan shift
   and the four-state reset run cover the gated flip-flops.
 - **Clock tree.** Sink clusters of up to 48 sinks and 80 um, and a register file's write clock fed from higher up only
   where its buffers stay within the 60 ps slew limit.
