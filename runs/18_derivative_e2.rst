@@ -6,7 +6,8 @@ outline of its own (*Nardoo-MCB plan*, Two-engine derivative). Its sources are r
 top's default engine count set to two by ``e2/engines.patch``, so no file under ``rtl/`` changes. Synthesis takes
 release 1.3's clock gating at 711.1 ps, and the layout release 1.4's methods. This record covers the function at two
 engines (run 18.0), the first layout and sign-off run (18.1), the second with the clock and ECO changes that the first
-asked for (18.2), the project's own checks (18.3), the releases rebuilt from the same commit (18.4) and CI (18.5).
+asked for (18.2), the project's own checks (18.3), the releases rebuilt from the same commit (18.4), CI (18.5) and the
+whole ``make signoff`` with the derivative in it (18.6).
 
 Function at two engines (run 18.0)
 ----------------------------------
@@ -326,6 +327,28 @@ beside it for the first four minutes. The derivative's steps: ``e2-signoff-funct
 bench runs open on ``signoff/pending``), ``e2-flow`` done when release 1.4's checks reached it, ``e2-route-gate``
 3 s, ``e2-signoff-early`` 104 s, ``e2-floorplan`` 11 s and ``e2-equivalence`` 18 s. The commits after ff50602 change
 documents, run records and a comment of ``e2/outline.txt``.
+
+make signoff (run 18.6)
+-----------------------
+
+``make signoff SIGNOFF_ARGS='-j 6 --release' SIGNOFF_E2_ARGS='-j 6' THREADS=8 LAYOUT_THREADS=8`` ran from a fresh clone
+of 6c781b7 with an empty ``build/``, with the derivative as a fifth configuration (without ``--release``, which allows
+nothing open). It rebuilt every layout: the four releases' DEFs bit for bit as in run 18.4 and the derivative's as in
+run 18.2 (``2f1a92c1...``). The clone lay outside the checkout's parent folder, so the lock check had nothing to
+compare there and reads N/A (``signoff lock`` passes in the working copy).
+
+=====================  ================  ========================================================
+Configuration          Sign-off run      Verdict
+=====================  ================  ========================================================
+nardoo_mcb             42 min            SIGNOFF PASS, 28 passed (``--release``)
+nardoo_mcb_1g5         54 min            SIGNOFF PASS, 28 passed (``--release``)
+nardoo_mcb_r13         47 min            SIGNOFF PASS, 28 passed (``--release``)
+nardoo_mcb_eco1        40 min            SIGNOFF PASS, 29 passed (``--release``)
+nardoo_mcb_e2          22 min            SIGNOFF OPEN, 23 passed; open: bench, coverage, mutants, gatesim, goals
+=====================  ================  ========================================================
+
+All 81 own steps passed, the derivative's 13 among them, and the script printed NOT SIGNED OFF after 209 minutes,
+since the derivative is open. Used memory peaked at about 28 GB of 48 (28,353 MiB, sampled every 20 s).
 
 Open items
 ----------

@@ -405,3 +405,12 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - :doc:`18_derivative_e2`
+   * - 18.6
+     - ``make signoff`` from a fresh clone of 6c781b7, five configurations: releases 1.1 to 1.4 SIGNOFF PASS under ``--release``, the derivative SIGNOFF OPEN, 81 own steps passed, NOT SIGNED OFF in 209 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`18_derivative_e2`

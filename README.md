@@ -58,7 +58,9 @@ of the sign-off command that is not open passes. SIGNOFF OPEN stands on the lock
 four-engine figures in four of its runs, and on what hangs on them (coverage, mutants, gate-level runs, the
 engine-rate goal), each listed in `signoff/pending`. The outline is frozen in `e2/outline.txt` and by the
 configuration's die-area goal. `make e2-gds` builds it into `build/e2`, `make e2-checks` runs its own checks, and
-`doc/e2_layout.png` is its routed layout.
+`doc/e2_layout.png` is its routed layout. `make signoff` now signs off the derivative as a fifth configuration: from a
+fresh clone of 6c781b7 (run 18.6) releases 1.1 to 1.4 gave SIGNOFF PASS under `--release` again, the derivative
+SIGNOFF OPEN, all 81 own steps passed, and the script printed NOT SIGNED OFF after 209 minutes.
 
 ## Release 1.4
 
