@@ -9,13 +9,6 @@ synth = "build/e2/synth/nardoo_mcb.v"
 def = "build/e2/layout/6_final.def"
 gds = "build/e2/layout/6_final.gds"
 
-# Outline frozen with the derivative's first layout (run 18): die 180.036 x 136.080 um, 56.0% starting utilization
-# of its own netlist, about 4:3 (doc/plan.rst, Two-engine derivative)
-[[goal]]
-figure = "die_area_um2"
-min = 24497
-max = 24502
-
 # the seven-layer set-up, built by make tech from the installed kit
 [platform]
 lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef",
