@@ -25,7 +25,7 @@ E2_CHECKS := e2-check-floorplan e2-check-floorplan-bad e2-spare-clocks e2-scan-s
 
 .PHONY: e2-checks e2-equiv-synth e2-equiv-layout e2-hold-report e2-power
 
-e2-checks: $(E2_CHECKS)
+e2-checks: $(E2_CHECKS) $(E2_VIEW_CHECKS)
 
 # one tool run at a time, each at THREADS
 .NOTPARALLEL: e2-checks e2-equiv
@@ -118,3 +118,35 @@ E2_POWER_DIR := build/power/e2
 e2-power: e2-layout
 	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(E2_LAYOUT_DIR) POWER_RTL_DESIGN=$(E2_DESIGN) \
 	  POWER_OUT=$(E2_POWER_DIR) POWER_WORKLOAD_RUN=small_frames
+
+# Reports of run 19: the ingress ports' hold need, and setup at SS with the macro feeds by distance against by
+# arrival on the same placement (the distance layout is built in its own folder)
+E2_DISTANCE_DIR := build/e2_distance
+
+.PHONY: e2-ingress-hold e2-setup-clocks e2-feed-setup
+e2-ingress-hold: e2-layout
+	$(MAKE) $(e2_vars) ingress-hold
+
+e2-setup-clocks: e2-layout
+	$(MAKE) $(e2_vars) setup-clocks SETUP_CLOCKS_STAGE=4_cts
+	$(MAKE) $(e2_vars) setup-clocks SETUP_CLOCKS_STAGE=6_final
+
+e2-feed-setup: e2-setup-clocks
+	$(MAKE) --no-print-directory E2_DIR=$(E2_DISTANCE_DIR) E2_MACRO_FEED= e2-setup-clocks
+	$(foreach stage,4_cts 6_final,$(CHECK_PYTHON) scripts/setup_compare.py \
+	  $(E2_DISTANCE_DIR)/layout/reports/$(stage)_setup_clocks.tsv $(E2_LAYOUT_DIR)/reports/$(stage)_setup_clocks.tsv;)
+
+# Hand-off views, written from the final layout into build/e2/views, and the checks that hold them to it: the
+# hand-off SDC against the project's constraints with a port register as the core clock's reference, the timing
+# model against the layout's own timing, and the abstract with the derivative's six bands and a corridor to every
+# pin, routed in a scratch top; each with its bad case.
+E2_VIEW_CHECKS := e2-check-handoff-sdc e2-check-handoff-sdc-bad e2-model-compare e2-model-compare-bad \
+	e2-check-abstract-bad e2-check-abstract-route e2-check-abstract-route-bad
+
+.PHONY: e2-views
+e2-views: e2-gds
+	$(MAKE) $(e2_check_vars) views
+
+e2-check-handoff-sdc e2-check-handoff-sdc-bad e2-model-compare e2-model-compare-bad e2-check-abstract-bad \
+  e2-check-abstract-route e2-check-abstract-route-bad: e2-views
+	$(MAKE) $(e2_check_vars) $(patsubst e2-%,%,$@)

@@ -117,3 +117,28 @@ macro-read-clocks: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/mac
 	$(call layout_stage_env,flow/macro_read_clocks.tcl,macro_read_clocks_setup,MACRO_READ_STEP=setup \
 	  MACRO_READ_TABLE='$(MACRO_READ_TABLE)')
 	@column -t -s '	' $(MACRO_READ_TABLE)
+
+# The worst setup paths at SS with their launch and capture clock arrivals, a report of the final layout or, with
+# SETUP_CLOCKS_STAGE=4_cts, of the tree stage on placement estimates
+SETUP_CLOCKS_STAGE ?= 6_final
+SETUP_CLOCKS_TABLE ?= $(LAYOUT_DIR)/reports/$(SETUP_CLOCKS_STAGE)_setup_clocks.tsv
+SETUP_CLOCKS_COUNT ?= 2000
+
+.PHONY: setup-clocks
+setup-clocks: $(LAYOUT_DIR)/$(SETUP_CLOCKS_STAGE).odb flow/setup_clocks.tcl flow/views.tcl
+	@mkdir -p $(dir $(SETUP_CLOCKS_TABLE))
+	$(call layout_stage_env,flow/setup_clocks.tcl,setup_clocks_$(SETUP_CLOCKS_STAGE),SETUP_CLOCKS_STAGE=$(SETUP_CLOCKS_STAGE) \
+	  SETUP_CLOCKS_TABLE='$(SETUP_CLOCKS_TABLE)' SETUP_CLOCKS_COUNT=$(SETUP_CLOCKS_COUNT))
+
+# Hold on the ingress inputs at FF and at SS: each port's need against the reference of its input delay, and the
+# hold cells that a minimum input delay would leave out, a report of the final layout
+INGRESS_HOLD_STEM ?= $(LAYOUT_DIR)/reports/6_final_ingress_hold
+
+.PHONY: ingress-hold
+ingress-hold: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/ingress_hold.tcl flow/views.tcl
+	@mkdir -p $(dir $(INGRESS_HOLD_STEM))
+	$(call layout_stage_env,flow/ingress_hold.tcl,ingress_hold_fast,INGRESS_HOLD_CORNER=fast \
+	  INGRESS_HOLD_TABLE='$(INGRESS_HOLD_STEM)_fast.tsv')
+	$(call layout_stage_env,flow/ingress_hold.tcl,ingress_hold_slow,INGRESS_HOLD_CORNER=slow \
+	  INGRESS_HOLD_TABLE='$(INGRESS_HOLD_STEM)_slow.tsv')
+	@$(CHECK_PYTHON) scripts/ingress_hold_summary.py $(INGRESS_HOLD_STEM)_fast.tsv $(INGRESS_HOLD_STEM)_slow.tsv

@@ -3,11 +3,22 @@ include = "signoff/nardoo_mcb_e2.limits.toml"
 design = "build/e2/design.json"
 patience = 3
 
+# The derivative's layout; another layout of its netlist is read with -D build=..., for example the macro feeds by
+# distance in build/e2_distance (run record 19)
+[vars]
+build = "build/e2"
+
 # the two-engine copy of release 1.2's patched RTL, synthesized with clock gating and laid out on its own floorplan
 [files]
-synth = "build/e2/synth/nardoo_mcb.v"
-def = "build/e2/layout/6_final.def"
-gds = "build/e2/layout/6_final.gds"
+synth = "$build/synth/nardoo_mcb.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
+
+# The hand-off constraints are committed (make e2-views writes them from the final layout); the LEF, the timing
+# models, netlist, SPEF and GDS are rebuilt by make e2-views and not committed.
+[[rebuilt]]
+committed = "e2/views/*.sdc"
+built = "build/e2/views/*.sdc"
 
 # the seven-layer set-up, built by make tech from the installed kit
 [platform]
