@@ -21,7 +21,9 @@ E2_EQUIV_DIFFERS_SED := tests/cases/equiv_select_unreset.sed
 
 # The checks are not declared phony, so that a name here without a rule stops make instead of passing.
 E2_CHECKS := e2-check-floorplan e2-check-floorplan-bad e2-spare-clocks e2-scan-sim e2-xprop e2-xprop-netlist \
-	e2-equiv e2-equiv-bad e2-equiv-differs e2-stack e2-vt-mix e2-route-gate e2-vt-recovery
+	e2-equiv e2-equiv-bad e2-equiv-differs e2-stack e2-vt-mix e2-route-gate e2-vt-recovery \
+	e2-bench-fault-engine-stall e2-bench-fault-engine-stall-backlog e2-bench-fault-fixed-priority \
+	e2-bench-fault-round-robin e2-bench-fault-frame-gap e2-bench-bad-air-delays e2-bench-bad-sequence-wrap
 
 .PHONY: e2-checks e2-equiv-synth e2-equiv-layout e2-hold-report e2-power
 
@@ -111,13 +113,76 @@ e2-vt-recovery: e2-layout
 e2-hold-report: e2-layout
 	$(MAKE) $(e2_vars) hold-report
 
-# Power at TT by our breakdown. The bench's workload run stops at its backlog windows with two engines, so the
-# small_frames run, both engines at their full rate, gives the workload's activity, as in the sign-off configuration.
+# Power at TT by our breakdown, on the workload run's activity as in the sign-off configuration
 E2_POWER_DIR := build/power/e2
 
 e2-power: e2-layout
 	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(E2_LAYOUT_DIR) POWER_RTL_DESIGN=$(E2_DESIGN) \
-	  POWER_OUT=$(E2_POWER_DIR) POWER_WORKLOAD_RUN=small_frames
+	  POWER_OUT=$(E2_POWER_DIR)
+
+# Bench runs on planted faults
+#
+# The runs whose judgment follows the engine count must each fail at two engines on a fault of their own, planted by
+# tests/cases/CASE.sed in a copy of the derivative's sources. The same runs pass on the derivative as it is, in the
+# sign-off command's bench. For core_reset the case edits the bench, because what its air delays must bring about is
+# a condition on the run itself.
+E2_FAULT_DIR := $(E2_DIR)/faults
+
+# $(call e2_bench_fault,CASE,TEST,MESSAGE[,PLUSARGS])
+define e2_bench_fault
+	@rm -rf $(E2_FAULT_DIR)/$@ && mkdir -p $(E2_FAULT_DIR)/$@
+	@cp -r $(E2_SRC)/rtl $(E2_SRC)/tb $(E2_FAULT_DIR)/$@/
+	@changed=0; \
+	for file in $(addprefix $(E2_FAULT_DIR)/$@/,$(RTL) $(BENCH_TB)); do \
+	  sed -f tests/cases/$(1).sed $$file > $$file.new || exit 1; \
+	  cmp -s $$file $$file.new || changed=1; \
+	  mv $$file.new $$file; \
+	done; \
+	[ $$changed -eq 1 ] || { echo "$@: tests/cases/$(1).sed no longer changes the sources"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  --top-module $(BENCH_TOP) -Mdir $(E2_FAULT_DIR)/$@/obj -o ../$(BENCH_TOP) \
+	  $(BENCH_MODELS) $(addprefix $(E2_FAULT_DIR)/$@/,$(RTL) $(BENCH_TB)) \
+	  > $(E2_FAULT_DIR)/$@/build.log 2>&1 || { tail -20 $(E2_FAULT_DIR)/$@/build.log; exit 1; }
+	@./$(E2_FAULT_DIR)/$@/$(BENCH_TOP) +test=$(2) $(4) +period_ns=$(BENCH_PERIOD) > $(E2_FAULT_DIR)/$@/$(2).log 2>&1; \
+	if grep -q '$(3)' $(E2_FAULT_DIR)/$@/$(2).log && ! grep -q '^BENCH PASS' $(E2_FAULT_DIR)/$@/$(2).log; then \
+	  echo "$(2) failed on tests/cases/$(1).sed, as it should: $$(grep -m1 '$(3)' $(E2_FAULT_DIR)/$@/$(2).log)"; \
+	else echo "$(2) did not fail on tests/cases/$(1).sed with '$(3)'"; exit 1; fi
+endef
+
+E2_FAULT_INPUTS := $(E2_SRC)/patched.stamp $(BENCH_MODELS)
+
+# Engine 0 sends nothing in one cycle of four, so the two engines carry 14 bytes a cycle each on a backlog.
+E2_STALL_WORKLOAD := ERROR: engines on a backlog
+E2_STALL_BACKLOG := ERROR: all engines on 9,216-byte packets in 2,048-beat frames
+
+e2-bench-fault-engine-stall: $(E2_FAULT_INPUTS) tests/cases/engine_stall.sed
+	$(call e2_bench_fault,engine_stall,workload,$(E2_STALL_WORKLOAD))
+
+e2-bench-fault-engine-stall-backlog: $(E2_FAULT_INPUTS) tests/cases/engine_stall.sed
+	$(call e2_bench_fault,engine_stall,backlog,$(E2_STALL_BACKLOG))
+
+# The scheduler serves the lowest pending carrier first. Within the engines' rate every carrier still gets its pace,
+# and the over-subscribed part of paced shows that the high carriers starve.
+e2-bench-fault-fixed-priority: $(E2_FAULT_INPUTS) tests/cases/scheduler_fixed_priority.sed
+	$(call e2_bench_fault,scheduler_fixed_priority,paced,ERROR: over-subscribed: carrier)
+
+# The scheduler serves the carriers in turn from the one after the last served, whatever the order of the requests,
+# so the frames of the directed requests in paced start out of their order.
+e2-bench-fault-round-robin: $(E2_FAULT_INPUTS) tests/cases/scheduler_round_robin.sed
+	$(call e2_bench_fault,scheduler_round_robin,paced,ERROR: request order: carrier)
+
+# A cycle lost after every frame costs under 2 % of the engines' beats in the over-subscribed part of paced.
+e2-bench-fault-frame-gap: $(E2_FAULT_INPUTS) tests/cases/engine_frame_gap.sed
+	$(call e2_bench_fault,engine_frame_gap,paced,ERROR: over-subscribed: 2 engines send)
+
+# With the five-engine air delays the new epoch at two engines opens after most carriers' old frames have arrived.
+e2-bench-bad-air-delays: $(E2_FAULT_INPUTS) tests/cases/bench_air_delays_unstretched.sed
+	$(call e2_bench_fault,bench_air_delays_unstretched,core_reset,old frames arrived after the reset on)
+
+# Without the 50 more fragments before the last reset, seed 9 (also 25 and 28) has no old fragment whose number the
+# new epoch has reached.
+e2-bench-bad-sequence-wrap: $(E2_FAULT_INPUTS) tests/cases/bench_sequence_wrap_short.sed
+	$(call e2_bench_fault,bench_sequence_wrap_short,core_reset,no old fragment arrived with a number,+seed=9)
 
 # Reports of run 19: the ingress ports' hold need, and setup at SS with the macro feeds by distance against by
 # arrival on the same placement (the distance layout is built in its own folder)

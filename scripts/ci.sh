@@ -77,9 +77,11 @@ step tech make tech
 
 # Release 1.4's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
 # the other steps, at the thread count of make signoff and on cores of its own. It takes release 1.2's patched sources
-# and release 1.1's pins, so both come first. The two-engine derivative's shorter flow follows it on the same cores.
+# and release 1.1's pins, so both come first, with the derivative's sources, which the function steps read too. The
+# two-engine derivative's shorter flow follows it on the same cores.
 # Release 1.3's flow is left to make signoff.
 step eco-sources make eco-sources
+step e2-sources make e2-sources
 step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-6}
 rm -f build/ci/r14-flow.status build/ci/e2-flow.status
 (
@@ -117,7 +119,16 @@ function_steps() {
 
   step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
   step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
-  step e2-signoff-function e2_signoff_step build/signoff/ci_e2_function --only lock,design,bench
+  step e2-signoff-function e2_signoff_step build/signoff/ci_e2_function --only lock,design,bench,coverage,mutants
+
+  # the derivative's bench runs that judge two engines, each failing on a planted fault
+  step e2-bench-fault-engine-stall make e2-bench-fault-engine-stall
+  step e2-bench-fault-engine-stall-backlog make e2-bench-fault-engine-stall-backlog
+  step e2-bench-fault-fixed-priority make e2-bench-fault-fixed-priority
+  step e2-bench-fault-round-robin make e2-bench-fault-round-robin
+  step e2-bench-fault-frame-gap make e2-bench-fault-frame-gap
+  step e2-bench-bad-air-delays make e2-bench-bad-air-delays
+  step e2-bench-bad-sequence-wrap make e2-bench-bad-sequence-wrap
 }
 ( function_steps ) > build/ci/function-steps.out 2>&1 &
 function_lane=$!

@@ -103,10 +103,7 @@ reason = "scan flip-flops are swapped in and stitched by placement after the flo
 # them too).
 [power]
 mode = "func"
-# The locked bench's workload run stops at its backlog windows with two engines (signoff/pending). small_frames keeps
-# both engines at their full rate (15.9 B a cycle each, 64-byte packets in 64-beat frames, the ingress held back in
-# half of its cycles), so its activity stands in for the workload's in the power and IR checks.
-workload = "test=small_frames"
+workload = "test=workload"
 sources.VDD = [
   ["M7", 4.496, 23.040],
   ["M7", 4.496, 53.040],
