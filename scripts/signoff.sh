@@ -69,14 +69,20 @@ finished() {
 }
 
 # sign_off SLOT NAME CONFIG ARGS...: the sign-off command's whole run on one configuration, on the lock of its slot
-# (a or b). Most of a run's hour goes to one-thread timing audits, and two runs side by side took run 17.8 through in
-# 90 minutes, but together they ran out of the machine's 48 GB and release 1.2's run was ended. By default every
-# run therefore takes the one lock (SIGNOFF_SLOTS=1); SIGNOFF_SLOTS=2 lets two go side by side.
+# (a, b or e2). Most of a run's hour goes to one-thread timing audits, and two runs side by side took run 17.8 through
+# in 90 minutes, but together they ran out of the machine's 48 GB and release 1.2's run was ended. By default every
+# five-engine run therefore takes the one lock (SIGNOFF_SLOTS=1); SIGNOFF_SLOTS=2 lets two go side by side. The
+# derivative's run, at about half the cells, takes a lock of its own beside them unless SIGNOFF_E2_BESIDE=0.
 signoff_slots=${SIGNOFF_SLOTS:-1}
+e2_beside=${SIGNOFF_E2_BESIDE:-1}
 sign_off() {
   local slot=$1 name=$2 config=$3
   shift 3
-  [ "$signoff_slots" -ge 2 ] || slot=a
+  if [ "$slot" = e2 ]; then
+    [ "$e2_beside" -eq 1 ] || slot=a
+  elif [ "$signoff_slots" -lt 2 ]; then
+    slot=a
+  fi
   local log=$out/$name.log
   local queued start verdict
   queued=$(date +%s)
@@ -181,6 +187,20 @@ e2_checks() {
   step e2-vt-mix run_make e2-vt-mix
   step e2-route-gate run_make e2-route-gate
   step e2-vt-recovery run_make e2-vt-recovery
+  step e2-handoff-constraints run_make e2-check-handoff-sdc
+  step e2-handoff-constraints-bad run_make e2-check-handoff-sdc-bad
+  step e2-timing-model run_make e2-model-compare
+  step e2-timing-model-bad run_make e2-model-compare-bad
+  step e2-abstract-bands-bad run_make e2-check-abstract-bad
+  step e2-abstract-route run_make e2-check-abstract-route
+  step e2-abstract-route-bad run_make e2-check-abstract-route-bad
+  step e2-bench-fault-engine-stall run_make e2-bench-fault-engine-stall
+  step e2-bench-fault-engine-stall-backlog run_make e2-bench-fault-engine-stall-backlog
+  step e2-bench-fault-fixed-priority run_make e2-bench-fault-fixed-priority
+  step e2-bench-fault-round-robin run_make e2-bench-fault-round-robin
+  step e2-bench-fault-frame-gap run_make e2-bench-fault-frame-gap
+  step e2-bench-bad-air-delays run_make e2-bench-bad-air-delays
+  step e2-bench-bad-sequence-wrap run_make e2-bench-bad-sequence-wrap
 }
 
 cross_checks() {
@@ -234,7 +254,7 @@ finished "$eco_build" eco-build
 # shellcheck disable=SC2086
 sign_off b nardoo_mcb_eco1 signoff/nardoo_mcb_eco1.toml ${SIGNOFF_ECO_ARGS:-$signoff_args} &
 signoff_runs+=($!)
-in_lane "$base_cpus" step e2-build run_make e2-gds
+in_lane "$base_cpus" step e2-build run_make e2-gds e2-views
 e2_build=$!
 in_lane "$base_cpus" base_checks
 base_lane=$!
@@ -242,7 +262,7 @@ base_lane=$!
 # The two-engine derivative, on its own outline, after release 1.2's change on the same cores
 finished "$e2_build" e2-build
 # shellcheck disable=SC2086
-sign_off a nardoo_mcb_e2 signoff/nardoo_mcb_e2.toml ${SIGNOFF_E2_ARGS:-$signoff_args} &
+sign_off e2 nardoo_mcb_e2 signoff/nardoo_mcb_e2.toml ${SIGNOFF_E2_ARGS:-$signoff_args} &
 signoff_runs+=($!)
 in_lane "$base_cpus" e2_checks
 e2_lane=$!
