@@ -49,9 +49,17 @@ nardoo_mcb_1g5,setup_slack_ns,0.016964
 nardoo_mcb_1g5,synth_cells,80818
 nardoo_mcb_1g5,timed_endpoints,86982
 nardoo_mcb_1g5,wire_length_um,981374
-nardoo_mcb_e2,bench_cycles,23571
+nardoo_mcb_e2,bench_backlog_1500_all_engines_bytes_per_cycle,15.999
+nardoo_mcb_e2,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
+nardoo_mcb_e2,bench_backlog_65_all_engines_bytes_per_cycle,16
+nardoo_mcb_e2,bench_backlog_65_one_engine_bytes_per_cycle,15.595
+nardoo_mcb_e2,bench_backlog_9216_all_engines_bytes_per_cycle,16
+nardoo_mcb_e2,bench_block_bytes_per_cycle,32
+nardoo_mcb_e2,bench_cycles,48150
+nardoo_mcb_e2,bench_engine_bytes_per_cycle,15.998
 nardoo_mcb_e2,bench_first_byte_latency_cycles,11
 nardoo_mcb_e2,bench_frame_start_idle_beats,0
+nardoo_mcb_e2,bench_ingress_bytes_per_cycle,31.648
 nardoo_mcb_e2,bench_small_frames_bytes_per_cycle,15.938
 nardoo_mcb_e2,cell_area_um2,9002.95
 nardoo_mcb_e2,core_area_um2,23152.3
@@ -61,7 +69,7 @@ nardoo_mcb_e2,exceptions,14
 nardoo_mcb_e2,hold_slack_ns,0.009196
 nardoo_mcb_e2,max_delays_ns,10.7111
 nardoo_mcb_e2,period_ns,0.711112
-nardoo_mcb_e2,power_mw,45.0325
+nardoo_mcb_e2,power_mw,45.5885
 nardoo_mcb_e2,setup_slack_ns,0.021258
 nardoo_mcb_e2,synth_cells,43591
 nardoo_mcb_e2,timed_endpoints,56934
