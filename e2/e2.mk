@@ -17,7 +17,8 @@ E2_VIEWS_DIR := $(E2_DIR)/views
 
 .PHONY: e2-sources e2-synth
 
-$(E2_DIR)/sources.sha256: FORCE
+# release 1.2's stamp is read here, so it is made first
+$(E2_DIR)/sources.sha256: $(ECO_DIR)/sources.sha256 FORCE
 	$(call stamp,$@,$(E2_PATCH) $(ECO_DIR)/sources.sha256 design.json eco/design_json.py,)
 
 $(E2_SRC)/patched.stamp: $(E2_DIR)/sources.sha256 $(ECO_SRC)/patched.stamp
