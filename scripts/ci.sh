@@ -189,10 +189,11 @@ passed=$((passed + lane_passed))
 failed=$((failed + lane_failed))
 mapfile -t lane_failures < <(awk '/^FAIL / { print $2 }' build/ci/function-steps.out)
 failures+=("${lane_failures[@]}")
-if [ "$((lane_passed + lane_failed))" -ne 12 ]; then
+lane_steps=$(declare -f function_steps | grep -c '^ *step ')
+if [ "$((lane_passed + lane_failed))" -ne "$lane_steps" ]; then
   failed=$((failed + 1))
   failures+=("function-steps")
-  echo "FAIL function-steps: $((lane_passed + lane_failed)) of 12 steps reported"
+  echo "FAIL function-steps: $((lane_passed + lane_failed)) of $lane_steps steps reported"
 fi
 
 # release 1.4: its flow's result, the gate on its routed design, and its last netlist proved equal to the patched RTL,
