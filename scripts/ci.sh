@@ -121,14 +121,11 @@ function_steps() {
   step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
   step e2-signoff-function e2_signoff_step build/signoff/ci_e2_function --only lock,design,bench,coverage,mutants
 
-  # the derivative's bench runs that judge two engines, each failing on a planted fault
-  step e2-bench-fault-engine-stall make e2-bench-fault-engine-stall
-  step e2-bench-fault-engine-stall-backlog make e2-bench-fault-engine-stall-backlog
-  step e2-bench-fault-fixed-priority make e2-bench-fault-fixed-priority
-  step e2-bench-fault-round-robin make e2-bench-fault-round-robin
-  step e2-bench-fault-frame-gap make e2-bench-fault-frame-gap
-  step e2-bench-bad-air-delays make e2-bench-bad-air-delays
-  step e2-bench-bad-sequence-wrap make e2-bench-bad-sequence-wrap
+  # The derivative's bench runs that judge two engines, each failing on a planted fault. The seven cases build and
+  # run a bench each, four at a time, since one after another they made this lane the longest of the run.
+  step e2-bench-faults make -j 4 e2-bench-fault-engine-stall e2-bench-fault-engine-stall-backlog \
+    e2-bench-fault-fixed-priority e2-bench-fault-round-robin e2-bench-fault-frame-gap e2-bench-bad-air-delays \
+    e2-bench-bad-sequence-wrap
 }
 ( function_steps ) > build/ci/function-steps.out 2>&1 &
 function_lane=$!
