@@ -670,6 +670,10 @@ under Hand-off views.
      - 1.5 GHz
      - ``build/r14/views/``
      - ``make r14-views``
+   * - 2.0 (two engines)
+     - 1.40625 GHz
+     - ``build/e2/views/``
+     - ``make e2-views``
 
 A top must take every view from the one release that it builds with. Release 1.4's hand-off SDC gives ``core_clk`` at
 666.666 ps. Its port budgets are the specification's in ns, as for the base grade, so the block's share at each port is
@@ -733,6 +737,113 @@ slack,power``; it is no release configuration):
 So one part serves both clocks: release 1.4 meets the base grade with 61.4 ps of setup to spare and draws less than
 release 1.3 there. Its views describe the part at 1.5 GHz; a top that runs it at 1.40625 GHz takes the same views with
 its own clock, and the port budgets then leave the block the base grade's share.
+
+Two-engine derivative
+---------------------
+
+``nardoo_mcb_e2`` is release 1.2's function with two packing engines, 32 bytes a cycle, for a 200GbE product
+(*Nardoo-MCB plan*, Two-engine derivative). It has the same ports, registers, clocks, modes, port budgets and limits
+as the five-engine part, so a top drives it with the same logic, but it is a part of its own with a smaller outline.
+Software tells the two apart by ``CONFIG``, whose engine field reads 2 (5 on the five-engine part); ``ID`` reads
+0x4E4D_0101 on both.
+Nothing of the five-engine floorplan carries over, and a top built for it must be floorplanned again. ``make
+e2-views`` writes its views into ``build/e2/views``, the files of the table under Hand-off views. The hand-off SDCs
+are also committed under ``e2/views/``, and the sign-off configuration holds them to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two-engine derivative
+     - Five-engine part (releases 1.1 to 1.4)
+   * - Die
+     - 180.036 x 136.080 um (24,499.3 um2)
+     - 218.484 x 165.240 um (36,102.3 um2)
+   * - Reserved M7 bands
+     - six, 9.984 to 10.048 um wide, one in the middle of each 30 um column
+     - seven
+   * - Feed points of each net
+     - 24, four rows of six on the fed straps
+     - 35
+   * - Pins, east / west / south
+     - 1,112 / 579 / 118, carrier slots of 16.26 um in modem order
+     - the same counts on longer edges
+   * - Synthesized cells, placed cells
+     - 43,591 and 54,216
+     - 80,818 and 96,409 (release 1.4)
+
+The bands and feed points are frozen in ``e2/outline.txt``. Bands start at x = 10.000, 40.016, 70.032, 100.048,
+130.000 and 160.016 um and end at 20.048, 50.000, 80.016, 110.032, 140.048 and 170.000 um. The fed VDD straps stand at
+x = 4.496 + 30k um and the fed VSS straps at x = 25.488 + 30k um (k = 0 to 5), with feed points at y = 23.04, 53.04,
+83.04 and 113.04 um on each. The pins keep the five-engine part's layers (M4 and M6 on the west and east, M5 on the
+south) at a step of two tracks, and the abstract cuts the same corridors to every pin (``make e2-check-abstract-route``
+routes all 1,809 with no violation).
+
+Power at the workload, from the bench's workload run at two engines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two-engine derivative (run 19)
+     - Release 1.3 (run 15, 1.40625 GHz)
+   * - Workload at TT, sign-off
+     - 45.59 mW
+     - 75.41 mW
+   * - Workload at TT, our breakdown (``make e2-power``)
+     - 46.49 mW
+     - 77.08 mW
+   * - Idle fill at TT, our breakdown
+     - 31.02 mW
+     - 34.80 mW
+   * - Leakage of the standard cells at SS, our breakdown
+     - 0.405 mW
+     - 0.766 mW
+   * - Macros, sign-off (the specification's figures with their clock pins)
+     - 20.20 mW
+     - 20.46 mW
+
+At 45.59 mW the block draws about 65 mA from each rail, 2.7 mA a feed point. The sign-off command's static drop is
+1.15% (8.08 mV) on VDD and 1.37% (9.56 mV) on VSS, both worst at a macro clock buffer in the north bank row, well
+inside the 3% limit. The top's own drop adds to it, so the top's grid must keep its share under the remaining 1.6%.
+
+The hand-off SDC takes the carrier port register ``u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK`` as the
+``core_clk`` reference and ``u_apb.prdata[2]$_DFFE_PP_/CLK`` for ``apb_clk``. ``make e2-check-handoff-sdc`` passed with
+a largest port difference of 0.61 ps within its 1.61 ps limit. The timing models agree with the block's own timing
+within 1.71 ps at every port group, at SS and FF (``make e2-model-compare``).
+
+Ingress hold. The specification's minimum input delay is 0 ps on every input, and it stays. At FF the ingress port
+registers are clocked 31 to 39 ps (36.2 ps on average) after the register from which the input delay counts, their
+hold time is 5.6 ps and the uncertainty 8 ps. The port's input buffer and wire give about 24 ps, so the hold cells of
+a port must add 26 ps on average and 40 ps at most. At SS the clock lead is larger but the hold time is negative, and
+the need is smaller. On the released layout 1,736 hold cells sit on ``s_axis_tdata`` and 258 more on ``s_axis_tkeep``
+and ``s_axis_tlast`` (``make e2-ingress-hold``). A top that guarantees a minimum input delay at these pins, counted
+from the same reference, would save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guaranteed minimum input delay
+     - Hold cells left out on ``s_axis_tdata`` (of 1,736)
+     - On all ingress inputs (of 1,994)
+   * - 10 ps
+     - 1,020
+     - 1,188
+   * - 20 ps
+     - 1,308
+     - 1,498
+   * - 40 ps
+     - 1,736
+     - 1,993
+   * - 60 ps
+     - 1,736
+     - 1,994
+
+The counts take the cells of each path from the register end, with their delays on the released layout, and keep
+those that still cover the need less the guaranteed delay. The cells on these paths give 83 ps on average at FF,
+about three times the need. Part of that is the Vt recovery at the end of the flow, which moved them to the slower
+RVT cells, and the rest was not traced, so a layout repaired for the guaranteed delay may need fewer still. This saves area (128 um2 on ``s_axis_tdata``) and the
+power of the cells, and changes no function.
 
 Stack set-up script
 -------------------

@@ -1559,10 +1559,10 @@ current a point gives:
 That is about 1.6% (11 mV) on VDD and 2.1% (15 mV) on VSS, inside the 3% limit. The estimate leaves out that the
 columns are centred on a narrower die, so the fed straps stand about 4.2 um further west against the bank channels
 than on the five-engine die, and the farthest channel point lies 14.4 um from a fed VSS strap instead of 11.2 um
-(design review, D2). The sign-off command measured the second layout (run 18.2) at 45.03 mW on the small_frames run,
-which keeps both engines at their full rate: 1.14% (7.98 mV) on VDD and 1.35% (9.46 mV) on VSS, both worst at a
-macro clock buffer in the north bank row. The locked bench's workload run stops at its backlog windows with two
-engines, so the configuration names small_frames for the power and IR checks.
+(design review, D2). The sign-off command measured the second layout at 45.59 mW on the bench's workload run at two
+engines (run 19): 1.15% (8.08 mV) on VDD and 1.37% (9.56 mV) on VSS, both worst at a macro clock buffer in the north
+bank row. The estimate above was 20% high on power, since it took release 1.3's activity per cell, and 40 to 55%
+high on the drop, more than the scaling by current explains. That difference was not traced.
 
 Clock tree
 ~~~~~~~~~~
@@ -1607,6 +1607,16 @@ chose them by arrival (``LAYOUT_MACRO_FEED=arrival``), and the tree stage read t
 before their registers at FF. Its final layout has no hold cell on the banks' read data and 47 ahead of macro inputs.
 The feeds sit higher in the tree, and one net that carries four macro chains read 62.5 ps at SS once routed, over the
 60 ps target, so the ECO stage sizes up the driver of any clock pin over the target on the extracted wires.
+
+The same net explains the setup that the second layout lost. ``clknet_leaf_0_clk`` is two buffers below the clock
+port and feeds the west half of the tree (the ingress, descriptor queue and allocator). With feeds by arrival it
+carries eight sinks instead of four, since the four macro chains hang on it once the tree is balanced, and at the tree
+stage every register below it is clocked 4 to 11 ps later at SS. The worst path of the tree stage runs from the
+allocator's ``offset`` registers to the descriptor queue, and the stage read +15.4 ps against +23.4 ps with feeds by
+distance on the same placement. Sign-off read +21.3 ps against +29.1 ps (run 19). The feeds by arrival also took 932
+hold cells off the macro inputs, and the later ingress registers added 255 on ``s_axis_tdata``. The part meets its
+setup target, so the feeds stay. A later layout could give the macro chains a buffer of their own on that net, so
+that the balanced net keeps its load.
 
 Vt recovery
 ~~~~~~~~~~~

@@ -775,3 +775,102 @@ buffers. The same checks run on it (``make r14-checks``): the equivalence of bot
 gate-open case that must not pass, the select-register case that must be proven different with its waves (run 17.6:
 different at ``pready``), the scan shift through all 16 chains (the floorplan check follows scan links through the
 delay cells), and the four-state runs on the RTL and on the layout's netlist.
+
+Two-engine derivative
+---------------------
+
+The derivative runs the bench of release 1.2 at ``ENGINES=2``, and the bench reads the engine count from ``CONFIG``.
+Below four engines the engines drain the buffer slower than the ingress fills it with a 64-byte beat a cycle
+(``engines_behind``: 16 bytes times the engine count is less than 64). Four runs then change their stimulus or add a
+check, and no other run does. At four and five engines every run drives the same stimulus and makes the same checks
+as before: ``make bench`` and ``make eco1-bench`` gave the same logs before and after the change, apart from the
+simulator's closing lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - At two engines
+     - Figures at two engines (seed 1)
+   * - ``workload``
+     - The steady window must also reach 15.8 bytes a cycle per engine. In each backlog window the ingress is offered
+       in a share of cycles that brings half of what the engines carry (25% at two engines), so the backlog drains
+       and the engines have bytes throughout.
+     - 32.000 bytes a cycle from the block in the steady window; ``engine_bytes_per_cycle`` 15.998 over 6 windows and
+       4,137 cycles; latency 11 cycles
+   * - ``backlog``
+     - The backlog windows as in ``workload``. The 65-byte window of all engines must also reach the engine rate.
+     - 16.000 bytes a cycle per engine on 9,216-byte and on 65-byte packets
+   * - ``paced``
+     - Credit paced at a beat in six cycles (from the engine count, so that the eight carriers ask at most two thirds
+       of the engines' rate). Then an over-subscribed case: every carrier at the full air rate, odd carriers on
+       64-beat frames and even ones on 128, over 8,000 cycles. Requests are served oldest first, so each carrier gets
+       one frame a round whatever its frame size. Frame counts may differ by two at most, because an engine holds up
+       to three frames (*Nardoo-MCB units*, Packing engine) and a carrier whose frame still waits in one is passed
+       over, and the engines must send every beat of the window less one an engine. Last, both engines are kept busy
+       with 512-beat frames, carriers 7, 4, 6, 2 and 5 ask one at a time, and their frames must start in that order,
+       which neither carrier order nor a rotating pointer gives.
+     - 1,280 to 1,408 beats per carrier in 8,000 cycles (floor 1,077); over-subscribed 20 to 21 frames per carrier,
+       15,999 to 16,000 beats of 16,000 over seeds 1 to 12; the ordered frames start 224, 496, 736, 1,008 and 1,248
+       cycles after the first request
+   * - ``core_reset``
+     - The four air delays of 2,900 cycles and more grow by 1,024 cycles for each round of first frames beyond the
+       two of five engines (4,948 to 5,848 cycles at two engines), and the last reset waits 50 more fragments past the
+       sequence wrap, so that at least three carriers' old frames arrive after the new epoch.
+     - old frames after the new epoch on 4, 4 and 4 carriers
+
+``drain`` at the end of every run keeps the carriers requesting until the buffer is empty when the engines are
+behind, because a full buffer can hold more than the frames already asked for carry.
+
+Each run whose judgment changes at two engines fails on a planted fault at two engines, in a copy of the
+derivative's sources (``e2/checks.mk``; each takes about 70 s). A review of the first version against the
+specification found that a round-robin scheduler, a one-cycle gap after each frame and the short sequence wait all
+passed, and the request-order case, the tighter total and the last two targets came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target and fault
+     - Run
+     - Message
+   * - ``e2-bench-fault-engine-stall``: engine 0 sends nothing in one cycle of four (``tests/cases/engine_stall.sed``)
+     - ``workload``
+     - ``engines on a backlog: 13.999 bytes a cycle each``
+   * - ``e2-bench-fault-engine-stall-backlog``: the same fault
+     - ``backlog``
+     - ``all engines on 9,216-byte packets in 2,048-beat frames: 14.000 bytes a cycle``
+   * - ``e2-bench-fault-fixed-priority``: the scheduler serves the lowest pending carrier first
+       (``tests/cases/scheduler_fixed_priority.sed``)
+     - ``paced``, over-subscribed case (the windows within the engines' rate pass)
+     - ``over-subscribed: carrier 6 gets 0 frames in 8000 cycles, carrier 1 gets 36``
+   * - ``e2-bench-fault-round-robin``: the scheduler serves carriers round-robin by index
+       (``tests/cases/scheduler_round_robin.sed``)
+     - ``paced``, request-order case
+     - ``request order: carrier 7 asked before carrier 4, whose frame started first``
+   * - ``e2-bench-fault-frame-gap``: an engine loses a cycle after every frame (``tests/cases/engine_frame_gap.sed``)
+     - ``paced``, over-subscribed case
+     - ``over-subscribed: 2 engines send 15834 beats in 8000 cycles, at least 15998 expected``
+   * - ``e2-bench-bad-air-delays``: the five-engine air delays (a bench edit, since no design fault needs the longer
+       delays to show; ``tests/cases/bench_air_delays_unstretched.sed``)
+     - ``core_reset``
+     - ``old frames arrived after the reset on 6 carriers and after the new epoch on 0``
+   * - ``e2-bench-bad-sequence-wrap``: the last reset without the 50 more fragments, at ``+seed=9`` (a bench edit;
+       ``tests/cases/bench_sequence_wrap_short.sed``)
+     - ``core_reset``
+     - ``no old fragment arrived with a number that the new epoch had reached``
+
+The sign-off command's coverage passes at two engines. Its mutant check catches 25 of the 30 mutants drawn over all
+modules, one short of its bar of 26, and 17 of 20 in control logic. Four survivors act on logic that two engines never
+reach: fragment tags 13 to 15 (survivors 2, 20 and 21; tags are taken lowest first and two engines hold at most six)
+and a fetch position 128 beats or more from the output (survivor 24; the fetch never runs more than 8 ahead). The
+fifth is the upper half of carrier 7's ``CAR_INVALID`` counter (survivor 9), which needs 65,536 invalid requests. The
+command's proofs leave the four undecided, so the item stays open in ``signoff/pending``.
+
+At four engines, a configuration that no release uses, ``workload`` and ``backlog`` fail with ``backlog does not
+drain``, before and after the change, since four engines barely outrun the ingress. Four and five engines keep their
+stimulus, so this stays as it was. Three engines pass all twelve runs (seeds 1 to 20), and the over-subscribed total
+keeps 98% there, since nine frames held for eight carriers can leave an engine without a carrier to serve. The bench
+does not judge at two engines that the ingress of a 200GbE link is never held back (the ``workload`` check of at most
+1% held back applies from four engines).

@@ -414,3 +414,93 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - :doc:`18_derivative_e2`
+   * - 19.0
+     - bench that reads the engine count: all twelve runs pass at two engines, the same logs at four and five engines
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.1
+     - bench after its review against the specification: request-order case, tighter total, seven planted faults; bench and coverage pass at two engines, mutants 25 of 30 (open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.2
+     - derivative with macro feeds by distance on run 18.2's placement, sign-off ``--only slack``: the setup that feeds by arrival cost
+     - +29.1 (by arrival +21.3)
+     - 0
+     - +7.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.3
+     - ingress hold at FF and SS on run 18.2's layout: 1,994 hold cells on the ingress inputs, a need of 26 ps on average
+     - n/a
+     - n/a
+     - +39.4 (ingress, FF)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.4
+     - derivative's hand-off views and their checks with bad cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.5
+     - derivative, whole sign-off run with the final bench's first version and the workload for power: everything passes but mutants (25 of 30) and the stale pending rows
+     - +21.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,003
+     - :doc:`19_release_2_0`
+   * - 19.6
+     - derivative, record run with the final bench (``--record``): SIGNOFF OPEN, 28 passed, only mutants open (25 of 30)
+     - +21.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,003
+     - :doc:`19_release_2_0`
+   * - 19.7
+     - ``make signoff`` from a fresh clone of abe6bf9: releases 1.1, 1.2 and 1.4 SIGNOFF PASS under ``--release``, release 1.3 too, the derivative SIGNOFF ERROR (``--record`` refused in a release run), 95 own steps passed, NOT SIGNED OFF in 212 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
+   * - 19.8
+     - derivative from a fresh clone of df74145, ``make e2-gds e2-views`` bit for bit and ``--release``: SIGNOFF FAIL on the pending mutant item alone, 29 passed
+     - +21.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,003
+     - :doc:`19_release_2_0`
+   * - 19.9
+     - CI on clean clones with an empty HOME: df74145 70 passed, 1 failed (step count) in 35 minutes; e92ce67 64 passed, 0 failed in 30.2 minutes, both beside sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_release_2_0`
