@@ -74,7 +74,7 @@ Ports
    * - ``car<i>_req``
      - in
      - clk
-     - One-cycle frame request
+     - Frame request: each cycle in which it is high is one request
    * - ``car<i>_profile[4:0]``
      - in
      - clk
@@ -82,7 +82,7 @@ Ports
    * - ``car<i>_credit``
      - in
      - clk
-     - One pulse returns one beat of modem buffer space
+     - Each cycle in which it is high returns one beat of modem buffer space
    * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``
      - in
      - pclk
@@ -131,8 +131,8 @@ While the core domain is in reset, no port accepts a transfer. ``s_axis_tready``
 and ``car<i>_ready`` rise within 8 ``clk`` cycles after ``rst_n`` rises.
 
 A core reset alone drops every packet in the block. The system resets the traffic manager's stream output together with
-``rst_n``, so the traffic manager abandons an open packet and starts again with the first beat of a packet. A stream that
-continues in mid-packet after a core reset is outside this specification (the block would take the rest as a new
+``rst_n``, so the traffic manager abandons an open packet and starts again with the first beat of a packet. A stream
+that continues in mid-packet after a core reset is outside this specification (the block would take the rest as a new
 packet). When ``car<i>_ready`` rises, the modem drops any partial frame and returns credit for its whole free space.
 
 After a core reset, the first frame on each carrier starts with a restart mark (see Fragments), so that the far end can
@@ -140,16 +140,17 @@ tell new sequence numbers from old ones. The mark carries no count of resets, so
 the first frame of every carrier since the previous reset has reached the far end. Otherwise the far end must be reset
 with the block.
 
-An APB reset alone ends an APB access in progress without a response. Core traffic and the core's registers are not
-affected.
+An APB reset alone ends an APB access in progress without a response. A write that it ends may or may not have been
+stored, depending on whether it had already crossed to the core. Core traffic is not affected.
 
 Ingress stream
 --------------
 
 Packets are 1 to 9,216 bytes. A beat is taken in each cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are high.
-``s_axis_tready`` falls while the buffer or the descriptor queue has too little room for further beats, and the block
-never drops a beat that it has taken. Each packet starts on a 16-byte line of the buffer, so a packet of ``n`` bytes uses
-``ceil(n / 16)`` lines. The buffer holds 1,024 lines and the descriptor queue 64 packets.
+``s_axis_tready`` is high while at least 12 lines of the buffer and 4 entries of the descriptor queue are free. Up to
+three more beats can be taken while it falls, and the block never drops a beat that it has taken. Each packet starts on
+a 16-byte line of the buffer, so a packet of ``n`` bytes uses ``ceil(n / 16)`` lines. The buffer holds 1,024 lines and
+the descriptor queue 64 packets.
 
 Fragments
 ---------
@@ -185,6 +186,10 @@ and at most the room left in the frame less four. A packet that is still arrivin
 therefore leaves in several fragments, possibly in frames of different carriers. A packet of ``n`` bytes needs at least
 ``ceil(n / 512)`` fragments.
 
+The far end can order fragments by sequence number only while the fragments in flight on all carriers lie within 8,192
+numbers of one another. The system keeps them so by sizing each modem's buffer against its air rate, since each modem
+may hold two frames of up to 2,048 beats and the carriers' air rates differ.
+
 Frames
 ------
 
@@ -200,13 +205,13 @@ sends idle fill at 16 bytes a cycle. A frame may therefore hold only idle fill.
 Requests and credits
 --------------------
 
-A request (``car<i>_req`` high for one cycle, profile on ``car<i>_profile``) asks for one frame. Each carrier holds at
+A request (``car<i>_req`` high in a cycle, profile on ``car<i>_profile``) asks for one frame. Each carrier holds at
 most one pending request. A request that arrives while one is pending is dropped and counted in ``CAR_DROPPED``. A
 frame is in flight from its assignment until its last beat has left the port, and a carrier has at most one frame in
 flight, so a request made during a frame waits for that frame's end.
 
-The block serves pending requests oldest first. Requests that arrive in one cycle count as older in carrier order (carrier
-0 first). A pending request is served when:
+The block serves pending requests oldest first. Requests that arrive in one cycle count as older in carrier order
+(carrier 0 first). A pending request is served when:
 
 * the ACM entry at ``{carrier, profile}`` is valid and holds 64 to 2,048 beats,
 * the carrier's credit count is at least the frame's beats, and
@@ -216,21 +221,24 @@ The block serves pending requests oldest first. Requests that arrive in one cycl
 A request whose entry is invalid or out of range stays pending, and is counted once in ``CAR_INVALID``. It does not hold
 up requests of other carriers, and it is served once software writes a good entry. A request whose credit is short also
 stays pending until enough credit has come back, and it does not hold up other carriers either: only requests that can
-be served compete, oldest first. The protocol model shows that the link can deadlock otherwise.
+be served compete, oldest first. The protocol model shows that the link can deadlock otherwise. A waiting request's
+entry is read again at each try while the request waits for credit or an engine, and not while the carrier's frame is
+in flight, so the frame gets the size of the last read, and ``CAR_INVALID`` counts the request once if any read found
+the entry invalid or out of range.
 
 When a frame is assigned, its beats are taken from the carrier's credit count at once, so the frame is never stopped by
-credit. Each ``car<i>_credit`` pulse adds one beat. The count is 16 bits wide and saturates at 65,535. A credit pulse and
-an assignment in the same cycle both apply. The modem's credit pool must hold at least two frames of its largest
-profile. Requests and credits while ``car<i>_ready`` is low are ignored.
+credit. Each cycle with ``car<i>_credit`` high adds one beat. The count is 16 bits wide and saturates at 65,535, so a
+credit that arrives while the count is 65,535 is lost. The modem's credit pool must hold at least two frames of its
+largest profile. Requests and credits while ``car<i>_ready`` is low are ignored.
 
 Latency and throughput
 ----------------------
 
 Each engine packs 16 bytes a cycle. The block has five engines, so it carries the full ingress rate with one to spare.
 
-When the buffer is empty and an engine is sending idle fill on a carrier whose credit covers the frame, the beat that
-holds a packet's first byte leaves that carrier's port at most 14 cycles after the edge that takes the packet's first
-beat.
+When every byte of earlier packets has left the ports and an engine is sending idle fill on a carrier whose credit
+covers the frame, the beat that holds a packet's first byte leaves the port of a carrier whose engine sends idle fill at
+most 14 cycles after the edge that takes the packet's first beat.
 
 APB
 ---
@@ -239,10 +247,12 @@ The APB completer follows AMBA APB with wait states. Every access that reaches t
 (``pready`` low), because it crosses into the core domain and back. ``prdata`` is valid in the cycle where ``pready`` is
 high on a read. ``pslverr`` is high in that cycle when the access failed.
 
-An access ends with ``pslverr`` when its address is not in the map below, when it writes a read-only register (from
-release 1.2), or when the core domain is in reset at any time during the access. A write that ends with ``pslverr``
-changes nothing, except that one which meets a core reset may have stored an ACM size, whose valid flag the reset clears
-in any case. Reads have no side effects.
+An access ends with ``pslverr`` when its address is not in the map below (an address with ``paddr[1:0]`` not zero is
+not in it), when it writes a read-only register (from release 1.2), or when the core domain is in reset before the core
+has completed the access. An access that the core completed before its reset ends normally, with the data of that time,
+and the reset then acts on what such a write stored, so an ACM entry written that way is left invalid. Any other write
+that ends with ``pslverr`` changes nothing, except that one which meets a core reset may have stored an ACM size, which
+is left invalid as well. Reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +343,7 @@ When requests meet
      - Outcome
    * - Two or more carriers request in one cycle
      - Served oldest first, carrier order within a cycle, as far as credit, entries and engines allow
-   * - A request while one is pending
+   * - A request while one is pending, including the cycle in which the pending request is assigned
      - Dropped and counted in ``CAR_DROPPED``; the pending request is unchanged
    * - A request while the carrier's frame is in flight
      - Pending until the frame's last beat has left the port
@@ -341,7 +351,8 @@ When requests meet
      - The write waits for a cycle without a lookup. A lookup uses the entry as it stood when the table was read, so
        a request that meets the write gets the old or the new size (order free), never a mix of both
    * - A credit pulse and a frame assignment in one cycle on one carrier
-     - Both apply: the count gains one beat and loses the frame's beats
+     - Both apply: the count gains one beat and loses the frame's beats, except that a pulse while the count is 65,535
+       is lost
    * - Several engines ask for a fragment in one cycle
      - One fragment is cut each cycle. The order among engines is free; sequence numbers follow the order of cutting
    * - A fragment whose packet is still arriving

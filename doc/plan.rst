@@ -23,7 +23,7 @@ a queue of 64.
 The buffer has eight line banks. Each bank is two ``fakeregfile_128x64`` macros side by side (bytes 0 to 7 and 8 to 15
 of the line), which gives 1,024 lines. Line ``n`` lies in bank ``n mod 8`` at row ``n / 8``.
 
-A modem asks for a frame with a one-cycle request that carries its current ACM profile. The capacity scheduler looks up
+A modem asks for a frame with a request that carries its current ACM profile. The capacity scheduler looks up
 the frame size for that carrier and profile in the ACM table, one ``fakeram7_256x32`` written over APB, and hands the
 frame to a free packing engine once the credit of the carrier covers it. Requests are served oldest first.
 
@@ -268,7 +268,8 @@ of a packet. Each modem drops any partial frame when ``car<i>_ready`` rises. The
 with the restart mark.
 
 An APB reset alone clears the APB completer and its half of the handshake. An access in progress ends without a
-response. Traffic goes on, and the core registers and the ACM table are untouched.
+response. Traffic goes on, and the core registers and the ACM table keep their contents, except that a write which the
+reset ends may or may not have been stored, depending on whether it had already crossed to the core.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -369,8 +370,9 @@ Latency
 ~~~~~~~
 
 From the edge that takes the first beat of a packet to the edge at which the carrier port shows the beat with its first
-byte, at most 14 cycles may pass when the buffer is empty and an engine sends idle fill on a carrier with credit. The
-units share it as follows (the cycle-by-cycle contract is in *Nardoo-MCB units*, section Latency budget):
+byte, at most 14 cycles may pass when every byte of earlier packets has left the ports and an engine sends idle fill on
+a carrier with credit. The units share it as follows (the cycle-by-cycle contract is in *Nardoo-MCB units*, section
+Latency budget):
 
 ===================================================================================  ======
 Step                                                                                 Cycles
@@ -404,8 +406,11 @@ prefetch buffer holds eight, and the two spare lines cover about two cycles of l
 
 The fragment loop is similar. From the request of an engine to the first byte of the fragment in the packer takes about
 seven cycles, and a 65-byte fragment lasts 4.3 beats. Each engine therefore holds up to two granted fragments ahead of
-the one it sends (8.6 beats), and accepts its next frame once the last fragment of its current frame is granted. It
-loses no cycle between fragments or between frames of 64 beats and more.
+the one it sends (8.6 beats), and accepts its next frame once the last fragment of its current frame is granted. With
+two engines it loses no cycle between fragments or between frames of 64 beats and more. With five, while every engine
+has a frame and the buffer holds more than 4 KiB, about 0.5% of the frame cycles carry no beat, half of them just before
+a beat that starts a header and half inside a fragment. The engine rate is then about 15.91 to 15.93 bytes a cycle
+(15.915 in the workload run of run 17.7), above the goal of 15.8.
 
 Allocator rate
 ~~~~~~~~~~~~~~

@@ -25,8 +25,8 @@ Latency budget
 --------------
 
 The specification allows 14 cycles from the edge that takes a packet's first beat to the edge at which the carrier port
-shows the beat with its first byte. The units share it as below, for a packet that arrives at an empty buffer while an
-engine sends idle fill on a carrier with credit.
+shows the beat with its first byte. The units share it as below, for a packet that arrives when every byte of earlier
+packets has left the ports, while an engine sends idle fill on a carrier with credit.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +182,9 @@ Output crossbar and credits
 to a carrier at a time, because a carrier has one frame in flight. ``car_valid`` is low outside frames. ``frame_end[c]``
 is high in the cycle where the port shows ``car_valid`` with ``car_eof``.
 
-``car_credit`` is registered at the pins. ``credit[c]`` is a registered count: it gains one beat for each credit pulse,
-saturating at 65,535, and loses ``credit_take_beats`` when ``credit_take[c]`` is high; both may happen in one cycle.
+``car_credit`` is registered at the pins. ``credit[c]`` is a registered count: it gains one beat in each cycle in which
+the registered ``car_credit[c]`` is high, saturating at 65,535, and loses ``credit_take_beats`` when ``credit_take[c]``
+is high; both may happen in one cycle.
 ``car_ready`` is registered, low while ``core_rst`` is high and for the first cycle after. Counts are cleared by
 ``core_rst`` and credit pulses are ignored while ``car_ready`` is low.
 
