@@ -1006,6 +1006,18 @@ proc refeed_write_clocks {target} {
     [$write_buffer findITerm A] disconnect
     [$write_buffer findITerm A] connect [[$read_trunk findITerm Y] getNet]
     $write_buffer setDoNotTouch $held
+    # A spare clock buffer may hang beside the write buffer on its net, which goes with the trunk: it moves along,
+    # or its input is left open.
+    foreach iterm [$write_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect [[$read_trunk findITerm Y] getNet]
+        $load setDoNotTouch $held
+      }
+    }
     $trunk setDoNotTouch 0
     foreach iterm [$trunk getITerms] {
       $iterm disconnect
