@@ -28,6 +28,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include scripts/scripts.mk
 -include eco/eco.mk
+-include r15/r15.mk
 -include r13/r13.mk
 -include r14/r14.mk
 -include e2/e2.mk

@@ -1,9 +1,10 @@
 # Two-engine derivative nardoo_mcb_e2
 #
-# Release 1.2's function at ENGINES=2 for a lower-rate product, on its own outline. The sources are the patched copy
-# of release 1.2 (make eco-sources) with the top's engine count set to two by e2/engines.patch, so that the sign-off
-# command's bench, which overrides no parameter, builds two engines, and no file under rtl/ changes. Synthesis takes
-# release 1.3's clock gating at the base clock, and the layout release 1.4's methods on the derivative's own floorplan.
+# Release 2.1: release 1.5's function at ENGINES=2 for a lower-rate product, on its own outline. The sources are the
+# patched copy of release 1.5 (make r15-sources) with the top's engine count set to two by e2/engines.patch, so that the
+# sign-off command's bench, which overrides no parameter, builds two engines, and no file under rtl/ changes. Synthesis
+# takes release 1.3's clock gating at the base clock, and the layout the 1.5 GHz grade's methods on the derivative's own
+# floorplan. Release 2.0 was the same layout of release 1.2's function, at a383900.
 
 E2_DIR ?= build/e2
 E2_SRC := $(E2_DIR)/src
@@ -17,13 +18,13 @@ E2_VIEWS_DIR := $(E2_DIR)/views
 
 .PHONY: e2-sources e2-synth
 
-# release 1.2's stamp is read here, so it is made first
-$(E2_DIR)/sources.sha256: $(ECO_DIR)/sources.sha256 FORCE
-	$(call stamp,$@,$(E2_PATCH) $(ECO_DIR)/sources.sha256 design.json eco/design_json.py,)
+# release 1.5's stamp is read here, so it is made first
+$(E2_DIR)/sources.sha256: $(R15_DIR)/sources.sha256 FORCE
+	$(call stamp,$@,$(E2_PATCH) $(R15_DIR)/sources.sha256 design.json eco/design_json.py,)
 
-$(E2_SRC)/patched.stamp: $(E2_DIR)/sources.sha256 $(ECO_SRC)/patched.stamp
+$(E2_SRC)/patched.stamp: $(E2_DIR)/sources.sha256 $(R15_SRC)/patched.stamp
 	rm -rf $(E2_SRC) && mkdir -p $(E2_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(E2_SRC)/
+	cp -r $(R15_SRC)/rtl $(R15_SRC)/tb $(R15_SRC)/tests $(E2_SRC)/
 	patch -d $(E2_SRC) -p1 --no-backup-if-mismatch -s < $(E2_PATCH)
 	python3 eco/design_json.py design.json $(E2_SRC) $(E2_DESIGN)
 	@touch $@

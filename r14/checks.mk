@@ -56,7 +56,7 @@ r14-lef: r14-views
 r14-scan-sim: r14-layout
 	$(MAKE) $(r14_check_vars) scan-sim
 
-r14-xprop: $(ECO_SRC)/patched.stamp
+r14-xprop: $(R15_SRC)/patched.stamp
 	$(MAKE) $(r14_check_vars) xprop
 
 r14-xprop-netlist: r14-layout
@@ -146,7 +146,7 @@ R14_POWER_MACRO_MW = $(shell python3 -c 'import tomllib; power = tomllib.load(op
 
 r14-power: r14-layout
 	@test -n "$(R14_POWER_PERIOD)" || { echo "r14-power: no core_period in $(R14_SDC_FUNC)"; exit 1; }
-	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(R14_LAYOUT_DIR) POWER_RTL_DESIGN=$(ECO_DESIGN) \
+	$(MAKE) --no-print-directory power-breakdown POWER_LAYOUT=$(R14_LAYOUT_DIR) POWER_RTL_DESIGN=$(R15_DESIGN) \
 	  POWER_OUT=$(R14_POWER_DIR) SDC_FUNC=$(R14_SDC_FUNC) POWER_PERIOD=$(R14_POWER_PERIOD) \
 	  POWER_MACRO_MW='$(R14_POWER_MACRO_MW)'
 

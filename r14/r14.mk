@@ -1,7 +1,7 @@
-# Release 1.4: the 1.5 GHz speed grade of release 1.3
+# Release 1.5: the 1.5 GHz speed grade, with the scheduler's order mended
 #
-# The function is release 1.2's, the patched copy that make eco-sources writes, laid out anew in build/r14 from the
-# grade's constraints (core_clk at 666.7 ps). Outline, pins, grid and spares follow the same scripts as release 1.3,
+# The function is release 1.5's, the patched copy that make r15-sources writes, laid out anew in build/r14 from the
+# grade's constraints (core_clk at 666.7 ps). Release 1.4 was the same layout of release 1.2's function, at a383900. Outline, pins, grid and spares follow the same scripts as release 1.3,
 # with every pin placed where release 1.1's floorplan has it, so the abstract stays release 1.1's.
 
 R14_DIR ?= build/r14
@@ -37,7 +37,7 @@ R14_MACRO_TRUNK_REACH := 30
 R14_PORT_REFERENCE := core_clk
 R14_PIN_DEF := $(LAYOUT_DIR)/1_floorplan.def
 
-r14_vars = --no-print-directory SYNTH_DIR=$(R14_SYNTH_DIR) RTL='$(ECO_RTL)' SDC_FUNC=$(R14_SDC_FUNC) \
+r14_vars = --no-print-directory SYNTH_DIR=$(R14_SYNTH_DIR) RTL='$(R15_RTL)' SDC_FUNC=$(R14_SDC_FUNC) \
 	SYNTH_CLOCK_GATE=$(R14_CLOCK_GATE) SYNTH_POWER_WEIGHT=$(R14_POWER_WEIGHT) \
 	LAYOUT_DIR=$(R14_LAYOUT_DIR) LAYOUT_NETLIST=$(R14_SYNTH_DIR)/$(TOP).v VIEWS_DIR=$(R14_VIEWS_DIR) \
 	LAYOUT_SDC=$(R14_SDC_FUNC) LAYOUT_SHIFT_SDC=$(R14_SDC_SHIFT) \
@@ -51,7 +51,7 @@ r14_vars = --no-print-directory SYNTH_DIR=$(R14_SYNTH_DIR) RTL='$(ECO_RTL)' SDC_
 
 .PHONY: r14-synth r14-place r14-cts r14-route r14-layout r14-gds r14-picture
 
-r14-synth: $(ECO_SRC)/patched.stamp
+r14-synth: $(R15_SRC)/patched.stamp
 	$(MAKE) $(r14_vars) synth
 
 r14-place: r14-synth $(LAYOUT_DIR)/1_floorplan.stamp

@@ -75,12 +75,13 @@ flow_done() {
 # technology set-up and the project's own checks on known inputs
 step tech make tech
 
-# Release 1.4's flow, from synthesis through detailed routing and the stages after it, runs in the background beside
-# the other steps, at the thread count of make signoff and on cores of its own. It takes release 1.2's patched sources
-# and release 1.1's pins, so both come first, with the derivative's sources, which the function steps read too. The
-# two-engine derivative's shorter flow follows it on the same cores.
+# Release 1.5's flow (the 1.5 GHz grade), from synthesis through detailed routing and the stages after it, runs in the
+# background beside the other steps, at the thread count of make signoff and on cores of its own. It takes release
+# 1.5's sources, a patched copy of release 1.2's, and release 1.1's pins, so both come first, with the derivative's
+# sources, which the function steps read too. The two-engine derivative's shorter flow follows it on the same cores.
 # Release 1.3's flow is left to make signoff.
 step eco-sources make eco-sources
+step r15-sources make r15-sources
 step e2-sources make e2-sources
 step floorplan make floorplan LAYOUT_CPUS=${BASE_CPUS:-0-6}
 rm -f build/ci/r14-flow.status build/ci/e2-flow.status
@@ -118,6 +119,10 @@ function_steps() {
   step eco-signoff-function eco_signoff_step build/signoff/ci_eco_function --only lock,design,bench
 
   step r13-signoff-function r13_signoff_step build/signoff/ci_r13_function --only lock,design,bench
+
+  # release 1.5's sources: their unit tests, and the request-order scene's bad cases
+  step r15-unit make r15-unit
+  step r15-order-bad make -j 3 r15-order-release-1-2 r15-order-no-credit-clear r15-order-no-write-clear
   step r14-signoff-function r14_signoff_step build/signoff/ci_r14_function --only lock,design,bench
   step e2-signoff-function e2_signoff_step build/signoff/ci_e2_function --only lock,design,bench,coverage,mutants
 
@@ -193,8 +198,8 @@ if [ "$((lane_passed + lane_failed))" -ne "$lane_steps" ]; then
   echo "FAIL function-steps: $((lane_passed + lane_failed)) of $lane_steps steps reported"
 fi
 
-# release 1.4: its flow's result, the gate on its routed design, and its last netlist proved equal to the patched RTL,
-# clock gates included, with the bad case proved different
+# release 1.5: its flow's result, the gate on its routed design, and its last netlist proved equal to its RTL, clock
+# gates included, with the bad case proved different
 step r14-flow flow_done r14
 step r14-route-gate make r14-route-gate
 step r14-equivalence make r14-equiv

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Sign-off of release 1.1, of release 1.2 (its metal-only change), of release 1.3 (release 1.2's function in a new
-# layout), of release 1.4 (the 1.5 GHz grade of release 1.3) and of the two-engine derivative. The layouts are built
+# layout), of release 1.5 (the 1.5 GHz grade, with the scheduler's order mended) and of release 2.1 (the two-engine
+# derivative with the same mend). The layouts are built
 # side by side, each on cores of its own, and the sign-off command's whole run on each configuration starts as soon as
 # its layout is built, one run at a time (two with SIGNOFF_SLOTS=2), while the project's own checks run beside them.
 # Signed off only when all five configurations give SIGNOFF PASS and every own check passes; SIGNOFF OPEN is not
@@ -150,6 +151,10 @@ r13_checks() {
 }
 
 r14_checks() {
+  step r15-unit-tests run_make r15-unit
+  step r15-order-release-1-2 run_make r15-order-release-1-2
+  step r15-order-no-credit-clear run_make r15-order-no-credit-clear
+  step r15-order-no-write-clear run_make r15-order-no-write-clear
   step r14-floorplan run_make r14-floorplan
   step r14-spare-clocks run_make r14-spare-clocks
   step r14-scan-shift run_make r14-scan-sim
@@ -213,9 +218,9 @@ cross_checks() {
   step r14-leakage-bad run_make r14-leakage-bad
 }
 
-# Shared inputs, once and first: the technology set-up, release 1.2's patched sources, and release 1.1's synthesis
-# and floorplan, whose pins releases 1.3 and 1.4 keep. Without them each build below would make them at once.
-if ! step shared-inputs run_make tech eco-sources floorplan; then
+# Shared inputs, once and first: the technology set-up, the patched sources of releases 1.2 and 1.5, and release 1.1's
+# synthesis and floorplan, whose pins releases 1.3 and 1.5 keep. Without them each build below would make them at once.
+if ! step shared-inputs run_make tech eco-sources r15-sources floorplan; then
   echo "NOT SIGNED OFF: the shared inputs did not build"
   exit 1
 fi
@@ -269,7 +274,7 @@ e2_lane=$!
 
 finished "$base_lane" "release 1.1 and 1.2 checks"
 finished "$r13_lane" "release 1.3 checks"
-finished "$r14_lane" "release 1.4 checks"
+finished "$r14_lane" "release 1.5 checks"
 finished "$e2_lane" "derivative checks"
 in_lane "$base_cpus,$r13_cpus,$r14_cpus" cross_checks
 finished $! "checks across releases"

@@ -1,13 +1,14 @@
-# Nardoo-MCB release 1.4: the 1.5 GHz speed grade of release 1.3, release 1.2's function laid out anew at 666.7 ps
+# Nardoo-MCB release 1.5: the 1.5 GHz speed grade, release 1.5's function (release 1.2's with the scheduler's order
+# mended) laid out at 666.7 ps
 include = "signoff/nardoo_mcb_1g5.limits.toml"
-design = "build/eco1/design.json"
+design = "build/r15/design.json"
 patience = 3
 
-# Release 1.4's layout; the grade's timing of another release's layout is read with -D build=build/r13, for example
+# Release 1.5's layout; the grade's timing of another release's layout is read with -D build=build/r13, for example
 [vars]
 build = "build/r14"
 
-# release 1.2's patched RTL, synthesized with clock gating for the grade's clock
+# release 1.5's patched RTL, synthesized with clock gating for the grade's clock
 [files]
 synth = "$build/synth/nardoo_mcb.v"
 def = "$build/layout/6_final.def"

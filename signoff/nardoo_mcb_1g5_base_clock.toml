@@ -1,13 +1,13 @@
-# Nardoo-MCB release 1.4's layout judged at release 1.1's clock (1.40625 GHz), for the integration notes. It is no
+# Nardoo-MCB release 1.5's layout judged at release 1.1's clock (1.40625 GHz), for the integration notes. It is no
 # release configuration, and is run only with --only slack,power (make r14-base-clock).
 include = "signoff/nardoo_mcb.limits.toml"
-design = "build/eco1/design.json"
+design = "build/r15/design.json"
 patience = 3
 
 [vars]
 build = "build/r14"
 
-# release 1.4's files, timed with the base functional constraints
+# release 1.5's files, timed with the base functional constraints
 [files]
 synth = "$build/synth/nardoo_mcb.v"
 def = "$build/layout/6_final.def"

@@ -1,0 +1,1 @@
+s/^\(  assign stale = \)(short & covered) | \({CARRIERS{acm_written}};\)$/\1\2/
