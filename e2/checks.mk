@@ -208,6 +208,9 @@ e2-feed-setup: e2-setup-clocks
 E2_VIEW_CHECKS := e2-check-handoff-sdc e2-check-handoff-sdc-bad e2-model-compare e2-model-compare-bad \
 	e2-check-abstract-bad e2-check-abstract-route e2-check-abstract-route-bad
 
+# named here, since the list above is still empty where e2-checks is first named
+e2-checks: $(E2_VIEW_CHECKS)
+
 .PHONY: e2-views
 e2-views: e2-gds
 	$(MAKE) $(e2_check_vars) views

@@ -36,19 +36,19 @@ nardoo_mcb_1g5,bench_first_byte_latency_cycles,11
 nardoo_mcb_1g5,bench_frame_start_idle_beats,0
 nardoo_mcb_1g5,bench_ingress_bytes_per_cycle,61.506
 nardoo_mcb_1g5,bench_small_frames_bytes_per_cycle,13.6
-nardoo_mcb_1g5,cell_area_um2,15728.5
+nardoo_mcb_1g5,cell_area_um2,15912.1
 nardoo_mcb_1g5,core_area_um2,34463.3
 nardoo_mcb_1g5,die_area_um2,36102.3
 nardoo_mcb_1g5,excepted_endpoints,340
 nardoo_mcb_1g5,exceptions,14
-nardoo_mcb_1g5,hold_slack_ns,0.009712
+nardoo_mcb_1g5,hold_slack_ns,0.009704
 nardoo_mcb_1g5,max_delays_ns,10.6667
 nardoo_mcb_1g5,period_ns,0.666666
-nardoo_mcb_1g5,power_mw,73.501
-nardoo_mcb_1g5,setup_slack_ns,0.016964
-nardoo_mcb_1g5,synth_cells,80818
-nardoo_mcb_1g5,timed_endpoints,86982
-nardoo_mcb_1g5,wire_length_um,981374
+nardoo_mcb_1g5,power_mw,73.768
+nardoo_mcb_1g5,setup_slack_ns,0.017376
+nardoo_mcb_1g5,synth_cells,81150
+nardoo_mcb_1g5,timed_endpoints,87450
+nardoo_mcb_1g5,wire_length_um,946859
 nardoo_mcb_e2,bench_backlog_1500_all_engines_bytes_per_cycle,15.999
 nardoo_mcb_e2,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
 nardoo_mcb_e2,bench_backlog_65_all_engines_bytes_per_cycle,16
@@ -61,19 +61,19 @@ nardoo_mcb_e2,bench_first_byte_latency_cycles,11
 nardoo_mcb_e2,bench_frame_start_idle_beats,0
 nardoo_mcb_e2,bench_ingress_bytes_per_cycle,31.648
 nardoo_mcb_e2,bench_small_frames_bytes_per_cycle,15.938
-nardoo_mcb_e2,cell_area_um2,9002.95
+nardoo_mcb_e2,cell_area_um2,9059.81
 nardoo_mcb_e2,core_area_um2,23152.3
 nardoo_mcb_e2,die_area_um2,24499.3
 nardoo_mcb_e2,excepted_endpoints,340
 nardoo_mcb_e2,exceptions,14
-nardoo_mcb_e2,hold_slack_ns,0.009196
+nardoo_mcb_e2,hold_slack_ns,0.009584
 nardoo_mcb_e2,max_delays_ns,10.7111
 nardoo_mcb_e2,period_ns,0.711112
-nardoo_mcb_e2,power_mw,45.5885
-nardoo_mcb_e2,setup_slack_ns,0.021258
-nardoo_mcb_e2,synth_cells,43591
-nardoo_mcb_e2,timed_endpoints,56934
-nardoo_mcb_e2,wire_length_um,577480
+nardoo_mcb_e2,power_mw,45.3948
+nardoo_mcb_e2,setup_slack_ns,0.032036
+nardoo_mcb_e2,synth_cells,43924
+nardoo_mcb_e2,timed_endpoints,57372
+nardoo_mcb_e2,wire_length_um,574578
 nardoo_mcb_eco1,bench_backlog_1500_all_engines_bytes_per_cycle,13.14
 nardoo_mcb_eco1,bench_backlog_1500_one_engine_bytes_per_cycle,15.622
 nardoo_mcb_eco1,bench_backlog_65_all_engines_bytes_per_cycle,7.3

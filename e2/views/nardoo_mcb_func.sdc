@@ -31,55 +31,55 @@ set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, once the tree is built.
 # core_clk: at_mean_arrival gives these pins at SS, TT and FF, each timed alone:
-#   SS u_buffer.g_bank[2].data[35]$_DFF_P_/CLK
-#   TT u_out_xbar.g_port[0].port_data[117]$_DFF_P_/CLK
-#   FF u_read_xbar.g_port[3].data[7]$_DFF_P_/CLK
+#   SS u_regs.access_wdata[31]$_DFFE_PP_/CLK
+#   TT u_frag_alloc.frag[42]$_DFF_P_/CLK
+#   FF u_desc_queue.entry_start[37][8]$_DFFE_PP_/CLK
 # The reference of core_clk must be a register at its ports, and its budgets are moved by
-# their arrival less its own, +0.88 ps early and +0.33 ps late. This file names
-# u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK, 1.44 ps off theirs unmoved, whose clock arrives within 0.56 ps of theirs,
+# their arrival less its own, +0.32 ps early and +4.52 ps late. This file names
+# u_scheduler.profile_in[1][2]$_DFF_P_/CLK, 5.33 ps off theirs unmoved, whose clock arrives within 0.81 ps of theirs,
 # early and late, once moved. Clock arrival there, early/late, and the mean of the registers (ps):
-#   SS 237.6/281.4, mean 260.1
-#   TT 177.6/209.2, mean 194.0
-#   FF 144.5/169.1, mean 157.1
+#   SS 227.6/263.3, mean 247.3
+#   TT 168.8/194.6, mean 183.8
+#   FF 135.4/155.5, mean 148.5
 # apb_clk: at_mean_arrival gives these pins at SS, TT and FF, each timed alone:
-#   SS u_apb.prdata[11]$_DFFE_PP_/CLK
-#   TT u_apb.prdata[1]$_DFFE_PP_/CLK
-#   FF u_apb.cfg_wdata[8]$_DFFE_PP_/CLK
-# and this file names u_apb.prdata[2]$_DFFE_PP_/CLK, whose clock arrives within 0.61 ps of theirs,
+#   SS u_apb.prdata[26]$_DFFE_PP_/CLK
+#   TT u_apb.prdata[6]$_DFFE_PP_/CLK
+#   FF u_apb.prdata[4]$_DFFE_PP_/CLK
+# and this file names u_apb.prdata[6]$_DFFE_PP_/CLK, whose clock arrives within 0.60 ps of theirs,
 # early and late. Clock arrival there, early/late, and the mean of the registers (ps):
-#   SS 86.8/102.8, mean 95.3
-#   TT 65.1/76.6, mean 70.7
-#   FF 52.9/61.9, mean 57.0
+#   SS 87.0/103.5, mean 95.8
+#   TT 65.3/77.2, mean 71.3
+#   FF 53.2/62.5, mean 57.4
 
 # core_clk: ingress stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 320.3300 [get_ports {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min 0.8800 [get_ports {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 319.1200 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min -0.3300 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 324.5200 [get_ports {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min 0.3200 [get_ports {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 319.6800 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min -4.5200 [get_ports s_axis_tready]
 
 # core_clk: carrier ports
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 390.3300 [get_ports {car*_req car*_profile car*_credit}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min 0.8800 [get_ports {car*_req car*_profile car*_credit}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 355.1200 [get_ports {car*_data car*_valid car*_sof car*_eof car*_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min -0.3300 [get_ports {car*_data car*_valid car*_sof car*_eof car*_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 394.5200 [get_ports {car*_req car*_profile car*_credit}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min 0.3200 [get_ports {car*_req car*_profile car*_credit}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 355.6800 [get_ports {car*_data car*_valid car*_sof car*_eof car*_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min -4.5200 [get_ports {car*_data car*_valid car*_sof car*_eof car*_ready}]
 
 # core_clk: scan chains 0 to 14, a fifth of the period each way
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 142.5524 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min 0.8800 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -max 141.3424 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_out_xbar.g_port[1].port_data[40]$_DFF_P_/CLK}] -min -0.3300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 146.7424 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min 0.3200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -max 141.9024 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_scheduler.profile_in[1][2]$_DFF_P_/CLK}] -min -4.5200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # apb_clk: APB
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -max 4000 [get_ports {paddr psel penable pwrite pwdata}]
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {paddr psel penable pwrite pwdata}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -max 4000 [get_ports {prdata pready pslverr}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {prdata pready pslverr}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -max 4000 [get_ports {paddr psel penable pwrite pwdata}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {paddr psel penable pwrite pwdata}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -max 4000 [get_ports {prdata pready pslverr}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {prdata pready pslverr}]
 
 # apb_clk: scan chain 15, a fifth of the period each way
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -max 2000.0 [get_ports {scan_in[15]}]
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -max 2000.0 [get_ports {scan_out[15]}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -max 2000.0 [get_ports {scan_in[15]}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -max 2000.0 [get_ports {scan_out[15]}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.prdata[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # The resets are asynchronous and reach only the clear pins of their synchronizers. They are bounded
 # to one core cycle instead of timed, and the synchronizer takes care of removal.
