@@ -547,6 +547,75 @@ those paths at the top, or time them flat on the netlist and SPEF.
 group. On run 09's layout the model's setup slack there came out 10.24 ps below the block's, 8.27 ps beyond the
 limit.
 
+Releases 1.5 and 2.1
+--------------------
+
+Releases 1.5 and 2.1 replace releases 1.4 and 2.0. They have the same ports, registers, clocks, modes, port budgets,
+outlines, bands, feed points and pin rules, and differ from them at the ports only in the order in which requests are
+served and in ``ID``, which reads ``0x4E4D_0200`` (*Nardoo-MCB interface*, APB). Both are new layouts from
+synthesis on, so a top takes every view of the release again. Releases 1.4 and 2.0 are built at commit a383900.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Grade
+     - Views
+     - Built by
+   * - 1.5
+     - 1.5 GHz
+     - ``build/r14/views/``
+     - ``make r14-views``
+   * - 2.1 (two engines)
+     - 1.40625 GHz
+     - ``build/e2/views/``
+     - ``make e2-views``
+
+Release 1.5's LEF comes from release 1.1's pins and outline by the same scripts (byte for byte release 1.1's, run 20.5). Its hand-off SDC
+takes the port register ``u_scheduler.profile_in[7][0]$_DFF_P_/CLK`` as the ``core_clk`` reference, 9.95 ps off the
+per-corner registers unmoved, with the budgets moved by -8.43 ps early and -9.66 ps late, and
+``u_apb.prdata[15]$_DFFE_PP_/CLK`` for ``apb_clk``. ``make r14-check-handoff-sdc`` passed with a largest port
+difference of 0.40 ps (limits 1.30 ps worst and 1.80 ps at the ports), ``make r14-model-compare`` passed, and the
+abstract routed all 1,809 pins in the scratch top with no violation (run 20.4).
+
+Release 2.1's hand-off SDC takes the port register ``u_scheduler.profile_in[1][2]$_DFF_P_/CLK`` as the ``core_clk``
+reference, 5.33 ps off the per-corner registers unmoved, and ``u_apb.prdata[6]$_DFFE_PP_/CLK`` for ``apb_clk``. ``make
+e2-check-handoff-sdc`` passed with a largest port difference of 0.81 ps (limits 1.31 ps worst and 1.81 ps at the
+ports), ``make e2-model-compare`` passed, and the abstract routed all 1,809 pins in the scratch top with no violation.
+
+Timed and powered at 1.40625 GHz with the base limits (``make r14-base-clock``, run 20.4), release 1.5 gives +61.8 ps
+of setup at SS (TT +138.9, FF +176.1), hold +25.3 / +15.2 / +9.7 ps and 69.56 mW on the workload, against release
+1.4's +61.4 ps and 69.31 mW, so it serves both clocks as release 1.4 did.
+
+Power at the workload, the sign-off command's figure and our own breakdown of the final layouts (``make r14-power``
+at 0.666666 ns, ``make e2-power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 at 1.5 GHz (runs 20.2, 20.4)
+     - Release 2.1 (runs 20.1, 20.4)
+   * - Workload at TT, sign-off
+     - 73.77 mW
+     - 45.39 mW
+   * - Workload at TT, our breakdown
+     - 75.53 mW
+     - 46.27 mW
+   * - Idle fill at TT, our breakdown
+     - 34.63 mW
+     - 30.84 mW
+   * - Leakage of the standard cells at SS, our breakdown
+     - 1.020 mW
+     - 0.466 mW
+   * - Static IR drop, sign-off
+     - VDD 1.51% (10.6 mV), VSS 1.89% (13.3 mV)
+     - VDD 1.15% (8.06 mV), VSS 1.13% (7.88 mV)
+
+The sections on release 1.4 and on the two-engine derivative below give release 1.4's and release 2.0's figures. Their
+findings hold for the new layouts in kind, but the counts are those of the old layouts: the ingress hold cells of the
+derivative, for example, were counted on release 2.0 and not again.
+
 Release 1.2
 -----------
 

@@ -265,8 +265,8 @@ is left invalid as well. Reads have no side effects.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x4E4D_0101``
-     - Block identifier, bits 7:0 the metal revision (``0x4E4D_0100`` up to release 1.1)
+     - ``0x4E4D_0200``
+     - Block identifier, bits 15:8 the design revision and bits 7:0 the metal revision (each release's value below)
    * - ``0x004``
      - ``CONFIG``
      - RO
@@ -312,8 +312,10 @@ An ``ACM`` entry reads as the valid flag in bit 31, zeros in bits 30:16 and the 
 15:0 of ``pwdata`` and sets the valid flag. A core reset clears every valid flag and keeps the sizes. Counters are
 cleared by the core reset only. The ``CONFIG`` value shows five engines; it follows the top's ``ENGINES``.
 
-A write to a read-only register never changes it, but its response and the ``ID`` value depend on the release.
-Release 1.2 is a metal-only change of release 1.1.
+A write to a read-only register never changes it, but its response, the ``ID`` value and the order in which requests
+are served depend on the release. Release 1.2 is a metal-only change of release 1.1. Releases 1.3 and 1.4 (the 1.5 GHz
+grade) and release 2.0 (two engines) are new layouts of release 1.2's RTL, and releases 1.5 (the 1.5 GHz grade) and 2.1
+(two engines) new layouts of the RTL with the scheduler's order mended.
 
 .. list-table::
    :header-rows: 1
@@ -321,17 +323,30 @@ Release 1.2 is a metal-only change of release 1.1.
    * - Release
      - Write to a read-only register
      - ``ID``
+     - Request order
    * - 1.1 and earlier
      - Ignored, ends with OKAY
      - ``0x4E4D_0100``
-   * - 1.2 on
+     - A waiting request can miss its turn (below)
+   * - 1.2, 1.3, 1.4 and 2.0
      - Ignored, ends with ``pslverr``
      - ``0x4E4D_0101``
+     - A waiting request can miss its turn (below)
+   * - 1.5 and 2.1
+     - Ignored, ends with ``pslverr``
+     - ``0x4E4D_0200``
+     - Oldest request that can be served first, as in Requests and credits
 
-From release 1.2 every write outside the ACM table therefore ends with ``pslverr``. The low byte of ``ID`` is the metal
-revision, so software can tell the two releases apart by reading it. Release 1.3 is a new layout of release 1.2's RTL
-with the same function and registers, so it behaves as release 1.2 at every port and ``ID`` reads ``0x4E4D_0101``;
-software cannot tell releases 1.2 and 1.3 apart, and has no need to.
+From release 1.2 every write outside the ACM table therefore ends with ``pslverr``. Software tells the releases apart
+into these three groups by ``ID``, and by engine count with ``CONFIG``. Releases of one group with the same engine count
+differ only in timing and power.
+
+Up to releases 1.4 and 2.0 a request that failed a try on its credit or its entry stays marked as tried after its credit
+has come back or its entry has been written, until an assignment or until the other waiting requests have been tried.
+While every engine is busy that lasts until an engine frees, so the first engine to free can go to a younger request
+(for example, carrier 5 asks with no credit while every engine is idle, carriers 0 to 4 then take all five engines,
+carrier 5's credit comes back and carrier 6 asks, and carrier 6's frame starts first). The older request is served at
+the next free engine and is never starved.
 
 When requests meet
 ------------------

@@ -1,23 +1,106 @@
 Nardoo-MCB releases
 ===================
 
-Every release of Nardoo-MCB is the one flat block ``nardoo_mcb`` with five packing engines and 17 SRAM macros on
-ASAP7. Release 1.0 is the first release, release 1.1 added spare cells and a routable abstract, release 1.2 is a
-metal-only change of release 1.1, release 1.3 a new layout of release 1.2's function that draws less power, and
-release 1.4 the 1.5 GHz speed grade of release 1.3. Releases 1.2 to 1.4 keep release 1.1's outline and pins.
-``make signoff`` rebuilds releases 1.1 to 1.4 from a clean checkout and judges each with its own configuration of the
-sign-off command, and release 1.0 stays buildable from its own commit. The runs named here are listed in *Runs*,
-each with its record.
+Every release of Nardoo-MCB is the one flat block ``nardoo_mcb`` on ASAP7 with 17 SRAM macros, with five packing
+engines or, in releases 2.0 and 2.1, two. Release 1.0 is the first release, release 1.1 added spare cells and a
+routable abstract, release 1.2 is a metal-only change of release 1.1, release 1.3 a new layout of release 1.2's
+function that draws less power, and release 1.4 the 1.5 GHz speed grade of release 1.3. Release 2.0 is a two-engine
+derivative of release 1.2's function on an outline of its own. Releases 1.5 and 2.1 are new layouts of release 1.4
+and of release 2.0 with the scheduler's request order mended, and they are the releases delivered now. Releases 1.2
+to 1.5 keep release 1.1's outline and pins.
+
+Releases 1.0 to 1.4 and 2.0 carry the scheduler's fault (*Nardoo-MCB interface*, APB). ``make signoff``
+rebuilds releases 1.1 to 1.3, 1.5 and 2.1 from a clean checkout and judges each with its own configuration of the
+sign-off command. Releases 1.0, 1.4 and 2.0 stay buildable from their own commits (release 1.4 and 2.0 from a383900,
+with ``make r14-gds`` and ``make e2-gds``). The runs named here are listed in *Runs*, each with its record.
+
+Releases 1.5 and 2.1 (request order mended)
+--------------------------------------------
+
+A request that failed a try on its credit or its entry kept its "tried" mark after the cause was gone, until an
+assignment or a new round of lookups, and both need a free engine. While every engine was busy, the first engine to
+free could therefore go to a younger request, and with an engine free a mark could outlast its cause for a round of
+lookups. Release 1.5's sources are release 1.2's patched copy with ``r15/scheduler.patch`` (``make r15-sources``).
+The scheduler now drops a mark set for credit once the carrier's credit covers the beats that its try found, and every
+mark after a write to the ACM table, late enough that no lookup that read the entry before the write is still on its
+way. ``ID`` reads ``0x4E4D_0200`` (design revision 2, metal revision 0), and nothing else at the ports or in the
+registers changes. The bench's ``acm_apb`` run has a request-order scene that fails on release 1.2's RTL
+(*Nardoo-MCB verification*, Release 1.5 testbench).
+
+A metal-only change was not taken. The mend adds 332 cells at five engines (81,150 synthesized against 80,818) and 333
+at two, among them 96 flip-flops for the beats of each carrier's failed try and their comparators, where the spare cells
+are two flip-flops and a few gates in each group, spread over the die. A layout from synthesis on takes the change with
+the flow that built releases 1.4 and 2.0, unchanged but for one fix. Release 1.5 is the 1.5 GHz grade's layout
+(``r14/r14.mk``, ``build/r14``) and release 2.1 the derivative's (``e2/e2.mk``, ``build/e2``), both from these sources.
+The fix is in the clock tree stage: a write clock taken back onto its read clock's first buffer left a spare clock
+buffer on the net that it destroyed with an open input. It changes nothing in a layout without such a buffer, and
+release 2.1's DEF is the same with or without it. No script or patch of an earlier change became unneeded: release 1.2's
+metal change (``eco/eco1.patch``, ``eco/eco1.tcl``) still builds release 1.2, and release 1.5's sources start from its
+patched copy.
+
+Run 20.2 recorded release 1.5's figures and gave SIGNOFF PASS, and runs 20.1 and 20.3 recorded release 2.1's and
+gave SIGNOFF OPEN on the mutant item alone. Run 20.6 rebuilt both from a fresh clone of 32f5b41 with their DEFs bit for
+bit (``f033840a...`` and ``2f9d65b6...``) and judged them under ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.5 (run 20.2)
+     - Release 2.1 (runs 20.1 and 20.3)
+   * - Core clock, setup at SS, TT and FF
+     - 1.5 GHz (666.7 ps) for release 1.5, 1.40625 GHz (711.1 ps) for release 2.1; slack >= 0
+     - +17.4 / +94.5 / +131.7 ps (release 1.4: +17.0 / +87.2 / +125.7)
+     - +32.0 / +137.4 / +177.9 ps (release 2.0: +21.3 / +128.4 / +175.6)
+   * - Hold at SS, TT and FF
+     - >= 0 with 8 ps uncertainty, release 1.5's goal +5 ps
+     - +25.3 / +15.2 / +9.7 ps
+     - +22.4 / +15.9 / +9.6 ps
+   * - Workload power at TT (sign-off)
+     - at most 84.29 mW at 1.5 GHz for release 1.5
+     - 73.77 mW (release 1.4: 73.50)
+     - 45.39 mW (release 2.0: 45.59)
+   * - Static IR drop per rail
+     - <= 3%
+     - VDD 1.51% (10.6 mV), VSS 1.89% (13.3 mV)
+     - VDD 1.15% (8.06 mV), VSS 1.13% (7.88 mV)
+   * - Port-register skew, clock slew
+     - within 5% of the period of the mean; 60 ps at TT
+     - 22.5 ps (limit 33.3 ps); 39.7 ps
+     - 17.6 ps (limit 35.6 ps); 38.9 ps
+   * - DRC, LVS
+     - clean, no class beyond a stock block's
+     - 0 in 75 of 374 windows; LVS passes
+     - 0 in 54 of 266 windows; LVS passes
+   * - Coverage, mutants
+     - lines and branches 90%; 26 of 30 and 14 of 20 mutants
+     - 99.8% and 99.4%; 27 of 30 and 19 of 20
+     - 99.8% and 99.4%; 25 of 30 (open) and 17 of 20
+   * - Throughput, latency
+     - at least 15.8 B/cycle per engine; at most 14 cycles
+     - 15.915 B/cycle; 11 cycles
+     - 15.998 B/cycle; 11 cycles
+   * - Cells, area
+     - about 85,000 and about 48,000 instances
+     - 81,150 synthesized (80,818), 15,912.1 um2
+     - 43,924 synthesized (43,591), 9,059.8 um2
+
+Release 2.1 is not signed off, for the reason that release 2.0 was not: its mutant check catches 25 of the 30 mutants
+drawn over all modules, where the bar is 26. The command draws the same 30 mutants as for release 2.0, and the same
+five survive (``signoff/pending``, and under Release 2.0 below).
+
 
 Release 2.0 (two-engine derivative)
 -----------------------------------
 
-Release 2.0 is ``nardoo_mcb_e2``, release 1.2's function with two packing engines (32 bytes a cycle) for a 200GbE
-product, on an outline of its own (*Nardoo-MCB plan*, Two-engine derivative). Its sources are release 1.2's patched
-copy with the top's engine count set to two by ``e2/engines.patch``, its configuration is
-``signoff/nardoo_mcb_e2.toml`` and its limits ``signoff/nardoo_mcb_e2.limits.toml``, which carry the frozen outline as
-a die-area goal (24,497 to 24,502 um2). The outline, bands and feed points are also frozen in ``e2/outline.txt``. The
-layout is run 18.2's (DEF ``2f1a92c1...``), and ``make e2-views`` writes its hand-off views.
+Release 2.0 carries the scheduler's fault, and release 2.1 replaces it. Its layout is built at commit a383900, where
+this section's commands and files stand as described. Release 2.0 is ``nardoo_mcb_e2``, release 1.2's function with two
+packing engines (32 bytes a cycle) for a 200GbE product, on an outline of its own (*Nardoo-MCB plan*, Two-engine
+derivative). Its sources are release 1.2's patched copy with the top's engine count set to two by ``e2/engines.patch``,
+its configuration is ``signoff/nardoo_mcb_e2.toml`` and its limits ``signoff/nardoo_mcb_e2.limits.toml``, which carry
+the frozen outline as a die-area goal (24,497 to 24,502 um2). The outline, bands and feed points are also frozen in
+``e2/outline.txt``. The layout is run 18.2's (DEF ``2f1a92c1...``), and ``make e2-views`` writes its hand-off views.
 
 **Release 2.0 is not signed off.** Every check of the sign-off command passes but one: the mutant check catches 25 of
 the 30 mutants drawn over all modules, where its bar is 26. Four survivors act on logic that two engines never reach
@@ -78,12 +161,13 @@ notes*, Two-engine derivative).
 Release 1.4
 -----------
 
-Release 1.4 is the 1.5 GHz speed grade of release 1.3, for modems that sample at 3.0 GS/s (*Nardoo-MCB plan*, Speed
-grade). The core clock runs at 666.7 ps, the function is release 1.2's (the patched RTL, ``ID`` 0x4E4D_0101), and the
-outline, pins, bands, feed points, grid and abstract are release 1.1's, so a top changes only the timing and power
-views that it reads. Its LEF is release 1.1's byte for byte. The configuration is ``signoff/nardoo_mcb_1g5.toml``,
-and its limits, ``signoff/nardoo_mcb_1g5.limits.toml``, are the base limits with the grade's clock and the macros'
-power scaled with it.
+Release 1.4 carries the scheduler's fault, and release 1.5 replaces it. Its layout is built at commit a383900, where
+this section's commands stand as described. Release 1.4 is the 1.5 GHz speed grade of release 1.3, for modems that
+sample at 3.0 GS/s (*Nardoo-MCB plan*, Speed grade). The core clock runs at 666.7 ps, the function is release 1.2's (the
+patched RTL, ``ID`` 0x4E4D_0101), and the outline, pins, bands, feed points, grid and abstract are release 1.1's, so a
+top changes only the timing and power views that it reads. Its LEF is release 1.1's byte for byte. The configuration is
+``signoff/nardoo_mcb_1g5.toml``, and its limits, ``signoff/nardoo_mcb_1g5.limits.toml``, are the base limits with the
+grade's clock and the macros' power scaled with it.
 
 The release is commit b1d5bab, whose design, flow and check files are those of 8cb5643. Run 17.7 recorded its figures
 in ``runs/signoff.csv``. Run 17.10, the release run, was ``make signoff`` from a fresh clone of b1d5bab with an empty
@@ -487,10 +571,10 @@ These hold for every release, and the last item for the two-engine derivative.
   equivalence check proves that the netlist can replace the RTL.
 - The bench deals eight fixed air delays to the carriers by the seed, so the set of delays is the same at every seed
   and only which carrier has which changes. The protocol models run at reduced sizes (*Nardoo-MCB protocol model*).
-- The two-engine derivative (release 2.0) is not signed off: its mutant check catches 25 of 30 against a bar of 26,
-  with four survivors in logic that two engines never reach (run 19, ``signoff/pending``). Its DRC ran on 54 of its
-  266 windows. At four engines, a configuration that no release uses, the bench's ``workload`` and ``backlog`` runs
-  fail with ``backlog does not drain``, as before run 19, and the bench does not judge at two engines that a 200GbE
+- The two-engine derivative (releases 2.0 and 2.1) is not signed off: its mutant check catches 25 of 30 against a bar of
+  26, with four survivors in logic that two engines never reach (runs 19 and 20, ``signoff/pending``). Its DRC ran on 54
+  of its 266 windows. At four engines, a configuration that no release uses, the bench's ``workload`` and ``backlog``
+  runs fail with ``backlog does not drain``, as before run 19, and the bench does not judge at two engines that a 200GbE
   ingress is never held back.
 
 Build commands
@@ -526,6 +610,13 @@ Build commands
    * - ``make eco-sources``
      - Release 1.2's patch (``eco/eco1.patch``) applied to a copy of the RTL, bench and unit tests in
        ``build/eco1/src``, with the copy's design file
+   * - ``make r15-sources``
+     - Release 1.5's patch (``r15/scheduler.patch``) applied to a copy of release 1.2's patched sources in
+       ``build/r15/src``, with the copy's design file; releases 1.5 and 2.1 are built from it
+   * - ``make r15-bench``, ``make r15-unit``, ``make r15-order-bad``
+     - Release 1.5's bench and unit tests on its sources (``R15_RUNS`` picks bench runs by name); the request-order
+       scene failing on release 1.2's RTL and on each half of the mend (``r15-order-release-1-2``,
+       ``r15-order-no-credit-clear``, ``r15-order-no-write-clear``)
    * - ``make eco1-bench``, ``make eco1-bench-bad``, ``make eco1-unit``
      - The patched bench's twelve runs on the patched RTL; the patched bench failing on release 1.1's RTL; the patched
        unit tests
@@ -542,23 +633,23 @@ Build commands
      - The same, failing on any spare flip-flop behind a clock gate (``-bad`` fails on a layout with gated spares,
        ``SPARE_CLOCKS_GATED_LAYOUT``)
    * - ``make signoff``
-     - Releases 1.1 (then release 1.2's change on it, then the two-engine derivative), 1.3 and 1.4 built to GDS and
-       views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run
+     - Releases 1.1 (then release 1.2's change on it, then release 2.1, the two-engine derivative), 1.3 and 1.5 built to
+       GDS and views side by side, each on cores of its own at 8 threads; each configuration's whole sign-off run
        (``signoff/nardoo_mcb.toml``, ``signoff/nardoo_mcb_eco1.toml``, ``signoff/nardoo_mcb_r13.toml``,
        ``signoff/nardoo_mcb_1g5.toml``, ``signoff/nardoo_mcb_e2.toml``) as soon as its layout is built, one run at a
-       time (two with ``SIGNOFF_SLOTS=2``); and every own check on every layout. It ends with SIGNED OFF only when
-       all five configurations give SIGNOFF PASS and every own check passes (``SIGNOFF_ARGS`` passes options such as
+       time (two with ``SIGNOFF_SLOTS=2``); and every own check on every layout. It ends with SIGNED OFF only when all
+       five configurations give SIGNOFF PASS and every own check passes (``SIGNOFF_ARGS`` passes options such as
        ``--release`` to all five, ``SIGNOFF_BASE_ARGS``, ``SIGNOFF_ECO_ARGS``, ``SIGNOFF_R13_ARGS``,
        ``SIGNOFF_R14_ARGS`` and ``SIGNOFF_E2_ARGS`` to one), with the wall time of each part in
        ``build/signoff/times.tsv``. The derivative's run goes beside the others on a lock of its own
        (``SIGNOFF_E2_BESIDE=0`` puts it in their queue). While the derivative is open it ends with NOT SIGNED OFF, and
        prints each configuration's verdict
    * - ``make e2-gds``, ``make e2-views``, ``make e2-checks``, ``make e2-power``, ``make e2-hold-report``
-     - The two-engine derivative to GDS in ``build/e2`` on its own outline; its hand-off views in ``build/e2/views``;
-       its own checks (floorplan against the frozen outline, with a spoiled copy, spare clocks, scan shift, four-state
-       runs, equivalence and its two bad cases, stack, Vt mix, route gate, Vt recovery at each corner, hand-off SDC,
-       timing model and abstract with their bad cases, and the seven bench fault cases); its power at TT on the
-       workload run; its hold cells by class
+     - Release 2.1, the two-engine derivative, to GDS in ``build/e2`` on its own outline; its hand-off views in
+       ``build/e2/views``; its own checks (floorplan against the frozen outline, with a spoiled copy, spare clocks, scan
+       shift, four-state runs, equivalence and its two bad cases, stack, Vt mix, route gate, Vt recovery at each corner,
+       hand-off SDC, timing model and abstract with their bad cases, and the seven bench fault cases); its power at TT
+       on the workload run; its hold cells by class
    * - ``make e2-feed-setup``, ``make e2-ingress-hold``, ``make setup-clocks``, ``make ingress-hold``
      - The derivative with macro feeds by distance on the same placement (``build/e2_distance``) against run 18.2's,
        worst setup paths with their clock arrivals at the tree stage and on the final layout; each ingress port's hold
@@ -578,17 +669,17 @@ Build commands
        SDC (``GRADE_SDC``, release 1.4's by default): every failing endpoint by unit and kind of path, and the worst
        paths with their stages, Vt, wire share and hold buffers, in ``build/grade/paths_NAME/``
    * - ``make r14-gds``, ``make r14-views``, ``make r14-checks``
-     - Release 1.4, the 1.5 GHz grade, to GDS in ``build/r14``, its hand-off views in ``build/r14/views``, and every
+     - Release 1.5, the 1.5 GHz grade, to GDS in ``build/r14``, its hand-off views in ``build/r14/views``, and every
        own check on its layout
    * - ``make r14-leakage``, ``make r14-hold-buffers``
-     - Release 1.4's leakage at SS against release 1.2's, and its hold buffers against release 1.2's count (each with
+     - Release 1.5's leakage at SS against release 1.2's, and its hold buffers against release 1.2's count (each with
        a ``-bad`` case)
    * - ``make r14-macro-read-clocks``, ``make r13-macro-read-clocks``
      - Each SRAM macro's read clock at FF against the registers that its read data reaches, the hold cells on its read
        paths and ahead of its inputs, the buffers up to the clock port, and the setup slack from it at SS, in the
        layout's ``reports/6_final_macro_read_clocks.tsv``
    * - ``make r14-base-clock``
-     - Release 1.4's layout timed and powered at 1.40625 GHz with the base limits (``--only slack,power``)
+     - Release 1.5's layout timed and powered at 1.40625 GHz with the base limits (``--only slack,power``)
    * - ``make check-vt-recovery``
      - The Vt recovery's worst setup slack against its start, or each corner's against its own with
        ``LAYOUT_VT_RECOVERY_CORNERS=each`` (``-bad`` fails on run 13.3's figures, ``-each-bad`` on release 1.4's fast

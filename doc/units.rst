@@ -141,14 +141,19 @@ and an engine's ``frame_ready`` is high. The scheduler then pulses ``frame_valid
 flag, clears the pending and restart flags and pulses ``event_frame[c]``. ``frame_ready[e]`` is a register, so the
 scheduler ignores it in the cycle after it assigned engine ``e``. ``frame_end[c]`` clears the in-flight flag.
 
-A request that finds an invalid or out-of-range entry stays pending and is tried again later. ``event_req_invalid[c]``
-pulses the first time for each request. ``event_req_dropped[c]`` pulses for a request that arrives while one is pending.
+A request that fails on its entry or on credit stays pending and is marked as tried, so that the lookups go on to the
+requests behind it. The marks are cleared after an assignment and once every candidate has been tried, and a mark also
+goes as soon as its cause does. One set for credit goes once ``credit[c]`` covers the beats that the try found, and every
+mark goes at the edge after ``acc_written``, when no lookup that read the entry before the write is still on its way.
+``event_req_invalid[c]`` pulses the first time for each request. ``event_req_dropped[c]`` pulses for a request that
+arrives while one is pending.
 
 ``mcb_acm_table`` holds ``mcb_acm_ram`` (256 words of 32 bits) and 256 valid flags that ``core_rst`` clears. A lookup
 (``rd_en`` in cycle ``n``) reads the macro at edge ``n + 1`` and gives ``rd_entry_valid`` and ``rd_beats`` (bits 15:0 of
 the word) registered at edge ``n + 2``. A register access pulses ``acc_req`` with ``acc_write``, ``acc_addr`` and
 ``acc_wdata`` and is done when ``acc_done`` pulses, with ``acc_rdata = {valid, 15'b0, word[15:0]}`` for a read. It uses
-the macro only in a cycle without ``rd_en``. A write stores ``acc_wdata`` and sets the valid flag.
+the macro only in a cycle without ``rd_en``. A write stores ``acc_wdata`` and sets the valid flag, and ``acc_written``
+pulses with its ``acc_done``.
 
 Packing engine
 --------------

@@ -776,6 +776,58 @@ gate-open case that must not pass, the select-register case that must be proven 
 different at ``pready``), the scan shift through all 16 chains (the floorplan check follows scan links through the
 delay cells), and the four-state runs on the RTL and on the layout's netlist.
 
+Release 1.5 testbench
+---------------------
+
+Release 1.5's bench is release 1.2's with a request-order scene in ``acm_apb``, right after the back-to-back accesses
+(``r15/scheduler.patch``). It checks from the ports alone, by the order in which frames start at the far end, that an
+engine always takes the oldest request that can be served. Carrier 5 makes the older request and carrier 6 the
+younger one, and carriers 0 to ``ENGINES`` - 1 fill every engine, so the scene runs the same at five and at two
+engines. It adds 21,994 cycles to the run at five engines (102,209 in all, about 2.1 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Case
+     - Scene
+     - Release 1.2's RTL, five and two engines
+   * - 1
+     - Carrier 5 asks with no credit while every engine is idle, carriers 0 to ``ENGINES`` - 1 ask 40 cycles later
+       and take every engine, carrier 5's 200 credits come back from cycle 240 and carrier 6 asks at 600
+     - Carrier 6's frame starts first: 1,724 and 1,793 cycles after carrier 5's request (2,009 and 2,078)
+   * - 2
+     - As case 1, with carrier 5's entry out of range until it is written good at cycle 240
+     - Carrier 6 first
+   * - 3
+     - Carriers 0 to 5 wait short of credit beside free engines, carrier 5's 64 credits come back and carrier 6 asks 8
+       cycles after carrier 5 could be served. 32 tries, the credit one cycle later in each, which covers two rounds
+       of lookups over the six waiting requests
+     - Carrier 6 first in 25 of 32 tries (24 of 32)
+   * - 4
+     - Carrier 5's entry is written good beside a free engine, and carrier 6 asks 8 cycles after ``pready``
+     - Passes
+
+Each case prints ``request order, case N: carrier 5 served first in K of K tries``, and a frame of carrier 6 that
+starts first fails the run with the cycles of both requests and both frames. With carrier 6 asking in the very cycle
+in which carrier 5 could be served, the mended RTL still serves carrier 5 first in all 32 tries of case 3, so the
+margin of 8 cycles is not near its edge. Case 4 passes on release 1.2's RTL too, and no check at the ports can make it
+fail: a write shows at ``pready``, about 38 cycles after it reached the table, and by then both versions of the
+scheduler have served carrier 5. The part of the mend that it stands for, a mark dropped after a table write while an
+engine is free, is therefore checked only with every engine busy, in case 2.
+
+Three targets must fail ``acm_apb`` with the message of one case (``r15/r15.mk``), and each did:
+
+* ``make r15-order-release-1-2`` builds the bench on release 1.2's RTL, expecting that release's ``ID``
+  (``tests/cases/bench_id_release_1_2.sed``), and fails in case 1, which is the example of the specification.
+* ``make r15-order-no-credit-clear`` keeps a mark set for credit until a new round of lookups
+  (``tests/cases/scheduler_no_credit_clear.sed``) and fails in case 3 (and in case 1).
+* ``make r15-order-no-write-clear`` keeps the marks past a table write (``tests/cases/scheduler_no_write_clear.sed``)
+  and fails in case 2.
+
+``make r15-bench`` and ``make r15-unit`` run the bench and the unit tests on release 1.5's sources. Release 2.1 runs
+the same bench at two engines.
+
 Two-engine derivative
 ---------------------
 

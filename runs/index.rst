@@ -504,3 +504,66 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - :doc:`19_release_2_0`
+   * - 20.0
+     - release 1.5's sources: the scheduler's marks mended, the request-order scene in ``acm_apb``, all twelve runs at five and two engines, the scene failing on release 1.2's RTL and on each half of the mend
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
+   * - 20.1
+     - first layouts of the mended sources; release 2.1 ``--record``: SIGNOFF OPEN (only mutants, 25 of 30); the grade's record run failed structure and crossings on a spare clock buffer with an open input, and was stopped
+     - +32.0
+     - 0
+     - +9.6
+     - 0
+     - 0 (54 of 266 windows)
+     - 9,060
+     - :doc:`20_release_1_5`
+   * - 20.2
+     - release 1.5 after the tree stage's fix, GDS, ``--record``, SIGNOFF PASS
+     - +17.4
+     - 0
+     - +9.7
+     - 0
+     - 0 (75 of 374 windows)
+     - 15,912
+     - :doc:`20_release_1_5`
+   * - 20.3
+     - release 2.1's bench checks with the final bench (``--only``), same figures and mutants; its DEF rebuilt bit for bit with the fixed tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
+   * - 20.4
+     - own checks on both new layouts (``make e2-checks``, the grade's checks but the three that need other releases), our power breakdown, release 1.5 at 1.40625 GHz (``make r14-base-clock``)
+     - +61.8 (1.40625 GHz)
+     - 0
+     - +9.7
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
+   * - 20.5
+     - CI on a clean clone of 32f5b41 with an empty HOME: 67 passed, 0 failed in 57.6 minutes beside the release runs; the DEFs of releases 1.1, 1.2, 1.5 and 2.1 bit for bit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
+   * - 20.6
+     - releases 1.5 and 2.1 from a fresh clone of 32f5b41, both DEFs bit for bit, then ``--release``
+     - +17.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,912
+     - :doc:`20_release_1_5`

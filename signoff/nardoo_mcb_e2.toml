@@ -1,4 +1,4 @@
-# Nardoo-MCB two-engine derivative: release 1.2's function at ENGINES=2 on its own outline
+# Nardoo-MCB release 2.1, the two-engine derivative: release 1.5's function at ENGINES=2 on its own outline
 include = "signoff/nardoo_mcb_e2.limits.toml"
 design = "build/e2/design.json"
 patience = 3
@@ -8,7 +8,7 @@ patience = 3
 [vars]
 build = "build/e2"
 
-# the two-engine copy of release 1.2's patched RTL, synthesized with clock gating and laid out on its own floorplan
+# the two-engine copy of release 1.5's patched RTL, synthesized with clock gating and laid out on its own floorplan
 [files]
 synth = "$build/synth/nardoo_mcb.v"
 def = "$build/layout/6_final.def"
