@@ -1246,10 +1246,10 @@ DC gates, since ICGx4 and ICGx5 have the small clock pin too.
 Two-engine derivative
 ---------------------
 
-``nardoo_mcb_e2`` is release 1.2's function with two packing engines, for a 200GbE product that never needs more than
-two. Two engines give 32 bytes a cycle, well above what a 200GbE link needs (see Sizing). The derivative runs at
+``nardoo_mcb_e2`` is the five-engine part's function with two packing engines, for a 200GbE product that never needs
+more than two (release 2.0 has release 1.2's function, release 2.1 release 1.5's). Two engines give 32 bytes a cycle, well above what a 200GbE link needs (see Sizing). The derivative runs at
 1.40625 GHz with the base grade's constraints, port budgets and limits, on an outline of its own at the specification's
-56% starting utilization. Its sources are release 1.2's patched copy with the top's default ``ENGINES`` set to 2, so
+56% starting utilization. Its sources are that release's patched copy with the top's default ``ENGINES`` set to 2, so
 no file under ``rtl/`` changes and the sign-off command's bench, which overrides no parameter, builds two engines.
 Synthesis uses release 1.3's clock gating, and the layout uses release 1.4's methods with the two changes given under
 Clock tree and Vt recovery below. The settings are in ``e2/e2.mk``. The flow scripts are the five-engine part's. They

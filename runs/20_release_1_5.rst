@@ -218,7 +218,13 @@ Release check (run 20.6)
 A fresh clone of 32f5b41 under ``/work`` with an empty ``build/`` built the shared inputs, then release 1.5 (``make
 r14-gds``) and release 2.1 (``make e2-gds e2-views``) side by side at 8 threads. Both DEFs came out bit for bit the
 ones judged above, ``f033840a...`` and ``2f9d65b6...``. Each configuration then ran the whole sign-off run with
-``--release`` in the clone.
+``--release`` in the clone. Release 2.1's took 66 minutes, and failed on the pending mutant item alone, as release
+2.0's did in run 19.8::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF FAIL nardoo_mcb_e2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+@R15_RELEASE_RUN@
 
 
 Not run or left open
