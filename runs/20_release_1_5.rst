@@ -224,7 +224,10 @@ ones judged above, ``f033840a...`` and ``2f9d65b6...``. Each configuration then 
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF FAIL nardoo_mcb_e2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
 
-@R15_RELEASE_RUN@
+Release 1.5's ``--release`` run had not ended when this record was written: it had passed every check up to
+``ir`` (lock, design, structure, equiv, grid, crossings, placement, coverage, bench, macros, parasitics, slack, corners,
+power, routing, gatesim and IR) and was in the timing audit, which took 75 minutes in run 20.2. Its verdict is not
+known here.
 
 
 Not run or left open

@@ -559,7 +559,7 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - :doc:`20_release_1_5`
    * - 20.6
-     - releases 1.5 and 2.1 from a fresh clone of 32f5b41, both DEFs bit for bit, then ``--release``
+     - releases 1.5 and 2.1 from a fresh clone of 32f5b41, both DEFs bit for bit; ``--release``: release 2.1 SIGNOFF FAIL on the pending mutant item alone (29 passed), release 1.5's run not ended
      - +17.4
      - 0
      - +9.7
