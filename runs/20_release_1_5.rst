@@ -235,8 +235,7 @@ Not run or left open
 
 - ``make signoff`` was not run whole for this change, because its five configurations take about 3.5 hours one run
   at a time. The tree stage's fix reaches every layout. CI's clone rebuilt releases 1.1 and 1.2 with it, and their DEFs
-  came out bit for bit (``14aa1d56...`` and ``3bfdbeed...``). Release 1.3 was not rebuilt. It has no spare clock
-  buffer (its spare flip-flops hang on register leaves), so the fix cannot change it, but this was not shown by a
-  build.
+  came out bit for bit (``14aa1d56...`` and ``3bfdbeed...``), and ``make r13-gds`` in the working copy gave release
+  1.3's ``26a827c6...`` bit for bit. None of the three was signed off again.
 - Release 2.1 is not signed off, for the mutant item of release 2.0 (run 19).
 - Case 4 of the scene catches no fault, as said above.
