@@ -226,8 +226,8 @@ ones judged above, ``f033840a...`` and ``2f9d65b6...``. Each configuration then 
 
 Release 1.5's ``--release`` run had not ended when this record was written: it had passed every check up to
 ``ir`` (lock, design, structure, equiv, grid, crossings, placement, coverage, bench, macros, parasitics, slack, corners,
-power, routing, gatesim and IR) and was in the timing audit, which took 75 minutes in run 20.2. Its verdict is not
-known here.
+power, routing, gatesim and IR, then DRC and mutants, 27 of 30 and 19 of 20) and was in the timing audit behind
+exceptions, clocks and sdc, which took 75 minutes in run 20.2. Its verdict is not known here.
 
 
 Not run or left open
