@@ -36,6 +36,9 @@ equiv_job_file = sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@W
 	-e "$(if $(3),s|@CONSTANTS@|constants: $(3)|,/@CONSTANTS@/d)" \
 	-e "$(if $(4),s|@TRACE@|trace_vcd: $(4)|,/@TRACE@/d)" $(EQUIV_JOB) > $(1)/job.yaml
 
+# $(call equiv_held,BITS): the map of held inputs for a job file, from a list of NAME=VALUE
+equiv_held = {$(subst $(space)',$(comma)$(space)',$(strip $(foreach bit,$(1),'$(firstword $(subst =, ,$(bit)))': $(lastword $(subst =, ,$(bit))))))}
+
 # $(call equiv_run,DIR): exit status of the proof in DIR/status
 equiv_run = (cd $(1) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > status; })
 
