@@ -186,13 +186,16 @@ equiv-synth: $(SYNTH_NETLIST)
 	@cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/net.v
 	$(call equiv_check,$(EQUIV_DIR)/synth,the synthesized netlist,,0)
 
-# Scan is compared in function: scan_en held at 0, scan_out taken off both sides
+# Scan is compared in function: scan_en held at 0, scan_out taken off both sides. A bad case may hold more inputs
+# (EQUIV_HELD, NAME=VALUE bits) to narrow its search for a difference.
+EQUIV_HELD ?=
+
 equiv-layout: $(CHECK_DB)
 	$(call equiv_inputs,$(EQUIV_DIR)/layout)
 	@echo "netlist of $(CHECK_DB) without scan_out: $(EQUIV_DIR)/layout/in/net.v"
 	@$(call layout_netlist,$(CHECK_DB),$(EQUIV_DIR)/layout/in/net.v,scan_out*,$(EQUIV_DIR)/layout/netlist.log) \
 	  || { tail -20 $(EQUIV_DIR)/layout/netlist.log; exit 1; }
-	$(call equiv_check,$(EQUIV_DIR)/layout,$(notdir $(CHECK_DB)),{scan_en: 0},0)
+	$(call equiv_check,$(EQUIV_DIR)/layout,$(notdir $(CHECK_DB)),$(call equiv_held,scan_en=0 $(EQUIV_HELD)),0)
 
 # One gate of the synthesized netlist changed: not equivalent (1), or no answer (2).
 # The netlist as it stands must pass first, or the failure would prove nothing.

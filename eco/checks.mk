@@ -91,8 +91,16 @@ eco1-equiv-layout: eco1-synth
 # and a difference at another output would be one that the patch does not make.
 ECO_BAD_PORTS := prdata* pslverr
 
+# The search is held to APB accesses of the ID register, with no traffic. With every input free it found the
+# difference at pslverr in 656 s in one run and gave no answer after 1,013 s in another, beside other jobs; held, it
+# finds one at prdata[0] in about 150 s. A held input only narrows where a difference is sought, so one that is
+# found still shows that the layout is not release 1.1's design.
+ECO_BAD_HELD := $(foreach bit,$(shell seq 0 11),paddr[$(bit)]=0) s_axis_tvalid=0 \
+	$(foreach carrier,$(shell seq 0 7),car$(carrier)_req=0 car$(carrier)_credit=0)
+
 eco1-equiv-bad: eco1-synth
-	@if $(MAKE) $(eco_vars) equiv-layout RTL='$(ECO_BAD_RTL)' EQUIV_DIR=$(ECO_EQUIV_DIR)/bad EQUIV_STAGES=$(ECO_BAD_HINTS); then \
+	@if $(MAKE) $(eco_vars) equiv-layout RTL='$(ECO_BAD_RTL)' EQUIV_DIR=$(ECO_EQUIV_DIR)/bad EQUIV_STAGES=$(ECO_BAD_HINTS) \
+	  EQUIV_HELD='$(ECO_BAD_HELD)'; then \
 	  echo "equivalence passed the layout against the RTL of the other release"; exit 1; fi
 	@status=$$(cat $(ECO_EQUIV_DIR)/bad/layout/status 2>/dev/null); port=$$($(call equiv_difference,$(ECO_EQUIV_DIR)/bad/layout)); \
 	if [ "$$status" != 1 ]; then echo "equivalence gave no proof of a difference to the RTL of the other release (exit $$status)"; exit 1; fi; \
