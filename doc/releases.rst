@@ -391,8 +391,9 @@ Changes
   ``cells_resized`` at 0). 45 nets were routed anew and no other net moved. The GDS XOR against release 1.1 differs on
   M1 to M6 and V1 to V5, eleven masks.
 - **Proofs.** The change's netlist is proved equal to the patched RTL and to its resynthesis, and different from
-  release 1.1's RTL (``make eco1-equiv``, ``make eco1-equiv-bad``). The patched bench expects ``pslverr`` on writes to
-  every read-only register and fails on release 1.1's RTL (``make eco1-bench-bad``).
+  release 1.1's RTL (``make eco1-equiv``, ``make eco1-equiv-bad``). The second proof holds ``paddr`` at 0 and the
+  traffic inputs low, so that it seeks the difference in accesses to ``ID`` alone. The patched bench expects
+  ``pslverr`` on writes to every read-only register and fails on release 1.1's RTL (``make eco1-bench-bad``).
 - **Timing.** Every figure is as release 1.1's within 1.1 ps (run 11). The worst setup path through a spare has
   40.6 ps at SS in the flow's timing.
 
