@@ -5,7 +5,8 @@ A request that failed a try on its credit or its entry kept its "tried" mark aft
 every engine was busy the first engine to free could go to a younger request (*Nardoo-MCB interface*, APB).
 This record covers the mend and its bench scene (run 20.0), the new layouts of the 1.5 GHz grade and of the two-engine
 derivative from the mended sources (20.1 and 20.2), the derivative's bench checks with the final bench (20.3), the own
-checks (20.4), CI (20.5) and the release check from a fresh clone (20.6). The new layouts are releases 1.5 and 2.1.
+checks (20.4), CI (20.5), the release check from a fresh clone (20.6), the CI failure on the landing and its fix
+(20.7 and 20.8) and release 1.5's own release run (20.9). The new layouts are releases 1.5 and 2.1.
 
 Mend and bench scene (run 20.0)
 -------------------------------
@@ -194,12 +195,14 @@ releases' layouts, below) ran on the final layouts of run 20.2 and 20.1 and all 
 setup +61.8 / +138.9 / +176.1 ps at SS, TT and FF, hold as at 1.5 GHz, 69.56 mW on the workload (release 1.4, run
 17.9: +61.4 ps and 69.31 mW).
 
-Our power breakdown at TT: release 1.5 at 0.666666 ns draws 75.53 mW on the workload run, 34.63 mW idle and 1.020 mW of leakage at SS (release 1.4: 75.28, 34.51 and 0.879 mW, the leakage higher with the SLVT share). Release 2.1: 46.27 mW on the workload run, 30.84 mW idle, 0.466 mW
-leakage at SS (release 2.0: 46.49, 31.02 and 0.405 mW). Not run on release 1.5: ``make r14-lef`` (its LEF against
-release 1.1's), ``make r14-leakage`` (its leakage against release 1.2's) and ``make r14-spare-clocks-free-bad`` (a
-layout with gated spares, release 1.3's), which need those releases' layouts and run in ``make signoff``.
-The comparison that ``make r14-lef`` makes was run by hand instead, ``cmp`` of release 1.5's LEF with the release 1.1
-LEF that CI's clone built in run 20.5: the same byte for byte.
+Our power breakdown at TT: release 1.5 at 0.666666 ns draws 75.53 mW on the workload run, 34.63 mW idle and 1.020 mW
+of leakage at SS (release 1.4: 75.28, 34.51 and 0.879 mW, the leakage higher with the SLVT share). Release 2.1: 46.27
+mW on the workload run, 30.84 mW idle, 0.466 mW leakage at SS (release 2.0: 46.49, 31.02 and 0.405 mW). Three of the
+grade's checks need other releases' layouts and were not run here: ``make r14-lef`` (its LEF against release 1.1's),
+``make r14-leakage`` (its leakage against release 1.2's) and ``make r14-spare-clocks-free-bad`` (a layout with gated
+spares, release 1.3's). The comparison that ``make r14-lef`` makes was run by hand instead, ``cmp`` of release 1.5's
+LEF with the release 1.1 LEF that CI's clone built in run 20.5: the same byte for byte. The other two ran after run
+20.8 (below).
 
 CI (run 20.5)
 -------------
@@ -229,6 +232,65 @@ Release 1.5's ``--release`` run had not ended when this record was written: it h
 power, routing, gatesim and IR, then DRC and mutants, 27 of 30 and 19 of 20) and was in the timing audit behind
 exceptions, clocks and sdc, which took 75 minutes in run 20.2. Its verdict is not known here.
 
+
+CI on the landing, and the bad equivalence case (runs 20.7 and 20.8)
+--------------------------------------------------------------------
+
+CI on the landing of 6900cce failed after 3,614 s on one step, ``eco-equivalence-differs`` (run 20.7). That step
+proves release 1.2's routed netlist different from release 1.1's RTL, and must end with a proven difference at
+``prdata`` or ``pslverr``. It ran with every input free and gave no answer::
+
+    equivalence of 6_final.odb: INCONCLUSIVE, exit 2, 1013 s of proof
+    equivalence gave no proof of a difference to the RTL of the other release (exit 2)
+
+In run 20.5 the same step had found the difference at ``pslverr`` in frame 38 after 656 s, and its report named no
+proof but an input sequence from the search, with 3,152 of the reference's registers left unknown. The search spends
+its time on traffic state that the change never touches, and how far it gets depends on the machine's load. The case
+now holds ``paddr`` at 0 and ``s_axis_tvalid``, every ``car<i>_req`` and every ``car<i>_credit`` low (``ECO_BAD_HELD``
+in ``eco/checks.mk``), so the search looks only at accesses to ``ID``, whose value and whose answer to a write are what
+the change makes different. A held input narrows the search and nothing else, so a difference that it finds is still
+one between the two designs. The layout's own proof against the patched RTL still holds ``scan_en`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, same inputs as run 20.5's clone
+     - Verdict
+     - Time
+   * - every input free, in CI (run 20.7)
+     - no answer
+     - 1,013 s of proof
+   * - every input free, run 20.5
+     - different at ``pslverr``, frame 38
+     - 656 s of proof
+   * - ``paddr`` held at 0
+     - different at ``prdata[0]``, frame 30
+     - 332 s in all
+   * - ``paddr`` at 0 and no traffic, twice by hand
+     - different at ``prdata[0]``, frame 30
+     - 143 s and 149 s in all
+   * - the same through ``make eco1-equiv-bad``
+     - different at ``prdata[0]``
+     - 139 s of proof
+   * - ``make eco1-equiv-layout`` after the change
+     - equal
+     - 42 s of proof
+
+``.ci/run`` on a clean clone of 81a70da with an empty HOME then gave ``67 passed, 0 failed`` in 2,872 s (47.9 minutes,
+run 20.8), the machine otherwise idle but for one short check. ``eco-equivalence-differs`` took 104 s, 100 s of
+it in the proof. The longest steps were
+``signoff-early`` (534 s), ``signoff-function`` (363 s) and ``route`` (362 s). The DEFs of releases 1.1, 1.2, 1.5 and
+2.1 came out bit for bit (``14aa1d56...``, ``3bfdbeed...``, ``f033840a...``, ``2f9d65b6...``). The 30-minute aim was
+not met.
+
+With the layouts of releases 1.2 and 1.5 in CI's clone of run 20.8, ``make r14-leakage r14-leakage-bad`` passed::
+
+    PASS leakage at SS (workload activity, standard cells): 1.0196 mW against 1.5666 mW, 65.1% (at most 100%)
+    FAIL leakage at SS (workload activity, standard cells): 1.5822 mW against 1.5666 mW, 101.0% (at most 100%)
+    the leakage check failed leakage 1% over release 1.2's, as it should
+
+``make r14-spare-clocks-free-bad`` in the working copy, on release 1.3's layout as rebuilt with the fixed tree stage
+(DEF ``26a827c6...``), named the 182 spare flip-flops behind clock gates there, as it should.
 
 Not run or left open
 --------------------

@@ -567,3 +567,21 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - 0
      - 15,912
      - :doc:`20_release_1_5`
+   * - 20.7
+     - CI on the landing of 6900cce: 66 passed, 1 failed; ``eco-equivalence-differs`` gave no answer after 1,013 s with every input free
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
+   * - 20.8
+     - that case held to APB accesses of ``ID`` (proven different at ``prdata[0]`` in 139 s); CI on a clean clone of 81a70da: 67 passed, 0 failed in 47.9 minutes, four DEFs bit for bit; ``make r14-leakage`` (65.1% of release 1.2's) and ``make r14-spare-clocks-free-bad`` pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
