@@ -41,7 +41,8 @@ patched copy.
 Run 20.2 recorded release 1.5's figures and gave SIGNOFF PASS, and runs 20.1 and 20.3 recorded release 2.1's and gave
 SIGNOFF OPEN on the mutant item alone. Run 20.6 rebuilt both from a fresh clone of 32f5b41 with their DEFs bit for bit
 (``f033840a...`` and ``2f9d65b6...``) and judged them under ``--release``. Release 2.1's run gave SIGNOFF FAIL on the
-pending mutant item alone, with 29 checks passing. Release 1.5's run had not ended when this was written.
+pending mutant item alone, with 29 checks passing. Release 1.5's run there was stopped in its timing audit, and
+its ``--release`` run again in the same clone gave SIGNOFF PASS with 29 checks passing (run 20.9).
 
 .. list-table::
    :header-rows: 1

@@ -227,10 +227,10 @@ ones judged above, ``f033840a...`` and ``2f9d65b6...``. Each configuration then 
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF FAIL nardoo_mcb_e2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
 
-Release 1.5's ``--release`` run had not ended when this record was written: it had passed every check up to
-``ir`` (lock, design, structure, equiv, grid, crossings, placement, coverage, bench, macros, parasitics, slack, corners,
-power, routing, gatesim and IR, then DRC and mutants, 27 of 30 and 19 of 20) and was in the timing audit behind
-exceptions, clocks and sdc, which took 75 minutes in run 20.2. Its verdict is not known here.
+Release 1.5's ``--release`` run had passed every check up to ``ir`` (lock, design, structure, equiv, grid,
+crossings, placement, coverage, bench, macros, parasitics, slack, corners, power, routing, gatesim and IR, then DRC and
+mutants, 27 of 30 and 19 of 20) and was in the timing audit behind exceptions, clocks and sdc when the session that
+ran it stopped, so it gave no verdict. Run 20.9 ran it again.
 
 
 CI on the landing, and the bad equivalence case (runs 20.7 and 20.8)
@@ -291,6 +291,24 @@ With the layouts of releases 1.2 and 1.5 in CI's clone of run 20.8, ``make r14-l
 
 ``make r14-spare-clocks-free-bad`` in the working copy, on release 1.3's layout as rebuilt with the fixed tree stage
 (DEF ``26a827c6...``), named the 182 spare flip-flops behind clock gates there, as it should.
+
+Release 1.5's release run (run 20.9)
+------------------------------------
+
+``signoff run signoff/nardoo_mcb_1g5.toml -j 8 --release`` ran again in run 20.6's clone of 32f5b41, on the layout
+built there (DEF ``f033840a...``), with the machine idle but for the leakage check above. It took 93 minutes, 46 of
+them in the single-threaded audit of exceptions, clocks and sdc after mutants, and gave::
+
+    PASS  mutants      2 of 2 items passed, 2840 s
+    PASS  exceptions   3 of 3 items passed, 5534 s
+    PASS  sdc          21 of 21 items passed, 5536 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS nardoo_mcb_1g5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 20.2's record (setup +17.4 ps and hold +9.7 ps at their worst corners, 73.77 mW, 15.915 bytes
+a cycle for each engine, latency 11 cycles, 81,150 synthesized cells), and the mutant survivors are 0, 4, 9 and 98,
+as in run 20.2. The commits after 32f5b41 change documents, run records and the bad equivalence case of release 1.2,
+none of them an input of this configuration.
 
 Not run or left open
 --------------------

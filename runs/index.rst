@@ -559,7 +559,7 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - :doc:`20_release_1_5`
    * - 20.6
-     - releases 1.5 and 2.1 from a fresh clone of 32f5b41, both DEFs bit for bit; ``--release``: release 2.1 SIGNOFF FAIL on the pending mutant item alone (29 passed), release 1.5's run not ended
+     - releases 1.5 and 2.1 from a fresh clone of 32f5b41, both DEFs bit for bit; ``--release``: release 2.1 SIGNOFF FAIL on the pending mutant item alone (29 passed), release 1.5's run stopped in its timing audit
      - +17.4
      - 0
      - +9.7
@@ -584,4 +584,13 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - n/a
      - n/a
      - n/a
+     - :doc:`20_release_1_5`
+   * - 20.9
+     - release 1.5's ``--release`` run in run 20.6's clone of 32f5b41 (DEF ``f033840a...``): SIGNOFF PASS, 29 passed, record 27 of 27, in 93 minutes
+     - +17.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,912
      - :doc:`20_release_1_5`

@@ -54,7 +54,7 @@ Each configuration of the sign-off command stands in `signoff/`, with its limits
 | `nardoo_mcb.toml` | Release 1.1, the base layout with spare cells and a routable abstract | 365d782; record run 09, release run 10 | SIGNOFF PASS under `--release` (runs 17.10, 18.6 and 19.7) |
 | `nardoo_mcb_eco1.toml` | Release 1.2, a metal-only change of release 1.1 | b6f9e0c; runs 11 and 12 | SIGNOFF PASS under `--release` (runs 17.10, 18.6 and 19.7) |
 | `nardoo_mcb_r13.toml` | Release 1.3, a lower-power layout of release 1.2's function | 017b49e; runs 15 and 16 | SIGNOFF PASS under `--release` (runs 17.10, 18.6 and 19.7) |
-| `nardoo_mcb_1g5.toml` | Release 1.5, the 1.5 GHz speed grade laid out from release 1.5's sources (release 1.2's with `r15/scheduler.patch`) | 32f5b41; record run 20.2, release check 20.6 | SIGNOFF PASS (run 20.2); DEF rebuilt bit for bit from a fresh clone, whose `--release` run had not ended at landing (run 20.6) |
+| `nardoo_mcb_1g5.toml` | Release 1.5, the 1.5 GHz speed grade laid out from release 1.5's sources (release 1.2's with `r15/scheduler.patch`) | 32f5b41; record run 20.2, release checks 20.6 and 20.9 | SIGNOFF PASS (run 20.2); DEF rebuilt bit for bit from a fresh clone, SIGNOFF PASS under `--release` there, 29 passed (run 20.9) |
 | `nardoo_mcb_e2.toml` | Release 2.1, the two-engine derivative: release 1.5's sources with `e2/engines.patch` on a frozen outline (`e2/outline.txt`) | 32f5b41; record runs 20.1 and 20.3, release check 20.6 | SIGNOFF OPEN, only mutants open (25 of 30 against 26); SIGNOFF FAIL under `--release` on that item alone, 29 passed, DEF bit for bit (run 20.6) |
 
 Releases 1.4 and 2.0 were the same two configurations on release 1.2's sources. Their layouts are built by the same
