@@ -182,6 +182,21 @@ step eco-equivalence-differs make eco1-equiv-bad
 # the four-state run's bad case on release 1.1's netlist
 step four-state-netlist-bad make xprop-netlist-bad
 
+# release 1.5: its flow's result, the gate on its routed design, and its last netlist proved equal to its RTL, clock
+# gates included, with the bad case proved different
+step r14-flow flow_done r14
+step r14-route-gate make r14-route-gate
+step r14-equivalence make r14-equiv
+step r14-equivalence-differs make r14-equiv-differs
+
+# the two-engine derivative: its flow's result, the gate on its routed design, the early sign-off on its placed design,
+# its floorplan and its last netlist proved equal to its RTL
+step e2-flow flow_done e2
+step e2-route-gate make e2-route-gate
+step e2-signoff-early e2_signoff_step build/signoff/ci_e2_early --early build/e2/layout/3_place.def
+step e2-floorplan make e2-check-floorplan
+step e2-equivalence make e2-equiv-layout
+
 # the function steps' results, counted here; a lane that did not report counts as a failed step
 wait "$function_lane"
 cat build/ci/function-steps.out
@@ -197,21 +212,6 @@ if [ "$((lane_passed + lane_failed))" -ne "$lane_steps" ]; then
   failures+=("function-steps")
   echo "FAIL function-steps: $((lane_passed + lane_failed)) of $lane_steps steps reported"
 fi
-
-# release 1.5: its flow's result, the gate on its routed design, and its last netlist proved equal to its RTL, clock
-# gates included, with the bad case proved different
-step r14-flow flow_done r14
-step r14-route-gate make r14-route-gate
-step r14-equivalence make r14-equiv
-step r14-equivalence-differs make r14-equiv-differs
-
-# the two-engine derivative: its flow's result, the gate on its routed design, the early sign-off on its placed design,
-# its floorplan and its last netlist proved equal to its RTL
-step e2-flow flow_done e2
-step e2-route-gate make e2-route-gate
-step e2-signoff-early e2_signoff_step build/signoff/ci_e2_early --early build/e2/layout/3_place.def
-step e2-floorplan make e2-check-floorplan
-step e2-equivalence make e2-equiv-layout
 
 echo
 if [ "$failed" -ne 0 ]; then
