@@ -6,7 +6,7 @@ every engine was busy the first engine to free could go to a younger request (*N
 This record covers the mend and its bench scene (run 20.0), the new layouts of the 1.5 GHz grade and of the two-engine
 derivative from the mended sources (20.1 and 20.2), the derivative's bench checks with the final bench (20.3), the own
 checks (20.4), CI (20.5), the release check from a fresh clone (20.6), the CI failure on the landing and its fix
-(20.7 and 20.8) and release 1.5's own release run (20.9). The new layouts are releases 1.5 and 2.1.
+(20.7, 20.8 and 20.10) and release 1.5's own release run (20.9). The new layouts are releases 1.5 and 2.1.
 
 Mend and bench scene (run 20.0)
 -------------------------------
@@ -282,6 +282,13 @@ it in the proof. The longest steps were
 ``signoff-early`` (534 s), ``signoff-function`` (363 s) and ``route`` (362 s). The DEFs of releases 1.1, 1.2, 1.5 and
 2.1 came out bit for bit (``14aa1d56...``, ``3bfdbeed...``, ``f033840a...``, ``2f9d65b6...``). The 30-minute aim was
 not met.
+
+In that run the main lane reached the wait for the function lane at 1,857 s and stood there until about 2,330 s,
+and only then ran the 534 s of release 1.5's and the derivative's steps on their routed designs, whose flows had
+ended long before. ``scripts/ci.sh`` now waits for the function lane at the end. CI on a clean clone of e0b3e3d
+(run 20.10) gave ``67 passed, 0 failed`` in 2,114 s (35.2 minutes), the machine otherwise idle, with the same four
+DEFs bit for bit. The derivative's flow was then 45 s short of ending when the main lane asked for it, so the flow
+lane and the function lane now end close together. The aim of 30 minutes is still missed by about 5 minutes.
 
 With the layouts of releases 1.2 and 1.5 in CI's clone of run 20.8, ``make r14-leakage r14-leakage-bad`` passed::
 

@@ -594,3 +594,12 @@ to 17.6 give the flow's own timing, and "(flow)" marks the flow's final design a
      - 0
      - 15,912
      - :doc:`20_release_1_5`
+   * - 20.10
+     - CI waits for its function lane at the end; on a clean clone of e0b3e3d: 67 passed, 0 failed in 35.2 minutes (47.9 before), four DEFs bit for bit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_5`
