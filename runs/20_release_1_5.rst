@@ -326,3 +326,4 @@ Not run or left open
   1.3's ``26a827c6...`` bit for bit. None of the three was signed off again.
 - Release 2.1 is not signed off, for the mutant item of release 2.0 (run 19).
 - Case 4 of the scene catches no fault, as said above.
+- CI takes 35.2 minutes on an idle machine (run 20.10), against its aim of 30.
